@@ -1,0 +1,296 @@
+Interface
+=========
+
+CHEST has two pilot-side and estimate-side streams on the core clock ``clk``,
+an AHB-Lite slave on the fabric clock ``hclk``, two active-low resets and the
+scan ports. This page gives everything that is visible at the ports and in the
+registers, so that the block can be verified from it. The arithmetic behind
+the data words is in the specification.
+
+Ports
+-----
+
+=================== ===== ====== ======= ================================================
+Port                Dir   Width  Clock   Function
+=================== ===== ====== ======= ================================================
+``clk``             in    1      --      core clock, 1.125 GHz in ``func``
+``hclk``            in    1      --      fabric clock, 400 MHz in ``func``
+``rst_n``           in    1      async   core reset, active low
+``hrst_n``          in    1      async   fabric reset, active low
+``pil_valid``       in    1      clk     pilot beat valid
+``pil_ready``       out   1      clk     pilot beat accepted when high with ``pil_valid``
+``pil_data``        in    64     clk     one pilot of each stream, same subcarrier
+``pil_last``        in    1      clk     last beat of a DMRS symbol
+``est_valid``       out   1      clk     estimate beat valid
+``est_ready``       in    1      clk     estimate beat taken when high with ``est_valid``
+``est_data``        out   128    clk     two subcarriers of each stream
+``est_last``        out   1      clk     last beat of a slot
+``ahb_hsel``        in    1      hclk    slave select
+``ahb_haddr``       in    12     hclk    byte address
+``ahb_htrans``      in    2      hclk    IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``      in    1      hclk    write when high
+``ahb_hsize``       in    3      hclk    byte, halfword or word
+``ahb_hwdata``      in    32     hclk    write data
+``ahb_hready``      in    1      hclk    bus ready (previous data phase ends)
+``ahb_hreadyout``   out   1      hclk    slave ready
+``ahb_hrdata``      out   32     hclk    read data
+``ahb_hresp``       out   1      hclk    ERROR when high
+``ahb_irq``         out   1      hclk    slot-done interrupt, level
+``scan_en``         in    1      --      shift enable, 0 in ``func``
+``scan_mode``       in    1      --      test mode, 0 in ``func``
+``scan_in``         in    16     --      chain inputs
+``scan_out``        out   16     --      chain outputs
+=================== ===== ====== ======= ================================================
+
+Complex samples are packed as two's-complement 16-bit pairs, the in-phase part
+in the low half and the quadrature part in the high half. A transfer on either
+stream happens at a rising ``clk`` edge at which both valid and ready are
+high. A source keeps valid high and the data stable until its beat is taken.
+
+Slots and the pilot stream
+--------------------------
+
+A slot has 14 OFDM symbols. Two of them, ``l0`` and ``l1``, carry comb-2 DMRS
+pilots, and the other twelve are data symbols. The band has ``N`` PRBs
+(``N = 4 * NPRB_DIV4``), so each DMRS symbol carries ``M = 6 * N`` pilots per
+stream, pilot ``m`` sitting on subcarrier ``2m`` of the band.
+
+For each slot the pilot stream carries ``2M`` beats: pilots ``m = 0`` to
+``M - 1`` of symbol ``l0``, then the same of symbol ``l1``. One beat carries
+pilot ``m`` of both streams.
+
+============ ==========================
+Bits         Field
+============ ==========================
+``[15:0]``   stream 0, in-phase
+``[31:16]``  stream 0, quadrature
+``[47:32]``  stream 1, in-phase
+``[63:48]``  stream 1, quadrature
+============ ==========================
+
+``pil_last`` must be high on beat ``M - 1`` of each DMRS symbol and low on
+every other beat. The block counts beats from the configuration and does not
+resynchronise on ``pil_last``. A beat whose ``pil_last`` disagrees with the
+count sets ``STATUS.LAST_ERR``.
+
+The first beat of a slot is accepted only after the previous slot's last
+estimate beat has been taken, and only when the configuration in force has
+``ENABLE`` set. The configuration in force is taken at that point (see
+configuration below). Between slots ``pil_ready`` is low.
+
+The estimate stream
+-------------------
+
+Each slot gives ``12 * M`` beats. A beat carries one even and one odd
+subcarrier of each stream, for the same data symbol:
+
+============= ================================================
+Bits          Field
+============= ================================================
+``[31:0]``    stream 0, subcarrier ``2m`` (even, interpolated)
+``[63:32]``   stream 0, subcarrier ``2m + 1`` (odd, mean)
+``[95:64]``   stream 1, subcarrier ``2m``
+``[127:96]``  stream 1, subcarrier ``2m + 1``
+============= ================================================
+
+Beats come in segment order. Within a segment they come data symbol by data
+symbol in increasing symbol number, and within a symbol in increasing ``m``.
+The segment plan is in the specification. ``est_last`` is high on the last
+beat of the slot only.
+
+The AHB-Lite slave
+------------------
+
+The slave has 32-bit registers at word addresses. It accepts byte, halfword
+and word transfers; a write changes only the bytes that the size and address
+select. A read returns the whole word on ``ahb_hrdata`` for every size.
+
+Every transfer gets zero wait states and an OKAY response, except that
+
+* a transfer to an address with no register, a transfer with ``ahb_hsize``
+  above 2, and a transfer whose address is not aligned to its size get the
+  two-cycle ERROR response and change nothing;
+* a transfer whose address phase is taken while the fabric logic is in reset
+  (see resets) gets wait states until the fabric logic is out of reset, and is
+  then completed normally.
+
+IDLE and BUSY transfers get a zero-wait OKAY.
+
+Registers
+---------
+
+=========== =============== ====== ===========================================
+Offset      Name            Access Reset
+=========== =============== ====== ===========================================
+``0x000``   ``ID``          RO     ``0x4348_4553``
+``0x004``   ``CTRL``        RW     ``0x0000_0000``
+``0x008``   ``COMMIT``      RW     ``0x0000_0000``
+``0x00C``   ``STATUS``      RO/W1C ``0x0000_00A0``
+``0x010``   ``BAND``        RW     ``0x0000_0042``
+``0x014``   ``SCRAMBLE``    RW     ``0x0000_0000``
+``0x018``   ``DMRS``        RW     ``0x0000_0400``
+``0x01C``   ``PDP``         RW     ``0x0020_0820``
+``0x020``   ``DOPPLER``     RW     ``0x0000_0204``
+=========== =============== ====== ===========================================
+
+Fields not listed read 0 and ignore writes.
+
+``CTRL``
+
+======== ============ ===============================================
+Bits     Field        Meaning
+======== ============ ===============================================
+0        ``ENABLE``   slots are processed (committed)
+1        ``IRQ_EN``   ``ahb_irq`` follows ``STATUS.SLOT_DONE``
+======== ============ ===============================================
+
+``COMMIT``
+
+======== ============ ===============================================
+Bits     Field        Meaning
+======== ============ ===============================================
+0        ``GO``       write 1: commit the configuration; reads 1 while
+                      a commit is pending or in flight
+======== ============ ===============================================
+
+``STATUS``
+
+========== ================= ================================================
+Bits       Field             Meaning
+========== ================= ================================================
+0          ``SLOT_DONE``     a slot finished since last cleared (W1C)
+1          ``LAST_ERR``      a ``pil_last`` mismatch was seen (W1C)
+5:4        ``CLASS0``        Doppler class of stream 0 for the next slot
+7:6        ``CLASS1``        Doppler class of stream 1 for the next slot
+23:16      ``SLOT_COUNT``    slots finished since the core reset, modulo 256
+31         ``CORE_RESET``    the core is in reset, as seen on ``hclk``
+========== ================= ================================================
+
+``BAND``
+
+======== ================ ===============================================
+Bits     Field            Meaning
+======== ================ ===============================================
+6:0      ``NPRB_DIV4``    band width in units of 4 PRBs, 1 to 66; 0 and
+                          67 to 127 select 66
+24:16    ``START_PRB``    first PRB of the band, for the pilot sequence
+======== ================ ===============================================
+
+``SCRAMBLE``
+
+======== ================ ===============================================
+Bits     Field            Meaning
+======== ================ ===============================================
+15:0     ``N_ID``         scrambling identity
+16       ``N_SCID``       scrambling selector
+======== ================ ===============================================
+
+``DMRS``
+
+======== ================ ===============================================
+Bits     Field            Meaning
+======== ================ ===============================================
+0        ``L0_SEL``       first DMRS symbol: 0 gives symbol 2, 1 symbol 3
+10:8     ``L1_SEL``       second DMRS symbol ``7 + L1_SEL``; 5 to 7 give 11
+22:16    ``SLOT_NUM``     slot number within the frame, for the pilot sequence
+======== ================ ===============================================
+
+``PDP``
+
+======== ================ ===============================================
+Bits     Field            Meaning
+======== ================ ===============================================
+6:0      ``WIN_POST``     window taps after delay 0, 1 to 64; 0 gives 1 and
+                          65 to 127 give 64
+14:8     ``WIN_PRE``      window taps before delay 0, 0 to 64; 65 to 127
+                          give 64
+23:16    ``THRESH``       keep threshold over the noise floor, unsigned
+                          with four fraction bits
+======== ================ ===============================================
+
+``DOPPLER``
+
+======== ================ ===============================================
+Bits     Field            Meaning
+======== ================ ===============================================
+3:0      ``SHIFT_SLOW``   class 0 test shift
+11:8     ``SHIFT_MED``    class 1 test shift
+======== ================ ===============================================
+
+``ahb_irq`` is ``STATUS.SLOT_DONE`` and ``CTRL.IRQ_EN``, from a register.
+
+Configuration and commit
+------------------------
+
+Software writes ``CTRL``, ``BAND``, ``SCRAMBLE``, ``DMRS``, ``PDP`` and
+``DOPPLER`` and then writes 1 to ``COMMIT.GO``. The commit sets a pending
+flag. At the first ``hclk`` edge after that write's data phase at which no
+commit is in flight and the fabric end of the handshake is not held clear, the
+slave copies those six registers into a snapshot and starts a transfer to the
+core. A register write whose data phase ends at that same edge is not in the
+snapshot. ``COMMIT.GO`` reads 1 from the write until the core has acknowledged
+the transfer.
+
+The core keeps two copies. A transfer lands in the *next* copy. When the first
+beat of a slot is about to be accepted, the *next* copy (if one has arrived
+since the last slot start) becomes the copy *in force* for the whole slot. A
+commit that lands while a slot runs therefore never changes that slot. A
+second commit before the next slot start replaces the first.
+
+A write of ``COMMIT.GO`` while a commit is pending or in flight leaves one
+commit pending, which starts when the current one is acknowledged and takes
+the registers as they are then.
+
+Resets
+------
+
+Each reset pin enters its own domain through a two-flop synchronizer. Let E be
+the first rising edge of the domain's clock at which the pin is sampled low.
+The domain's synchronized reset is asserted from edge E+1, and its registers
+hold their reset values from edge E+2. Let X be the first rising edge at which
+the pin is sampled high again. The synchronized reset is released at edge X+1,
+and the domain works normally from edge X+2.
+
+Both resets must be held low for at least 4 ``hclk`` periods and at least 12
+``clk`` periods, and both clocks must run while a reset is low.
+
+Core reset alone (``rst_n``)
+  From edge E+1 on ``clk``, ``pil_ready`` and ``est_valid`` are low. All slot
+  processing stops and every pilot taken and estimate not yet delivered is
+  dropped. Both configuration copies are cleared (``ENABLE`` 0), so no slot
+  starts until software commits again. The Doppler classes return to 2 and
+  ``SLOT_COUNT`` to 0. On ``hclk``, ``STATUS.CORE_RESET`` reads 1 while the
+  reset is seen there, a commit in flight is abandoned, and a commit that is
+  pending, or is written while the core reset is seen, stays pending and starts
+  when it is no longer seen. The registers keep their values.
+
+Fabric reset alone (``hrst_n``)
+  The registers, the pending commit and the status return to their reset
+  values. The core's end of both handshakes is held clear, so a commit or
+  status transfer in flight is dropped, and the core never sees a commit from
+  it. The core keeps running with the configuration copies it holds.
+
+Both resets
+  Everything returns to its reset state.
+
+The fabric reset and AHB
+  While ``hrst_n`` is low, ``ahb_hreadyout`` is high and no transfer is taken.
+  An address phase that arrives after the pin rises but before the fabric
+  logic leaves reset (edges X to X+1) is captured, and its data phase gets wait
+  states until edge X+2, after which it completes as usual. A transfer that
+  was in its data phase when ``hrst_n`` fell is dropped.
+
+Where requests meet
+-------------------
+
+==================================================== ======================================================
+Case                                                 Outcome
+==================================================== ======================================================
+``STATUS`` W1C write and a new slot-done at one edge the flag is set
+Two commits before the next slot start               the second replaces the first in the *next* copy
+``COMMIT.GO`` written while a commit is in flight    one commit is pending and follows
+Commit written while the core reset is seen          held pending, sent after
+Beat on ``pil_data`` and core reset                  beats taken up to edge E+1 are dropped
+``pil_last`` disagreeing with the beat count         the count wins, ``STATUS.LAST_ERR`` is set
+Register write at the snapshot edge                  not in the snapshot
+==================================================== ======================================================

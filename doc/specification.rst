@@ -1,0 +1,288 @@
+Specification
+=============
+
+CHEST is the uplink DMRS channel estimator of the baseband SoC. One instance
+serves two receive streams of a 264-PRB carrier at 120 kHz spacing. For each
+slot it takes the comb-2 pilots of two DMRS symbols, turns them into
+least-squares estimates, cleans them in the delay domain, and interpolates an
+estimate for every subcarrier of every data symbol. It is one flat hardened
+block on ASAP7, clocked at 1.125 GHz, with seven SRAM macros.
+
+The ports, registers and reset behaviour are in the interface document. This
+page covers the processing, its arithmetic, the microarchitecture, the
+clocking and the cycle budget. The reference model (``model/``) computes
+exactly what is written here, and the testbench compares the RTL against it.
+
+Processing of a slot
+--------------------
+
+The band of ``N`` PRBs is cut into segments. Each DMRS symbol is processed
+segment by segment:
+
+1. The ingress descrambles each pilot into a least-squares (LS) estimate and
+   writes the segment, mirror-extended to 256 points, into the transpose
+   banks.
+2. The lanes take each stream of the segment to the delay domain with a
+   256-point forward transform.
+3. The power-delay-profile (PDP) unit adds the tap power of both streams,
+   finds the noise floor in the middle taps, keeps the window taps that stand
+   above it, and picks a block exponent for each stream.
+4. The lanes transform the windowed taps back.
+5. The unload step scales the segment's estimates back to the LS scale and
+   writes them to the stream's hold RAM.
+
+After the second DMRS symbol's segment ``s`` is in the hold RAM, the lanes
+interpolate segment ``s - 1`` for all twelve data symbols and the egress sends
+the result. The last segment is interpolated after it.
+
+Segment plan
+------------
+
+Segments follow the PRB pattern 40, 36, 40, 36, 40, 36, 36. A band takes
+pattern entries in order while at least that many PRBs remain, and a last
+segment holds the rest, if any. Segment ``s`` with ``n_s`` PRBs has
+``P_s = 6 n_s`` pilots and fills ``P_s / 8`` hold-RAM words. Its first pilot
+is ``m_s``, the sum of the earlier segments' pilots.
+
+=========== =====================================
+Band (PRB)  Segments (PRB)
+=========== =====================================
+264         40, 36, 40, 36, 40, 36, 36
+100         40, 36, 24
+44          40, 4
+4           4
+=========== =====================================
+
+Number formats
+--------------
+
+Samples and estimates are complex, with 16-bit two's-complement parts.
+Twiddles and interpolation weights have 16-bit parts with 14 fraction bits
+(1.0 is 16384). Two operators are used throughout:
+
+* ``rne(v, k)`` is ``v / 2**k`` rounded to the nearest integer, ties to the
+  even integer. It is applied to each part of a complex value.
+* ``sat(v)`` limits ``v`` to the range -32768 to 32767.
+
+Every operation below is computed exactly and rounded once.
+
+Pilot sequence and LS estimate
+------------------------------
+
+The pilot sequence is the NR Gold sequence. With ``x1(0) = 1`` and
+``x1(1..30) = 0``, ``x2(0..30)`` the bits of ``c_init`` (bit 0 first),
+``x1(n+31) = x1(n+3) ^ x1(n)``,
+``x2(n+31) = x2(n+3) ^ x2(n+2) ^ x2(n+1) ^ x2(n)`` and
+``c(n) = x1(n+1600) ^ x2(n+1600)``. For DMRS symbol ``l``:
+
+``c_init = (2**17 * (14 * SLOT_NUM + l + 1) * (2 * N_ID + 1) + 2 * N_ID + N_SCID) mod 2**31``
+
+Band pilot ``m`` uses sequence index ``g = 6 * START_PRB + m`` and the bits
+``c(2g)`` and ``c(2g + 1)``. With ``s0 = 1 - 2 c(2g)`` and
+``s1 = 1 - 2 c(2g + 1)``, a received pilot ``y`` gives the LS estimate
+
+``h = sat(rne(y * (s0 - j s1), 1))``
+
+which is the channel at ``1/sqrt(2)`` of its true scale. Estimates keep this
+scale to the output.
+
+Mirror extension
+----------------
+
+A segment of ``P`` pilots ``x[0..P-1]`` is extended to 256 points by
+reflection. For ``q = n mod 2P``, point ``n`` is ``x[q]`` if ``q < P``, else
+``x[2P - 1 - q]``.
+
+Transform
+---------
+
+The 256-point transform is a 16-by-16 four-step. The points of a stream are
+held as a 16-by-16 array, point ``n`` at row ``n div 16`` and column
+``n mod 16``.
+
+The forward transform first takes a 16-point DFT down each column (over the
+row index), writing result ``k1`` back into row ``k1`` of that column. It then
+takes a 16-point DFT along each row ``k1``, with the inter-step twiddles
+merged into its butterflies, writing result ``k2`` into column ``k2``. Tap
+``k = k1 + 16 k2`` then sits at row ``k mod 16``, column ``k div 16``. The
+inverse runs the same two steps in the other order, rows first with plain
+twiddles and columns second with merged ones, using conjugate twiddles, and
+leaves point ``n`` back at row ``n div 16``, column ``n mod 16``.
+
+Each 16-point DFT is four radix-2 decimation-in-time stages. Stage ``t``
+(1 to 4) builds ``16 / L`` sub-transforms of length ``L = 2**t``. Before stage
+1, sub-transform ``g`` of length 1 is input ``a[g]``. In stage ``t``, for each
+``g`` below ``G = 16 / L`` and each ``k`` below ``L / 2``, the butterfly takes
+
+* ``A`` = element ``k`` of sub-transform ``g`` of the previous stage,
+* ``B`` = element ``k`` of sub-transform ``g + G`` of the previous stage,
+* ``C`` = twiddle ``W(e)`` with ``e = ((k1 + 16 k) * 2**(4 - t)) mod 256``,
+
+and gives element ``k`` and element ``k + L/2`` of sub-transform ``g``:
+
+``X = sat(rne(A * 2**14 + B * C, 15))``, ``Y = sat(rne(A * 2**14 - B * C, 15))``
+
+In the merged step ``k1`` is the index of the row (forward) or column
+(inverse) being transformed, and in the plain step it is 0. The
+forward twiddle is ``W(e) = round(16384 cos(2 pi e / 256)) - j round(16384
+sin(2 pi e / 256))`` (no value falls on a tie), and the inverse uses its
+conjugate. So every radix-2 stage halves, and a transform scales by 1/16 per
+step, 1/256 in all.
+
+Power-delay profile and window
+------------------------------
+
+With ``X0[k]`` and ``X1[k]`` the forward taps of the two streams:
+
+* tap power ``p[k] = rne(|X0[k]|**2 + |X1[k]|**2, 1)``, 32 bits unsigned;
+* noise floor ``F = rne(sum of p[k] for 64 <= k < 192, 7)``;
+* window taps: ``0 <= k < WIN_POST`` and ``256 - WIN_PRE <= k < 256``;
+* a window tap is kept when ``16 p[k] > THRESH * F``; every other tap is
+  rejected and set to zero;
+* for each stream ``s``, ``v_s`` is the largest ``|re|`` or ``|im|`` over the
+  kept taps (32768 for -32768), and the block exponent ``e_s`` is the largest
+  value in 0 to 8 with ``v_s * 2**e_s <= 32767`` (8 when nothing is kept).
+
+Kept taps enter the inverse transform shifted left by ``e_s``.
+
+Unload
+------
+
+Inverse point ``n < P`` of stream ``s`` gives the cleaned estimate
+``sat(z[n] * 2**(8 - e_s))``. Points ``n >= P`` are the mirror extension and
+are dropped. Estimates are packed eight to a 256-bit hold-RAM word, point
+``8w + i`` in bits ``32i + 31`` to ``32i``.
+
+The first DMRS symbol's estimates of segment ``s`` go to words
+``m_s / 8`` onwards of that stream's hold RAM (198 words for the full band).
+The second symbol's are staged in spare words: segments with even ``s`` at
+word 198 onwards, odd ``s`` at word 228 onwards. At most two staged segments
+are live at once (30 and 27 words), so the 58 spare words suffice.
+
+Interpolation
+-------------
+
+For data symbol ``d`` and stream ``s`` the even-subcarrier estimate of band
+pilot ``m`` is
+
+``e[m] = sat(rne(h1[m] * 2**14 + a * (h2[m] - h1[m]), 14))``
+
+where ``h1`` and ``h2`` are the first and second symbol's cleaned estimates and
+``a`` is the weight of ``d``. The odd subcarrier ``2m + 1`` gets
+``o[m] = rne(e[m] + e[m+1], 1)``, and the last pilot of the band gets
+``o[M-1] = e[M-1]``. ``h2 - h1`` needs 17 bits, and the lane's multipliers are
+17 by 16 bits.
+
+Weights. With ``gap = l1 - l0`` and ``off = d - l0``, the weight is
+``a = rne(num * 4096 / gap, 0)`` rounded to the nearest integer with ties to
+even, where ``num`` is
+
+============ =============================== ===========================
+Class        ``num``                         Meaning
+============ =============================== ===========================
+0            ``2 * gap``                     mean of both symbols
+1            ``2 * off + gap``               half-way to linear
+2            ``4 * off``                     linear, extrapolated past
+                                             the DMRS symbols
+============ =============================== ===========================
+
+For example symbol 5 with DMRS symbols 2 and 11 in class 2 gets
+``12 * 4096 / 9`` = 5461, and symbol 13 gets ``44 * 4096 / 9`` = 20025.
+
+Doppler classes. Over every pilot of the band, for each stream, the
+interpolation unit adds
+``D = sum(|h2r - h1r| + |h2i - h1i|)`` and
+``S = sum(|h1r| + |h1i| + |h2r| + |h2i|)``. At the end of the slot the
+stream's class for the next slot is 0 if ``D * 2**SHIFT_SLOW < S``, else 1 if
+``D * 2**SHIFT_MED < S``, else 2. The first slot after a core reset uses
+class 2 for both streams.
+
+Microarchitecture
+-----------------
+
+================= ================================================================
+Unit              Job
+================= ================================================================
+``chest_ahb``     AHB-Lite slave, registers, commit and status, interrupt (``hclk``)
+``chest_cdc``     commit snapshot into ``clk``, status back, reset crossings
+``chest_ingress`` pilot stream, descrambling, mirror extension, bank writes
+``chest_gold``    Gold sequence, two bits a pilot
+``chest_tpose``   four 256x32 transpose banks, bank map, arbitration
+``chest_rf``      register file, ``16*LANES`` entries, ``3*LANES`` read and
+                  ``2*LANES+1`` write ports, bypass
+``chest_lane``    complex multiply, butterfly, interpolation (``LANES`` copies)
+``chest_seq``     slot and segment phases, transform schedule
+``chest_twiddle`` quarter-wave twiddle table, weight computation
+``chest_pdp``     tap power, noise floor, window mask, block exponents
+``chest_interp``  two 256x256 hold RAMs, interpolation operands, odd means, Doppler
+``chest_egress``  estimate stream with a two-entry skid buffer
+================= ================================================================
+
+The lane pipeline is operand register, two multiplier stages, product sum,
+butterfly with rounding and saturation, and write. A value produced by an
+operation read in cycle ``t`` may be read again from cycle ``t + 7``. The
+schedule never reads it earlier, and an RTL assertion checks that.
+
+The transpose banks hold two segments: the one being transformed and the one
+arriving. Each holds 64 points of each stream of each segment. Bank and word
+are a function of (segment half, stream, row, column) chosen so that every
+access set of the schedule, ingress and unload hits four different banks; an
+RTL assertion checks that no bank sees two accesses in one cycle.
+
+Memories
+--------
+
+=============================== ======================== ==========================
+Instance                        Macro                    Contents
+=============================== ======================== ==========================
+``u_tpose.u_bank0`` to ``3``    ``fakeram7_256x32``      two segments, both streams
+``u_pdp.u_ram``                 ``fakeram7_256x32``      tap power of a segment
+``u_interp.u_hold0``, ``1``     ``fakeram7_256x256``     estimates of each stream
+=============================== ======================== ==========================
+
+All are single-port with one cycle of read latency. Each sits behind a wrapper
+(``chest_sram``). The kit's simulation model ORs a write into the old word, so
+simulation uses a corrected model of our own.
+
+Cycle budget
+------------
+
+A slot with two DMRS symbols must take at most ``130000 / LANES`` cycles from
+its first accepted pilot beat to its last accepted estimate beat, with the
+pilot source always valid and the estimate sink always ready. At two lanes a
+transform is 1,024 butterflies, 512 cycles, and a slot holds 56 of them.
+Interpolation is held to one beat a cycle by the estimate bus, 19,008 beats
+for the full band. The phases of a segment run one after another, and ingress
+of the next segment overlaps them.
+
+================================ ============ ============
+Work per slot, full band          Cycles       Note
+================================ ============ ============
+56 transforms                     28,672       ideal issue
+Transform pipeline and turnaround about 2,000  model
+PDP, window and unload, 14 times  about 9,000  model
+Interpolation                     19,008       bus bound
+First segment's ingress           about 260
+Total                             about 59,000 bound 65,000
+================================ ============ ============
+
+The reference model's schedule gives the figures for one, two and three lanes
+(see runs/). We build two lanes.
+
+Clocks and resets
+-----------------
+
+``clk`` clocks the whole datapath and ``hclk`` only the AHB slave and the
+fabric ends of the crossings. The clocks are asynchronous. Configuration and
+status cross by toggle handshakes with data held stable until acknowledged;
+the resets cross by two-flop synchronizers. Each reset is synchronized in its
+own domain and then acts synchronously, since the kit's scan flops have no
+asynchronous reset. ``scan_mode`` holds the synchronized resets inactive.
+
+Test
+----
+
+Every flop is on a scan chain. There are sixteen chains: fifteen on ``clk``
+and one on ``hclk``. In mode ``shift`` both clocks run at 100 MHz from their
+pins, ``scan_en`` selects the scan path and opens every clock gate through its
+test enable.

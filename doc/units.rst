@@ -1,0 +1,143 @@
+Units and their connections
+===========================
+
+This page fixes the signals between the units inside ``chest``. Every unit
+runs on ``clk`` except ``chest_ahb`` and the fabric half of ``chest_cdc``. All
+core units take ``rst`` (active high, synchronous, from ``chest_cdc``), which
+is the core's synchronized reset or the fabric reset seen in the core. ``cfg``
+is the configuration in force (``chest_pkg::cfg_t``, clamped), stable for a
+whole slot. Valid/ready pairs transfer at an edge where both are high.
+
+Slot control
+------------
+
+The core handles one slot at a time. The ingress starts a slot when the
+pending configuration has ``enable`` set and ``slot_idle`` is high, and pulses
+``slot_start`` as it accepts the slot's first beat. ``chest_cdc`` then makes the
+pending configuration the one in force. The egress pulses ``slot_done`` when
+the slot's last estimate beat is taken; ``slot_idle`` rises with it.
+
+=================== ============= =========== =====================================
+Signal              From          To          Meaning
+=================== ============= =========== =====================================
+``cfg_pending``     cdc           ingress     configuration the next slot will use
+``cfg``             cdc           all         configuration in force
+``slot_start``      ingress       cdc, seq    first beat of a slot accepted
+``slot_done``       egress        cdc, seq    last estimate beat taken
+``slot_idle``       seq           ingress     no slot in progress
+``last_err``        ingress       cdc         ``pil_last`` mismatch (pulse)
+``cls0``, ``cls1``  interp        cdc         Doppler classes for the next slot
+=================== ============= =========== =====================================
+
+Ingress to transpose banks
+--------------------------
+
+The ingress writes the 256 extended points of a segment into one bank half,
+one point of both streams a cycle, in any order. ``ing_pos`` is the point
+index ``n`` (row ``n[7:4]``, column ``n[3:0]``). A write is taken in the cycle
+``ing_ready`` is high with ``ing_valid``.
+
+=================== ====== ===========================================
+Signal              Width  Meaning
+=================== ====== ===========================================
+``ing_valid``       1      a point write is offered
+``ing_half``        1      bank half
+``ing_pos``         8      point index
+``ing_d0``          32     stream 0 LS estimate
+``ing_d1``          32     stream 1 LS estimate
+``ing_ready``       1      from tpose: taken this cycle
+=================== ====== ===========================================
+
+When all 256 points of a segment are written, the ingress offers a segment
+record, ``seg_valid`` with ``seg_half``, ``seg_sym`` (0 first DMRS symbol, 1
+second), ``seg_index`` (0 to 6), ``seg_last`` (last segment of the symbol),
+``seg_pilots`` (P, 8 bits) and ``seg_first`` (``m_s``, 11 bits); the sequencer
+takes it with ``seg_ready``. The sequencer frees a half with a one-cycle
+``half_free`` pulse and ``half_free_id`` after the unload. Each slot starts
+with both halves free and fills half 0 first.
+
+Sequencer to interpolation
+--------------------------
+
+Unload. After a segment's inverse transforms the sequencer streams its
+estimates, already scaled by ``2**(8 - e_s)`` and saturated, in point order
+``n = 0`` to ``P - 1``.
+
+=================== ====== ===========================================
+Signal              Width  Meaning
+=================== ====== ===========================================
+``unl_valid``       1      one estimate of each stream
+``unl_d0``          32     stream 0
+``unl_d1``          32     stream 1
+``unl_last``        1      point ``P - 1``
+``unl_ready``       1      from interp
+=================== ====== ===========================================
+
+The interpolation unit knows the segment from the record that the sequencer
+passes on with ``unl_seg_*`` (same fields as the segment record), stable from
+the first unload beat to ``unl_last``.
+
+Interpolation. ``ip_start`` with ``ip_seg`` (segment index) asks the
+interpolation unit to send segment ``ip_seg`` for all data symbols;
+``ip_done`` pulses when its last beat has been handed to the egress. The
+sequencer starts it only while the lanes are free of transforms, and the
+interpolation unit then owns lane 0.
+
+Lanes
+-----
+
+``chest_lane`` takes its operands in cycle ``t`` and registers them; its
+results are valid in cycle ``t + 6``.
+
+=================== ====== ===========================================
+Signal              Width  Meaning
+=================== ====== ===========================================
+``in_valid``        1      operation in cycle ``t``
+``in_interp``       1      0 butterfly, 1 interpolation
+``in_a``            32     butterfly ``A``; interpolation ``h1`` for X
+``in_b``            32     butterfly ``B``; interpolation ``h2`` for X
+``in_c``            32     butterfly twiddle; interpolation weights,
+                           ``[15:0]`` for X and ``[31:16]`` for Y
+``in_a2``           32     interpolation ``h1`` for Y
+``in_b2``           32     interpolation ``h2`` for Y
+``in_tag``          TAG_W  carried to the output unchanged
+``out_valid``       1      in cycle ``t + 6``
+``out_x``           32     ``X``, or the interpolated estimate for X
+``out_y``           32     ``Y``, or the interpolated estimate for Y
+``out_tag``         TAG_W
+=================== ====== ===========================================
+
+Register file
+-------------
+
+``chest_rf`` has read ports ``3i`` (A), ``3i+1`` (B), ``3i+2`` (C) and write
+ports ``2i`` (X), ``2i+1`` (Y) for lane ``i``, and write port ``2*LANES`` (L).
+A read address is given one cycle ahead (``rd_addr`` and ``rd_en`` in cycle
+``t - 1``) and the data comes in cycle ``t``. A write given in cycle ``w`` is
+registered at the end of ``w`` and lands in the entry at the end of ``w + 1``;
+a read in cycle ``w + 1`` gets it through the bypass. Two writes to one entry
+in one cycle are illegal and caught by an assertion.
+
+Twiddles and weights
+--------------------
+
+``chest_twiddle`` turns an exponent ``e`` and an inverse flag given in cycle
+``t - 1`` into ``W(e)`` (or its conjugate) in cycle ``t``, one port a lane.
+It also computes interpolation weights: ``wt_start`` with the data symbol,
+the class and ``cfg`` gives ``wt_weight`` with ``wt_done`` some cycles later.
+
+Power-delay profile
+-------------------
+
+``chest_pdp`` starts on ``pdp_start`` after both forward transforms of a
+segment. It reads the taps through its own tpose port (``pdp_rd_valid``,
+``pdp_rd_k``, one tap of both streams a cycle, data one cycle later on
+``pdp_x0`` and ``pdp_x1``), keeps the powers in its RAM, and ends with
+``pdp_done``, holding ``keep_mask[255:0]``, ``exp0`` and ``exp1`` until the next
+start.
+
+Interpolation to egress
+-----------------------
+
+``ip_valid``, ``ip_data[127:0]``, ``ip_last`` (last beat of the slot) and
+``ip_ready``, with the packing of the interface document.
