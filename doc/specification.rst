@@ -136,12 +136,16 @@ With ``X0[k]`` and ``X1[k]`` the forward taps of the two streams:
 
 * tap power ``p[k] = rne(|X0[k]|**2 + |X1[k]|**2, 1)``, 32 bits unsigned;
 * noise floor ``F = rne(sum of p[k] for 64 <= k < 192, 7)``;
-* window taps: ``0 <= k < WIN_POST`` and ``256 - WIN_PRE <= k < 256``;
+* window taps: ``k <= WIN_PRE`` and ``k >= 257 - WIN_POST``. A path of delay
+  ``t`` taps lands on tap ``256 - t``, so ``WIN_POST`` covers delays 0 to
+  ``WIN_POST - 1`` and ``WIN_PRE`` the taps that a timing offset moves before
+  the first path;
 * a window tap is kept when ``16 p[k] > THRESH * F``; every other tap is
   rejected and set to zero;
 * for each stream ``s``, ``v_s`` is the largest ``|re|`` or ``|im|`` over the
   kept taps (32768 for -32768), and the block exponent ``e_s`` is the largest
-  value in 0 to 8 with ``v_s * 2**e_s <= 32767`` (8 when nothing is kept).
+  value in 0 to 8 with ``v_s * 2**e_s <= 32767``. It is 8 when nothing is
+  kept and 0 when ``v_s`` is 32768.
 
 Kept taps enter the inverse transform shifted left by ``e_s``.
 
@@ -186,6 +190,8 @@ Class        ``num``                         Meaning
                                              the DMRS symbols
 ============ =============================== ===========================
 
+The weight saturates to 16 bits, which class 2 needs for late symbols with a
+short gap (symbol 13 with DMRS symbols 2 and 7 would be 2.2).
 For example symbol 5 with DMRS symbols 2 and 11 in class 2 gets
 ``12 * 4096 / 9`` = 5461, and symbol 13 gets ``44 * 4096 / 9`` = 20025.
 
@@ -196,6 +202,27 @@ interpolation unit adds
 stream's class for the next slot is 0 if ``D * 2**SHIFT_SLOW < S``, else 1 if
 ``D * 2**SHIFT_MED < S``, else 2. The first slot after a core reset uses
 class 2 for both streams.
+
+Accuracy
+--------
+
+The model's accuracy script compares the fixed-point estimates with a
+floating-point run of the same processing on full-band slots. The fixed-point
+result must reach the following signal-to-quantization-noise ratios, and its
+error against the true channel may exceed the floating-point run's by at most
+1.5 dB.
+
+============== ===============
+Input level    SQNR at least
+============== ===============
+-6 dBFS        44 dB
+-24 dBFS       43 dB
+-42 dBFS       30 dB
+============== ===============
+
+Both runs sit about 24 dB from the true channel even without noise. Most of
+that error is at segment edges, where the mirror extension and the window
+cut the leakage of a path that falls between taps.
 
 Microarchitecture
 -----------------
