@@ -190,8 +190,10 @@ Class        ``num``                         Meaning
                                              the DMRS symbols
 ============ =============================== ===========================
 
-The weight saturates to 16 bits, which class 2 needs for late symbols with a
-short gap (symbol 13 with DMRS symbols 2 and 7 would be 2.2).
+Class 2 reaches 2.0 or more for late symbols with a short gap (40960, that is
+2.5, for symbol 13 with DMRS symbols 3 and 7). Such a weight does not fit 16
+bits, so the lane takes the equal sum ``h2 * 2**14 + (16384 - a)(h1 - h2)``
+for it, and the result is the formula above in every case.
 For example symbol 5 with DMRS symbols 2 and 11 in class 2 gets
 ``12 * 4096 / 9`` = 5461, and symbol 13 gets ``44 * 4096 / 9`` = 20025.
 

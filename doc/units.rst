@@ -107,6 +107,10 @@ Signal              Width  Meaning
 ``out_tag``         TAG_W
 =================== ====== ===========================================
 
+``TAG_W`` is a parameter of ``chest_lane`` (8 unless the instance sets it).
+The lane also takes ``scan_en``, which opens the clock gates of its stages.
+Results hold their value while ``out_valid`` is low.
+
 Register file
 -------------
 
@@ -118,13 +122,54 @@ registered at the end of ``w`` and lands in the entry at the end of ``w + 1``;
 a read in cycle ``w + 1`` gets it through the bypass. Two writes to one entry
 in one cycle are illegal and caught by an assertion.
 
+The ports are packed arrays indexed by port number. A read port with
+``rd_en`` low returns zero.
+
+=============== ================================ ================================
+Signal          Type                             Meaning
+=============== ================================ ================================
+``rd_en``       ``[RF_READS-1:0]``               read enable, cycle ``t - 1``
+``rd_addr``     ``[RF_READS-1:0][RF_AW-1:0]``    entry to read, cycle ``t - 1``
+``rd_data``     ``[RF_READS-1:0][31:0]``         read data, cycle ``t``
+``wr_en``       ``[RF_WRITES-1:0]``              write enable, cycle ``w``
+``wr_addr``     ``[RF_WRITES-1:0][RF_AW-1:0]``   entry to write, cycle ``w``
+``wr_data``     ``[RF_WRITES-1:0][31:0]``        write data, cycle ``w``
+``scan_en``     1                                opens the entries' clock gates
+=============== ================================ ================================
+
 Twiddles and weights
 --------------------
 
 ``chest_twiddle`` turns an exponent ``e`` and an inverse flag given in cycle
 ``t - 1`` into ``W(e)`` (or its conjugate) in cycle ``t``, one port a lane.
 It also computes interpolation weights: ``wt_start`` with the data symbol,
-the class and ``cfg`` gives ``wt_weight`` with ``wt_done`` some cycles later.
+the class and ``cfg`` gives ``wt_weight`` with a one-cycle ``wt_done`` nine
+cycles later (``wt_start`` in cycle ``s``, ``wt_done`` in cycle ``s + 9``).
+The weight holds until the next ``wt_done``, and a ``wt_start`` while a weight
+is being computed starts over with the new operands. The twiddle ports are
+packed arrays with one entry a lane (``tw_exp`` is ``[LANES-1:0][7:0]``).
+
+=================== ====== ===========================================
+Signal              Width  Meaning
+=================== ====== ===========================================
+``tw_exp``          8      exponent ``e``, one a lane
+``tw_inverse``      1      conjugate twiddle, one a lane
+``tw_data``         32     ``W(e)`` or its conjugate, one a lane
+``wt_start``        1      start a weight
+``wt_symbol``       4      data symbol ``d``
+``wt_class``        2      Doppler class; 3 is taken as 2
+``wt_weight``       16     weight, signed with 14 fraction bits
+``wt_swap``         1      the weight is for swapped estimates
+``wt_done``         1      ``wt_weight`` and ``wt_swap`` are new
+=================== ====== ===========================================
+
+Class 2 weights leave the 16-bit range when the DMRS symbols are close, for
+example 40960 for symbol 13 with DMRS symbols 3 and 7. Because
+``h1 * 2**14 + a * (h2 - h1)`` equals ``h2 * 2**14 + (16384 - a) * (h1 - h2)``,
+a weight ``a`` above 32767 is given as ``16384 - a`` with ``wt_swap`` high.
+The interpolation unit then passes ``h2`` as ``in_a`` and ``h1`` as ``in_b``
+(or ``in_a2`` and ``in_b2`` for the other stream), and the lane computes the
+same exact sum, so the estimate is unchanged.
 
 Power-delay profile
 -------------------
@@ -135,6 +180,17 @@ segment. It reads the taps through its own tpose port (``pdp_rd_valid``,
 ``pdp_x0`` and ``pdp_x1``), keeps the powers in its RAM, and ends with
 ``pdp_done``, holding ``keep_mask[255:0]``, ``exp0`` and ``exp1`` until the next
 start.
+
+``pdp_rd_valid`` and ``pdp_rd_k`` come from registers. Pass A reads taps 0 to
+255 in order in the 256 cycles after ``pdp_start``. Pass C starts once the
+last power is written and reads the window taps, ``0`` up to ``WIN_POST - 1``
+and then ``256 - WIN_PRE`` up to 255. With ``pdp_start`` in cycle ``s``,
+``pdp_done`` comes in cycle ``s + 265 + WIN_POST + WIN_PRE``, 393 cycles at
+most. A ``pdp_start`` while the unit runs starts it over.
+
+A stream whose largest kept part is -32768 has no exponent in 0 to 8 that
+meets the specification's rule. It gets 0, so its taps enter the inverse
+transform unshifted.
 
 Interpolation to egress
 -----------------------

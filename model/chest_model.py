@@ -355,9 +355,9 @@ def weight(cfg, d, cls):
     quotient, remainder = divmod(num * 4096, gap)
     if 2 * remainder > gap or (2 * remainder == gap and quotient & 1):
         quotient += 1
-    # Saturate, since late symbols with a short DMRS gap would need 2.0 or
-    # more, which Q2.14 cannot hold.
-    return sat(quotient)
+    # Late symbols with a short DMRS gap reach 2.0 or more (40960 at most).
+    # The weight stays exact; the lane then works on h2 + (1 - a)(h1 - h2).
+    return quotient
 
 
 def interpolate(h1, h2, a):

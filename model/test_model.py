@@ -87,14 +87,16 @@ def test_weights_exact():
                 assert cm.weight(cfg, d, 0) == 8192
                 for cls, num in ((1, 2 * offset + gap), (2, 4 * offset)):
                     want = exact_rne(Fraction(num * 4096, gap))
-                    assert cm.weight(cfg, d, cls) == min(want, 32767)
+                    assert cm.weight(cfg, d, cls) == want
 
 
-def test_weight_saturates():
+def test_weight_beyond_two():
     cfg = full_band(l0_sel=1, l1_sel=0)
-    assert cm.weight(cfg, 11, 2) == 32767
-    assert cm.weight(cfg, 13, 2) == 32767
+    assert cm.weight(cfg, 11, 2) == 32768
+    assert cm.weight(cfg, 13, 2) == 40960
     assert cm.weight(cfg, 0, 2) == -12288
+    # h1 + a (h2 - h1) with a = 2.5
+    assert cm.interpolate(100, 300, 40960) == 600
 
 
 def test_opposite_full_scale():
