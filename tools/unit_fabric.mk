@@ -1,0 +1,96 @@
+# Unit tests of chest_ahb, chest_cdc and the wrappers under Poppy and Verilator
+# Run from the repository root: make -f tools/unit_fabric.mk
+
+POPPY ?= poppy
+VERILATOR ?= verilator
+FLOW_HOME ?= /opt/orfs/flow
+UNIT_FABRIC_BUILD ?= build/unit/fabric
+UNIT_FABRIC_JOBS ?= 2
+
+# The testbenches place resets and pins between edges on a 0.1 ps grid.
+FABRIC_TIMESCALE = 1ns/100fs
+
+FABRIC_FILES = rtl/chest_pkg.sv rtl/chest_sync.sv rtl/chest_rst_sync.sv rtl/chest_toggle_send.sv \
+  rtl/chest_toggle_receive.sv rtl/chest_cdc.sv rtl/chest_ahb.sv tests/unit/chest_fabric_tb.sv
+WRAPPER_FILES = rtl/chest_sync.sv rtl/chest_rst_sync.sv rtl/chest_icg.sv rtl/chest_sram.sv \
+  tests/models/fakeram7_256x32.sv tests/models/fakeram7_256x256.sv \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/unit/chest_wrappers_tb.sv
+
+# Runs of the fabric testbench, named clk_ps.hclk_ps.seed.start: the core clock at its
+# period and slightly detuned, once with the clocks swapped, and from random start states
+FABRIC_POPPY_RUNS = 889.2500.1.four 893.2473.1.four 881.2531.1.four 2500.889.1.four \
+  889.2500.1.random 889.2500.2.random 893.2473.3.random 881.2531.4.random
+FABRIC_VERILATOR_RUNS = 889.2500.1.random 893.2473.2.random 881.2531.3.random 2500.889.4.random \
+  889.2500.5.random 893.2473.6.random
+
+FABRIC_VERILATOR_FLAGS = --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique --timescale $(FABRIC_TIMESCALE) -j $(UNIT_FABRIC_JOBS)
+
+FABRIC_POPPY_RESULTS = $(foreach r,$(FABRIC_POPPY_RUNS),$(UNIT_FABRIC_BUILD)/fabric.poppy.$(r).result) \
+  $(UNIT_FABRIC_BUILD)/wrappers.poppy.result
+FABRIC_VERILATOR_RESULTS = $(foreach r,$(FABRIC_VERILATOR_RUNS),$(UNIT_FABRIC_BUILD)/fabric.verilator.$(r).result) \
+  $(UNIT_FABRIC_BUILD)/wrappers.verilator.result
+
+# Passes only on exit 0 with a closing count of at least one pass and no failure
+define fabric_verdict
+  count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -n 1); \
+  if [ "$$rc" = 0 ] && echo "$$count" | grep -qE '^[1-9][0-9]* passed, 0 failed$$'; then \
+    verdict=PASS; \
+  else \
+    verdict=FAIL; \
+  fi; \
+  echo "$$verdict $(2) ($${count:-no count}, exit $$rc)" | tee $(3)
+endef
+
+define fabric_total
+	@cat $(1) | awk '/^PASS/ {p++} /^FAIL/ {f++} END {printf "%d passed, %d failed\n", p, f; exit (f > 0 || p == 0)}'
+endef
+
+.PHONY: unit-fabric unit-fabric-poppy unit-fabric-verilator fabric-always
+
+unit-fabric: $(FABRIC_POPPY_RESULTS) $(FABRIC_VERILATOR_RESULTS)
+	$(call fabric_total,$^)
+
+unit-fabric-poppy: $(FABRIC_POPPY_RESULTS)
+	$(call fabric_total,$^)
+
+unit-fabric-verilator: $(FABRIC_VERILATOR_RESULTS)
+	$(call fabric_total,$^)
+
+# Random start states: every flop of the slave and the crossings starts at 0 or 1
+$(UNIT_FABRIC_BUILD)/fabric.poppy.%.result: fabric-always
+	@mkdir -p $(@D)
+	@set -- $$(echo $* | tr . ' '); \
+	if [ "$$4" = random ]; then start="--two-state=random:$$3 --two-state-module chest_ahb --two-state-module chest_cdc"; else start=; fi; \
+	$(POPPY) sim $(FABRIC_FILES) --top chest_fabric_tb --timescale $(FABRIC_TIMESCALE) --seed $$3 $$start \
+	  +clk_ps=$$1 +hclk_ps=$$2 +seed=$$3 > $(@D)/fabric.poppy.$*.log 2>&1; rc=$$?; \
+	$(call fabric_verdict,$(@D)/fabric.poppy.$*.log,fabric poppy $*,$@)
+
+$(UNIT_FABRIC_BUILD)/fabric.verilator.%.result: $(UNIT_FABRIC_BUILD)/fabric.obj/Vchest_fabric_tb
+	@set -- $$(echo $* | tr . ' '); \
+	$< +clk_ps=$$1 +hclk_ps=$$2 +seed=$$3 +verilator+seed+$$3 +verilator+rand+reset+2 +verilator+error+limit+1000000 \
+	  > $(@D)/fabric.verilator.$*.log 2>&1; rc=$$?; \
+	$(call fabric_verdict,$(@D)/fabric.verilator.$*.log,fabric verilator $*,$@)
+
+$(UNIT_FABRIC_BUILD)/fabric.obj/Vchest_fabric_tb: fabric-always
+	@mkdir -p $(UNIT_FABRIC_BUILD)
+	@rm -rf $(UNIT_FABRIC_BUILD)/fabric.obj
+	@$(VERILATOR) $(FABRIC_VERILATOR_FLAGS) --top-module chest_fabric_tb -Mdir $(UNIT_FABRIC_BUILD)/fabric.obj $(FABRIC_FILES) \
+	  > $(UNIT_FABRIC_BUILD)/fabric.build.log 2>&1 || { tail -n 20 $(UNIT_FABRIC_BUILD)/fabric.build.log; rm -rf $(UNIT_FABRIC_BUILD)/fabric.obj; }
+
+$(UNIT_FABRIC_BUILD)/wrappers.poppy.result: fabric-always
+	@mkdir -p $(@D)
+	@$(POPPY) sim $(WRAPPER_FILES) --top chest_wrappers_tb --timescale $(FABRIC_TIMESCALE) --seed 1 \
+	  > $(@D)/wrappers.poppy.log 2>&1; rc=$$?; \
+	$(call fabric_verdict,$(@D)/wrappers.poppy.log,wrappers poppy,$@)
+
+$(UNIT_FABRIC_BUILD)/wrappers.verilator.result: fabric-always
+	@mkdir -p $(@D)
+	@rm -rf $(@D)/wrappers.obj
+	@$(VERILATOR) $(FABRIC_VERILATOR_FLAGS) --top-module chest_wrappers_tb -Mdir $(@D)/wrappers.obj $(WRAPPER_FILES) \
+	  > $(@D)/wrappers.verilator.log 2>&1 && \
+	$(@D)/wrappers.obj/Vchest_wrappers_tb +verilator+seed+1 +verilator+rand+reset+2 +verilator+error+limit+1000000 \
+	  >> $(@D)/wrappers.verilator.log 2>&1; rc=$$?; \
+	$(call fabric_verdict,$(@D)/wrappers.verilator.log,wrappers verilator,$@)
+
+fabric-always:
