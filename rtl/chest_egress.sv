@@ -32,19 +32,22 @@ module chest_egress (
   always_ff @(posedge clk) begin
     if (rst) begin
       est_valid <= 1'b0;
+      est_last <= 1'b0;
       skid_valid <= 1'b0;
       slot_done <= 1'b0;
     end else begin
       est_valid <= refill ? (skid_valid || push) : 1'b1;
       skid_valid <= refill ? 1'b0 : (skid_valid || push);
       slot_done <= pop && est_last;
+      if (refill && (skid_valid || push)) begin
+        est_last <= skid_valid ? skid_last : ip_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (refill && (skid_valid || push)) begin
       est_data <= skid_valid ? skid_data : ip_data;
-      est_last <= skid_valid ? skid_last : ip_last;
     end
     if (push && !refill) begin
       skid_data <= ip_data;
