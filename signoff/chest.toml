@@ -1,0 +1,62 @@
+# Coalinga-CHEST block sign-off
+include = "signoff/chest.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/chest/synth/synth.v"
+def = "build/chest/final.def"
+gds = "build/chest/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chest.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chest.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tests/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tests/models/fakeram7_256x256.sv"]
+
+# Scan is stitched in the layout; functional mode holds it off
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hrst_n"]
+modes = ["func"]
+reason = "each reset pin enters both domains through a two-flop synchronizer"
+
+# The address-phase valid flop and the commit pending flag take the fabric
+# reset pin itself, so that nothing is captured while the pin is low; at
+# release HTRANS is IDLE and the flop's input is 0 whichever way it samples.
+[[crossing]]
+scheme = "other"
+from = ["hrst_n"]
+to = ["u_ahb.data_valid", "u_ahb.commit_pending"]
+modes = ["func"]
+reason = "the pin only forces these flops to 0 while low; at release the bus is idle, so their input does not change"
+
+# Configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.u_commit_send.req", "u_cdc.u_commit_receive.ack", "u_cdc.u_status_send.req", "u_cdc.u_status_receive.ack"]
+reason = "toggle handshakes between clk and hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.u_commit_send.data", "u_cdc.u_status_send.data"]
+reason = "snapshot and status words, held stable until the receiving end's synchronized toggle takes them"
