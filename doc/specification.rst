@@ -253,10 +253,32 @@ operation read in cycle ``t`` may be read again from cycle ``t + 7``. The
 schedule never reads it earlier, and an RTL assertion checks that.
 
 The transpose banks hold two segments: the one being transformed and the one
-arriving. Each holds 64 points of each stream of each segment. Bank and word
-are a function of (segment half, stream, row, column) chosen so that every
-access set of the schedule, ingress and unload hits four different banks; an
-RTL assertion checks that no bank sees two accesses in one cycle.
+arriving. Each holds 64 points of each stream of each segment. Point (row
+``r``, column ``c``) of stream ``s`` in half ``h`` sits in bank
+``r[1:0] ^ r[3:2] ^ c[1:0] ^ c[3:2] ^ {s, 0}`` at word ``{h, s, r[3:2], c}``.
+A first-stage butterfly reads rows (or columns) 8 apart, which differ in bank
+bit 1, and the two streams of one point differ in bank bit 1 too, so the
+ingress, the PDP and the unload always find their two words in different
+banks. An RTL assertion checks that no bank sees two accesses in one cycle.
+
+Transforms run in groups of ``LANES`` 16-point DFTs. DFT ``i`` of a group uses
+RF entries ``16i`` to ``16i + 15``, and the stage-``t`` element ``(g, k)``
+lives in entry ``g + G * bitrev(k)`` (``G = 16 / 2**t``, the reversal over
+``t`` bits), so each butterfly reads and writes the same two entries. Stage 1
+takes its operands straight from the banks, and in the inverse's first pass
+the window mask and block exponent are applied there. Stages 2 and 3 go
+through the RF, and stage 4 writes straight to the banks.
+
+Each lane issues the next butterfly of a fixed stage-major order when its
+operands are readable and its bank slots are free. A scoreboard holds, for
+each RF entry, the cycle from which it may be read, and a reservation
+register holds the banks that stage-4 writes will take six cycles ahead. A
+stall only inserts a bubble, so the order affects speed and never the result.
+The order gives 36 cycles per DFT instead of 32, and lane ``i`` starts
+``36 * i / LANES`` cycles late so that the lanes' first-stage reads and
+last-stage writes fall on different bank classes. At two lanes no bank stall
+remains. A second-step pass waits only until the first step's last bank write
+of that stream has landed.
 
 Memories
 --------
@@ -288,15 +310,25 @@ of the next segment overlaps them.
 Work per slot, full band          Cycles       Note
 ================================ ============ ============
 56 transforms                     28,672       ideal issue
-Transform pipeline and turnaround about 2,000  model
+Transform pipeline and turnaround about 4,300  model
 PDP, window and unload, 14 times  about 9,000  model
 Interpolation                     19,008       bus bound
 First segment's ingress           about 260
-Total                             about 59,000 bound 65,000
+Total                             59,935       bound 65,000
 ================================ ============ ============
 
-The reference model's schedule gives the figures for one, two and three lanes
-(see runs/). We build two lanes.
+The schedule model replays this issue logic cycle by cycle for each lane
+count. Three lanes miss their bound because interpolation, held to the bus,
+does not shrink with the lanes, and the phases do not overlap. One lane is
+eligible but slower, so we build two.
+
+======= ============== ========= ==========
+Lanes   Model (cycles) Bound     Eligible
+======= ============== ========= ==========
+1       93,451         130,000   yes
+2       59,935         65,000    yes
+3       52,039         43,333    no
+======= ============== ========= ==========
 
 Clocks and resets
 -----------------

@@ -197,3 +197,22 @@ Interpolation to egress
 
 ``ip_valid``, ``ip_data[127:0]``, ``ip_last`` (last beat of the slot) and
 ``ip_ready``, with the packing of the interface document.
+
+Transpose banks and sequencer
+-----------------------------
+
+``chest_tpose`` serves four clients. The sequencer's transform port has two
+reads and two writes a lane a cycle (``xf_rd_*``, ``xf_wr_*``, address
+``{stream, row, column}`` in the half given by ``work_half``), with data one
+cycle after a read. The PDP unit's tap reads (``pdp_rd_valid``,
+``pdp_rd_k``) and the unload's point reads (``unl_rd_en``, ``unl_rd_pos``)
+share one pair port, whose data come on ``pair_d0`` and ``pair_d1`` (an
+assertion checks that they never overlap). The ingress writes last, and
+``ing_ready`` is low whenever either of its two banks is taken.
+
+``chest_seq`` drives every lane's ``in_*`` signals. While interpolation runs,
+lane 0 takes the interpolation unit's ``ip_lane_*`` requests through a mux
+with no register, and its results go back on ``lane_out_*``. The lane tag is
+10 bits wide. The RF's C read ports and the L write port are tied off by the
+sequencer, because twiddles come from ``chest_twiddle`` and stage-1 operands
+straight from the banks.

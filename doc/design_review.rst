@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later on the plan alone. Each row gives a
+case that broke the plan, how severe it was, what the design does about it,
+and the test or run that covers it. The result column says what that test
+gave on the commit that the README names.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+     - Result
+   * - R1
+     - Each radix-2 stage halves in both directions, so a round trip returns
+       1/256 of the input. A flat channel at -24 dBFS comes back as 8 LSB
+       and pilots under 128 LSB come back as zero.
+     - high
+     - Block exponent per segment and stream from the largest kept tap. Kept
+       taps enter the inverse shifted left by ``e`` (0 to 8), and the unload
+       shifts the estimates left by ``8 - e`` with saturation.
+     - model accuracy script at three input levels; bench run ``levels``
+     - open
+   * - R2
+     - Pilots sent stream by stream fill the banks with one stream while the
+       PDP waits for the other, and ``pil_ready`` falls for good.
+     - high
+     - A pilot beat carries the same subcarrier of both streams (interface,
+       pilot stream).
+     - bench run ``backpressure`` (long ``est_ready`` low, pilots always
+       valid)
+     - open
+   * - R3
+     - Ingress of slot n+1 overlaps the tail of slot n, so one
+       configuration copy gives one of them the wrong parameters.
+     - high
+     - The core keeps a *next* copy and the copy in force, switched at the
+       first beat of a slot. With case S4 below, slots no longer overlap.
+     - bench run ``config``
+     - open
+   * - R4
+     - After one commit the toggles are all 1. A lone ``hrst_n`` pulse
+       returns the request toggle to 0, and the core snapshots defaults that
+       software never committed.
+     - high
+     - Each reset is synchronized into both domains. Both ends of both
+       handshakes are cleared while either reset is seen, and the edge
+       detector starts from the cleared state.
+     - fabric unit test; bench run ``resets``
+     - open
+   * - R5
+     - ``pil_ready`` stays high for edges after ``rst_n`` falls, and an AHB
+       write in the first cycle after ``hrst_n`` rises completes OKAY but is
+       lost.
+     - high
+     - Exact entry and exit edges in the interface document. Port handshakes
+       are gated by the synchronized reset. The AHB slave captures an address
+       phase taken after the pin rises and holds its data phase with wait
+       states until the logic is out of reset.
+     - bench run ``resets``; fabric unit test
+     - open
+   * - R6
+     - First-stage reads of a new group take all four banks in the cycles
+       when the previous group's last-stage results are written.
+     - high
+     - See the specification's transpose-bank section for the boundary
+       handling; the schedule model enforces one access a bank a cycle.
+     - schedule model test; RTL bank-conflict assertion in every bench run
+     - open
+   * - R7
+     - The skewed bank map puts first-stage pairs in one bank, halving the
+       first stage's rate.
+     - medium
+     - Bank map defined on the access sets of the schedule, ingress, PDP and
+       unload, checked by the schedule model.
+     - schedule model test; RTL assertion
+     - open
+   * - R8
+     - Two interleaved 16-point DFTs reach a read-back distance of seven at
+       best, so a lane with spare stages would read stale operands.
+     - medium
+     - Lane fixed at six cycles from read to write, re-read from seven.
+     - schedule model; RTL read-back assertion
+     - open
+   * - R9
+     - With a 32-entry RF, three lanes reach about two butterflies a cycle
+       and miss their bound.
+     - high (three lanes)
+     - RF entries scale as ``16 * LANES``. A lane count is eligible only if
+       the schedule model meets its bound.
+     - schedule model figures for one, two and three lanes
+     - open
+   * - R10
+     - Interpolation one segment behind with ingress ahead needs three
+       segments in the banks.
+     - medium
+     - Second-symbol estimates are staged in the hold RAM's spare words, and
+       the banks hold only the segment in work and the one arriving.
+     - bench run ``workload`` slot cycles
+     - open
+   * - R11
+     - ``w1 h1 + w2 h2`` costs eight products for two outputs, and in the
+       form ``h1 + a(h2 - h1)`` a 16-bit difference saturates.
+     - high
+     - Interpolation as ``h1 + a(h2 - h1)`` with a 17-bit difference, 17 by
+       16 multipliers and Q2.14 weights.
+     - model test with opposite full-scale estimates; lane unit test
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+     - Result
+   * - S1
+     - The address-phase flops survive reset. A captured valid bit that
+       powers up at 1, or a transfer waiting when ``hrst_n`` falls, becomes a
+       write that nobody made.
+     - high
+     - The valid flop's input is gated by the ``hrst_n`` pin, so it is 0
+       throughout the reset; address and control stay uncleared.
+     - fabric unit test from random start states
+     - open
+   * - S2
+     - Staging 42-PRB segments of the second symbol needs 64 spare words, and
+       the hold RAM has 58.
+     - high
+     - Segments of 40, 36, 40, 36, 40, 36 and 36 PRBs, 30 or 27 words each;
+       two staged segments need at most 57.
+     - model segment-plan test; bench run ``workload``
+     - open
+   * - S3
+     - A commit written in the cycles after a lone ``rst_n`` pulse, while the
+       fabric end is still held clear, is answered OKAY and lost.
+     - high
+     - The commit stays pending while the fabric end is held clear and is
+       sent when the clear ends.
+     - fabric unit test
+     - open
+   * - S4
+     - The measured second slot includes the first slot's tail and exceeds
+       65,000 cycles.
+     - high
+     - ``pil_ready`` stays low for a new slot until the previous slot's last
+       estimate beat has been taken.
+     - bench run ``workload`` slot cycles
+     - open
+   * - S5
+     - Rounding the product before adding ``h1`` decides ties on the wrong
+       value (``h1 = 1``, ``h2 = 8193``, weight 5461 gives 2731, not 2732).
+     - medium
+     - Every lane operation rounds its exact result once.
+     - model test; lane unit test with that case
+     - open

@@ -1,0 +1,79 @@
+Integration notes
+=================
+
+CHEST is one flat hardened block. The SoC places eight copies along the
+uplink spine, each beside the equalizer's SRAM corner that fills the block's
+notch. This page lists what the top level must provide and what it can rely
+on. Ports, registers and reset behaviour are in the interface document.
+
+Clocks
+------
+
+============ ============ =============================================
+Clock        Frequency    Notes
+============ ============ =============================================
+``clk``      1.125 GHz    core; drive with at least a BUFx4 equivalent
+``hclk``     400 MHz      AHB fabric; asynchronous to ``clk``
+============ ============ =============================================
+
+Both clocks enter on the south edge. In scan shift both run at 100 MHz from
+their pins. No clock leaves the block, and no generated clock is made inside
+it.
+
+Resets
+------
+
+``rst_n`` and ``hrst_n`` are asynchronous, active low, and are synchronized
+inside. Hold each low for at least 4 ``hclk`` periods and 12 ``clk`` periods,
+with both clocks running. After either reset the core needs a new commit
+before it accepts pilots. ``ahb_hreadyout`` is driven high from the
+``hrst_n`` pin through one gate while it is low.
+
+Streams
+-------
+
+The pilot port (west edge) and the estimate port (both notch edges, within
+about 60 um of the inner corner) are valid/ready streams on ``clk``.
+``pil_ready`` and ``est_valid`` come from registers, gated by the core's
+synchronized reset. The budgets at the block's pins, counted from the
+registers' mean clock arrival, are 355 ps on the pilot inputs, 310 ps on the
+estimate outputs and 1.25 ns on AHB, each way.
+
+Software sequence
+-----------------
+
+1. Write ``BAND``, ``SCRAMBLE``, ``DMRS``, ``PDP``, ``DOPPLER`` and ``CTRL``
+   (with ``ENABLE``).
+2. Write 1 to ``COMMIT.GO``. The commit applies from the next slot whose
+   first pilot beat the block accepts.
+3. Once per slot, update ``DMRS.SLOT_NUM`` (and anything else) and commit
+   again. Without a new commit a slot reuses the configuration in force,
+   slot number included.
+4. ``ahb_irq`` (with ``CTRL.IRQ_EN``) signals each finished slot; clear
+   ``STATUS.SLOT_DONE`` by writing 1.
+
+Test
+----
+
+Sixteen scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on
+``clk`` and chain 15 on ``hclk``. ``scan_en`` selects shift and opens every
+clock gate. ``scan_mode`` holds the reset synchronizers inactive and must be
+0 in functional mode. Chains are stitched in the layout, so the RTL drives
+``scan_out`` low.
+
+Power
+-----
+
+Supplies ``VDD`` and ``VSS`` are pins on M8 and M9 straps at the chip grid's
+pitch; signals stay on M1 to M7. The static IR-drop limit of 3% per rail is
+the block's share of the chip's budget, judged with feed points on M9 at a
+50 um pitch for each rail.
+
+Hand-off views
+--------------
+
+``make handoff`` is to build the GDS, LEF, Liberty at SS and FF (each corner
+written in a session of its own, from constraints without the slow library's
+driving cell), the final netlist, SPEF and SDC. These are built, never
+committed. They do not exist yet: the block is placed, not routed (see the
+README).
