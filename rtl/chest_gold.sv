@@ -160,6 +160,6 @@ module chest_gold
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) load |-> ready);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) load |-> ready);
 
 endmodule

@@ -290,7 +290,7 @@ module chest_ingress
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(push && count == 3'(DEPTH)));
-  assert property (@(posedge clk) disable iff (rst) seg_valid |-> !ing_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == 3'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) seg_valid |-> !ing_valid);
 
 endmodule

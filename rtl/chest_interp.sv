@@ -543,10 +543,10 @@ module chest_interp
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) arrive |-> lane_out_valid);
-  assert property (@(posedge clk) disable iff (rst) ip_start |-> !busy && (ip_seg == rec_new.index || ip_seg == rec_old.index));
-  assert property (@(posedge clk) disable iff (rst) unl_take && unl_last |-> unl_count == 3'd7);
-  assert property (@(posedge clk) disable iff (rst) send |-> !head_tag.extra);
-  assert property (@(posedge clk) disable iff (rst) (got2 && !got2_x) |-> left == 4'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) arrive |-> lane_out_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ip_start |-> !busy && (ip_seg == rec_new.index || ip_seg == rec_old.index));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) unl_take && unl_last |-> unl_count == 3'd7);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) send |-> !head_tag.extra);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (got2 && !got2_x) |-> left == 4'd0);
 
 endmodule

@@ -289,7 +289,7 @@ module chest_pdp
   end
 
   // The RAM has one port: pass C may only read once pass A's writes are done
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(power_valid && pdp_rd_valid && state == PDP_PASS_C));
 
 endmodule

@@ -115,7 +115,7 @@ module chest_rf
   // One writer an entry
   for (genvar q1 = 0; q1 < RF_WRITES; q1++) begin : g_write_clash
     for (genvar q2 = q1 + 1; q2 < RF_WRITES; q2++) begin : g_other
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(wr_en[q1] && wr_en[q2] && wr_addr[q1] == wr_addr[q2]));
     end
   end

@@ -724,13 +724,13 @@ module chest_seq
   // No RF read before the write of its value
   for (genvar i = 0; i < LANES; i++) begin : g_read_check
     for (genvar e = 0; e < 16; e++) begin : g_entry
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(rf_rd_en[3 * i] && (fetch_a[i] == 4'(e) || fetch_b[i] == 4'(e)) && pending[i][e]
           && !(rf_wr_en[2 * i] && (rf_wr_addr[2 * i] == RF_AW'(16 * i + e) || rf_wr_addr[2 * i + 1] == RF_AW'(16 * i + e)))));
     end
   end
 
   // Transforms and interpolation never share lane 0
-  assert property (@(posedge clk) disable iff (rst) !(ip_lane_valid && operand_valid[0]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ip_lane_valid && operand_valid[0]));
 
 endmodule

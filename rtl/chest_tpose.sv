@@ -190,9 +190,9 @@ module chest_tpose
 
   // One access a bank and cycle
   for (genvar b = 0; b < 4; b++) begin : g_clash
-    assert property (@(posedge clk) disable iff (rst) (hit[b] & (hit[b] - PORTS'(1))) == '0);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (hit[b] & (hit[b] - PORTS'(1))) == '0);
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(pdp_rd_valid && unl_rd_en));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pdp_rd_valid && unl_rd_en));
 
 endmodule

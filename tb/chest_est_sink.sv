@@ -20,7 +20,8 @@ module chest_est_sink (
   int queue_seq [$];
   int queue_pilots [$];
 
-  // Settings from the test
+  // Settings from the test; nothing is taken or judged before the resets have acted
+  bit enabled = 0;
   int ready_percent = 100;
   bit hold = 0;
   bit hold_last = 0;
@@ -123,11 +124,12 @@ module chest_est_sink (
         index = 0;
         active = 1;
       end
-      if (hold) est_ready = 0;
+      if (!enabled || hold) est_ready = 0;
       else if (hold_last && active && index == count - 1) est_ready = 0;
       else est_ready = draw(ready_percent);
 
       @(posedge probe);
+      if (!enabled) continue;
       if (stable_check && pending) begin
         if (est_valid !== 1'b1) fail("est_valid fell before its beat was taken");
         else if ({est_last, est_data} !== pending_beat) fail("est_data or est_last changed before the beat was taken");

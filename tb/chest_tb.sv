@@ -605,6 +605,9 @@ module chest_tb;
   endtask
 
   task automatic initial_reset();
+    // The design's assertions hold from its reset on, and a random start
+    // state breaks them before the synchronized resets have acted.
+    $assertoff;
     rst_n = 0;
     hrst_n = 0;
     scan_en = 0;
@@ -613,7 +616,9 @@ module chest_tb;
     shadow_reset();
     clk_cycles(6);
     hclk_cycles(6);
+    $asserton;
     monitors_on = 1;
+    sink.enabled = 1;
     fall_ns = 0.0;
     pins_high(1, 1);
     settle();
