@@ -1,0 +1,93 @@
+# Top-level testbench under Poppy and Verilator
+# Run from the repository root: make -f tools/bench.mk bench [BENCH_SEED=n]
+
+POPPY ?= poppy
+VERILATOR ?= verilator
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+BENCH_BUILD ?= build/bench
+BENCH_JOBS ?= 3
+BENCH_SEED ?= 1
+BENCH_PERIOD ?= 0.889
+
+# The runs, as the sign-off's plusargs name them
+BENCH_RUNS = workload backpressure config requests ahb bands levels doppler reset_core reset_fabric reset_both
+
+KIT_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RAM_MODELS = tests/models/fakeram7_256x32.sv tests/models/fakeram7_256x256.sv
+RTL_FILES = rtl/chest_pkg.sv $(filter-out rtl/chest_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TB_FILES = tb/chest_tb_pkg.sv tb/chest_pil_src.sv tb/chest_est_sink.sv tb/chest_ahb_bfm.sv tb/chest_tb.sv
+BENCH_FILES = $(RTL_FILES) $(RAM_MODELS) $(KIT_SEQ_MODEL) $(TB_FILES)
+
+BENCH_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique -j $(BENCH_JOBS)
+BENCH_VERILATOR_BIN = $(BENCH_BUILD)/verilator/Vchest_tb
+
+# A run passes on exit 0 with BENCH PASS as its last line of its own and no BENCH FAIL,
+# $error or failed assertion. Verilator's closing report lines start with "- ".
+define bench_judge
+  last=$$(grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -n 1); \
+  if [ "$$rc" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|^Error|^ERROR' $(1); then \
+    verdict=PASS; \
+  else \
+    verdict=FAIL; \
+  fi; \
+  printf '%s %-22s %6.1f s  %s\n' "$$verdict" "$(2)" "$$seconds" "$$last" | tee $(3)
+endef
+
+define bench_count
+  @cat $(1) | awk '/^PASS/ {p++} /^FAIL/ {f++} END {printf "%d passed, %d failed\n", p, f; exit (f > 0 || p == 0)}'
+endef
+
+VERILATOR_RESULTS = $(foreach r,$(BENCH_RUNS),$(BENCH_BUILD)/verilator/$(r).result)
+POPPY_RESULTS = $(foreach r,$(BENCH_RUNS),$(BENCH_BUILD)/poppy/$(r).result)
+
+.PHONY: bench bench-cases bench-cases-check bench-verilator bench-poppy bench-xcheck bench-reset-random FORCE
+
+bench: bench-cases-check bench-verilator bench-poppy
+
+# Case files from the reference model
+bench-cases:
+	$(PYTHON) tests/cases/gen_cases.py
+
+bench-cases-check:
+	$(PYTHON) tests/cases/gen_cases.py --check
+
+bench-verilator: $(VERILATOR_RESULTS)
+	$(call bench_count,$^)
+
+bench-poppy: $(POPPY_RESULTS)
+	$(call bench_count,$^)
+
+$(BENCH_BUILD)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BENCH_VERILATOR_BIN): $(BENCH_BUILD)/files.f $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module chest_tb -Mdir $(@D)/obj -o ../Vchest_tb \
+	  -f $(BENCH_BUILD)/files.f > $(@D)/build.log 2>&1 || (tail -n 30 $(@D)/build.log; exit 1)
+
+$(BENCH_BUILD)/verilator/%.result: $(BENCH_VERILATOR_BIN) FORCE
+	@start=$$(date +%s.%N); \
+	$(BENCH_VERILATOR_BIN) +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(@D)/$*.log 2>&1; rc=$$?; \
+	seconds=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN {print e - s}'); \
+	$(call bench_judge,$(@D)/$*.log,$* verilator,$@)
+
+$(BENCH_BUILD)/poppy/%.result: $(BENCH_BUILD)/files.f FORCE
+	@mkdir -p $(@D)
+	@start=$$(date +%s.%N); \
+	$(POPPY) sim -f $(BENCH_BUILD)/files.f --top chest_tb --seed $(BENCH_SEED) \
+	  +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(@D)/$*.log 2>&1; rc=$$?; \
+	seconds=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN {print e - s}'); \
+	$(call bench_judge,$(@D)/$*.log,$* poppy,$@)
+
+# Four-state check of the control outputs, and the reset runs from random start states
+bench-xcheck: $(BENCH_BUILD)/files.f
+	BENCH_BUILD=$(BENCH_BUILD) tools/xcheck.sh
+
+bench-reset-random: $(BENCH_BUILD)/files.f
+	BENCH_BUILD=$(BENCH_BUILD) tools/reset_random.sh
+
+FORCE:
