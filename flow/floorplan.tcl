@@ -1,0 +1,155 @@
+# Floorplan of the L-shaped block: macros, pins, knot region, taps, power grid, scan flops
+source flow/setup.tcl
+source flow/outline.tcl
+source flow/scan.tcl
+source flow/report.tcl
+
+set out $::env(FLOW_OUT)
+
+read_kit ss
+read_verilog $::env(SYNTH_NETLIST)
+link_design chest
+read_constraints $::env(FLOW_SDC)
+check_constraints $out/floorplan_check_setup.txt
+report_cell_mix $out/synth_cells.txt
+
+# Die and core
+set x1 $die_width
+set y1 $die_height
+set die [list 0 0 $x1 0 $x1 $corner_y $corner_x $corner_y $corner_x $y1 0 $y1]
+set m $core_margin
+set core [list $m $m [expr {$x1 - $m}] $m [expr {$x1 - $m}] [expr {$corner_y - $m}] \
+  [expr {$corner_x - $m}] [expr {$corner_y - $m}] [expr {$corner_x - $m}] [expr {$y1 - $m}] $m [expr {$y1 - $m}]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_wires
+
+# Knot box
+set knot_x1 [expr {$corner_x - $knot_gap}]
+set knot_y1 [expr {$corner_y - $knot_gap}]
+set knot_x0 [expr {$knot_x1 - $knot_width}]
+set knot_y0 [expr {$knot_y1 - $knot_height}]
+
+# Macros, found by instance name; each faces its pins (the west edge in R0)
+# towards the logic that reads it
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+proc macro_named {pattern} {
+  global macros
+  set found [lsearch -all -inline -glob $macros $pattern]
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $pattern"
+  }
+  return [lindex $found 0]
+}
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+set floor_y [expr {$m + $macro_halo}]
+set top_y [expr {$y1 - $m - $macro_halo}]
+set east_x [expr {$x1 - $m - $macro_halo}]
+set away [expr {$pin_channel + $macro_halo}]
+
+# Transpose banks: two columns flanking the knot, pins facing it
+lassign [macro_size [macro_named u_tpose.u_bank0*]] bank_w bank_h
+set west_bank_x [expr {$knot_x0 - $away - $bank_w}]
+set east_bank_x [expr {$knot_x1 + $away}]
+set upper_bank_y [expr {$floor_y + $bank_h + 2 * $macro_halo}]
+place_macro -macro_name [macro_named u_tpose.u_bank0*] -location [list $west_bank_x $upper_bank_y] -orientation MY
+place_macro -macro_name [macro_named u_tpose.u_bank1*] -location [list $west_bank_x $floor_y] -orientation MY
+place_macro -macro_name [macro_named u_tpose.u_bank2*] -location [list $east_bank_x $upper_bank_y] -orientation R0
+place_macro -macro_name [macro_named u_tpose.u_bank3*] -location [list $east_bank_x $floor_y] -orientation R0
+
+# PDP RAM: north of the knot's east end, pins facing the PDP unit to its west
+lassign [macro_size [macro_named u_pdp.*]] pdp_w pdp_h
+place_macro -macro_name [macro_named u_pdp.*] -location [list [expr {$knot_x1 - $pdp_w}] [expr {$knot_y1 + $away}]] -orientation R0
+
+# Hold RAMs at the far ends of the arms, pins facing the interpolation logic
+# between them and the notch
+lassign [macro_size [macro_named u_interp.u_hold1*]] hold_w hold_h
+place_macro -macro_name [macro_named u_interp.u_hold1*] -location [list $floor_y [expr {$top_y - $hold_h}]] -orientation MY
+place_macro -macro_name [macro_named u_interp.u_hold0*] -location [list [expr {$east_x - $hold_w}] $floor_y] -orientation R0
+
+foreach name $macros {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Rows cut around the macros, and taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Knot region: the registers and clock gates of its units stay inside (after
+# flat synthesis only they keep their unit's name, and their logic follows).
+# The placer's target density holds the region to the knot's density, since
+# the legalizer takes a partial blockage for a full one.
+set region [odb::dbRegion_create $block knot]
+odb::dbBox_create $region [ord::microns_to_dbu $knot_x0] [ord::microns_to_dbu $knot_y0] \
+  [ord::microns_to_dbu $knot_x1] [ord::microns_to_dbu $knot_y1]
+set group [odb::dbGroup_create $region knot]
+set knot_area 0
+foreach inst [$block getInsts] {
+  foreach pattern $knot_units {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      set knot_area [expr {$knot_area + [cell_area $inst]}]
+      break
+    }
+  }
+}
+set knot_fill [expr {100.0 * $knot_area / ($knot_width * $knot_height)}]
+puts [format "knot: %d cells, %.0f um2, %.1f%% of its region" [llength [$group getInsts]] $knot_area $knot_fill]
+if {$knot_fill > $knot_density} {
+  error "floorplan: the knot's cells need more than $knot_density% of its region"
+}
+
+# Pins: pilots on the west edge beside the ingress; AHB, clocks, resets and
+# scan on the south edge; estimates on both notch edges near the inner corner
+set_io_pin_constraint -pin_names {pil_*} -region left:[format %.2f-%.2f $knot_y0 $knot_y1]
+set_io_pin_constraint -pin_names {ahb_*} -region bottom:[format %.2f-%.2f $knot_x0 $knot_x1]
+set_io_pin_constraint -pin_names {clk hclk rst_n hrst_n} -region bottom:[format %.2f-%.2f $knot_x1 [expr {$knot_x1 + 15}]]
+set_io_pin_constraint -pin_names {scan_*} -region bottom:[format %.2f-%.2f [expr {$knot_x1 + 15}] [expr {$x1 - 20}]]
+
+# Estimate pins by hand on the notch edges, one every 17 tracks: stream 1 on
+# the west edge (M4), stream 0 and the handshake on the south edge (M5)
+set step [expr {17 * 0.048}]
+set half_pin 0.042
+set along [expr {$corner_y + $est_start}]
+for {set bit 127} {$bit >= 64} {incr bit -1} {
+  set track [expr {round(($along - 0.012) / 0.048) * 0.048 + 0.012}]
+  place_pin -pin_name "est_data\[$bit\]" -layer M4 -location [list [expr {$corner_x - $half_pin}] $track]
+  set along [expr {$along + $step}]
+}
+set along [expr {$corner_x + $est_start}]
+set south_pins {est_valid est_ready est_last}
+for {set bit 63} {$bit >= 0} {incr bit -1} {
+  lappend south_pins "est_data\[$bit\]"
+}
+foreach name $south_pins {
+  set track [expr {round(($along - 0.012) / 0.048) * 0.048 + 0.012}]
+  place_pin -pin_name $name -layer M5 -location [list $track [expr {$corner_y - $half_pin}]]
+  set along [expr {$along + $step}]
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude top:* -exclude right:*
+
+# Scan flops in place of the plain ones, and every clock gate open in shift
+scan_swap
+scan_gates
+
+source flow/pdn.tcl
+
+# Checks: macros legal, supplies connected
+check_macros
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+report_cell_mix $out/floorplan_cells.txt
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

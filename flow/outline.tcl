@@ -1,0 +1,42 @@
+# Outline and floorplan figures of the block, in um
+
+# Die: an L, its bounding box less the northeast quarter (the notch)
+set die_width 197.0
+set die_height 197.0
+set notch_width [expr {$die_width / 2}]
+set notch_height [expr {$die_height / 2}]
+set core_margin 1.08
+
+# Inner corner of the L
+set corner_x [expr {$die_width - $notch_width}]
+set corner_y [expr {$die_height - $notch_height}]
+
+# Knot of register file, lanes and sequencer, its northeast corner short of
+# the inner corner so that wires pass it on all sides
+set knot_gap 15.0
+set knot_width 46.0
+set knot_height 66.0
+set knot_density 65
+set knot_units {u_rf.* u_lane* g_lane* u_seq.*}
+
+# Placement target density, which caps the knot's local density too
+set place_density 0.65
+
+# Macros: halo of rows cut away, and the channel between a macro's pins and
+# the logic it serves
+set macro_halo 2.0
+set pin_channel 2.0
+
+# Estimate pins on both notch edges, from this far off the inner corner
+set est_start 3.0
+set est_reach 60.0
+
+# Chip grid on M8 and M9: one VDD and one VSS strap every pitch
+set chip_grid_pitch 25.0
+set chip_grid_width 1.6
+
+# Supply feed points for the drop analysis: M9, every 50 um on each rail
+set feed_pitch 50.0
+
+# Target utilization over the L: cells, taps and macros over the core
+set target_utilization 52
