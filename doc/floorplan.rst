@@ -1,0 +1,144 @@
+Floorplan and power grid
+========================
+
+The block is an L: a square bounding box with its northeast quarter cut away,
+because the equalizer's SRAMs fill that notch and abut the uplink spine. The
+pilots come in on the west edge, the estimates leave through the two notch
+edges, and AHB, clocks, resets and scan sit on the south edge. All figures
+below are in um and come from ``flow/outline.tcl``, which the floorplan script
+and the floorplan check both read.
+
+Outline
+-------
+
+The die is a polygon of six corners, so rows, taps and the power grid exist
+only over the L and nothing can be placed in the notch. The core keeps 1.08 um
+(four rows) from every die edge, the two inner edges included.
+
+With a bounding box of side ``B`` and core margin ``m``, the core of the L is
+
+``A = (B - 2m)(B/2 - 2m) + (B/2 - 2m) B/2``
+
+We size ``B`` so that the placed cells, taps and macros cover 52% of ``A``.
+The macros alone take 7,342 um2 (five 256x32 RAMs of 351 um2 and two 256x256
+RAMs of 2,793 um2). The first placement of the whole block holds 7,379 um2
+of standard cells and taps, 14,721 um2 with the macros, so
+
+``A`` = 14,721 / 0.52 = 28,310 um2, which ``B`` = 197 meets (``A`` = 28,260 um2,
+52.1% full).
+
+The first trial of 185 um was sized before the sequencer existed and came
+out 59% full. The outline is fixed from the first full synthesis of the block
+and is not changed after RTL freeze.
+
+Macros
+------
+
+Every macro has its pins on its west edge (M4) in R0, so it is placed either
+in R0 (pins facing west) or mirrored in MY (pins facing east), never rotated.
+Each faces the logic that reads it, and keeps a halo of 2 um in which the rows
+are cut away. The script finds each macro by its instance name and derives
+its place from the outline and the knot.
+
+================================== ====== =====================================================
+Instance                           Orient Place
+================================== ====== =====================================================
+``u_tpose.u_bank0``, ``u_bank1``   MY     column west of the knot, 4 um off it, bank0 on top
+``u_tpose.u_bank2``, ``u_bank3``   R0     column east of the knot, 4 um off it, bank2 on top
+``u_pdp.u_ram``                    R0     north of the knot's east end, pins towards the PDP unit
+``u_interp.u_hold1``               MY     far end of the north arm, pins towards the notch
+``u_interp.u_hold0``               R0     far end of the east arm, pins towards the notch
+================================== ====== =====================================================
+
+Each hold RAM reads out a 256-bit word, so its interpolation slice sits
+between the RAM and the nearest notch edge, and that word never crosses the
+knot. The 4 um between a bank and the knot is the halo plus a 2 um channel
+for the pins' wires.
+
+Knot
+----
+
+The register file, the lanes and the sequencer form the knot, the block's
+densest logic. It sits in the elbow of the L with its northeast corner 15 um
+short of the inner corner, so that wires can pass it on all four sides, and it
+spans 46 by 66 um, so at 197 um it lies between x 37.5 and 83.5 and y 17.5
+and 83.5. A placement region holds the knot's registers and clock
+gates, which are the only cells that keep their unit's name after flat
+synthesis; their logic follows them. The placer's target density of 0.65 caps
+the local density there. A partial placement blockage would say the same more
+directly, but the legalizer takes it for a full one.
+
+Pins
+----
+
+================================================================ ========================= ======
+Ports                                                            Edge                      Layer
+================================================================ ========================= ======
+``pil_*``                                                        west, level with the knot M4
+``est_data[127:64]``                                             notch west edge           M4
+``est_valid``, ``est_ready``, ``est_last``, ``est_data[63:0]``   notch south edge          M5
+``ahb_*``                                                        south, below the knot     M5
+``clk``, ``hclk``, ``rst_n``, ``hrst_n``                         south, just east of knot  M5
+``scan_*``                                                       south, east arm           M5
+``VDD``, ``VSS``                                                 chip grid straps          M8, M9
+================================================================ ========================= ======
+
+The router's pin placer knows only the bounding box's four edges, so the
+estimate pins are placed by the script, one every 17 tracks (0.816 um) from
+3 um off the inner corner, which keeps all of them within 60 um of it.
+Stream 1 leaves on the notch's west edge beside the north arm's
+interpolation slice, and stream 0 with the handshake on its south edge
+beside the east arm's. No pin is placed on the north or east edge.
+
+Power grid
+----------
+
+=========== ========= ======== ========================================
+Layer       Width     Pitch    Role
+=========== ========= ======== ========================================
+M1, M2      0.018     0.54     rails along the rows
+M5          0.12      5.4      straps, joined to the rails and macros
+M6          0.288     5.4      straps
+M7          0.544     10.8     straps
+M8, M9      1.6       25       chip grid, the block's supply pins
+=========== ========= ======== ========================================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 one of 0.114 um, because the default arrays break the V6 spacing rule
+and the GDS check. The macros' supply pins are M4 stripes, which the M5 straps
+cross and join. The chip's grid runs on M8 and M9 at a pitch of 25 um per
+rail pair (our choice, as the requirements give none), and its straps over the
+L are the block's ``VDD`` and ``VSS`` pins.
+
+For the static drop analysis the chip feeds the grid from bumps, which stand
+as points on the M9 straps every 50 um in x and y for each rail, within the L.
+``make feed-points`` writes them, for the sign-off configuration's
+``[power]`` sources.
+
+Scan
+----
+
+After the floorplan every flop becomes its scan twin (``DFFHQNx*`` to
+``SDFHx*``, same name and group), and every clock gate that synthesis inferred
+gets ``scan_en`` on its test enable, which synthesis ties low. After the first
+global placement the flops are stitched into sixteen chains: chains 0 to 14
+over the ``clk`` flops and chain 15 over the ``hclk`` flops, each taking a
+stretch of a Hilbert curve over the die, so neighbours in a chain are
+neighbours on the die. The ``clk`` chains differ in length by one flop at
+most. A chain never ends on a synchronizer's first stage (a flop fed straight
+from ``rst_n``, ``hrst_n`` or the other clock), and the tie cells that drove
+the scan outputs in the RTL are removed. ``build/chest/scan_chains.txt``
+lists each chain's clock, length and end flops. ``scan_en`` gets a buffer tree
+of its own from the repair step.
+
+Checks
+------
+
+``make check-floorplan`` runs ``tests/check_floorplan.py`` on the placed DEF:
+utilization over the L (52% within 3 points), nothing in the notch or in a
+halo, the knot's local density, pin sides by interface, macro orientations
+and the side of their logic, the SLVT share (at most 32% of cells), the
+sixteen chains with their clocks, lengths and ends, the scan enable of every
+flop and clock gate, and the layers (signals up to M7, supply pins on M8 and
+M9). ``make check-floorplan-bad`` shows that it fails on the deliberate bad
+inputs of ``tests/cases/floorplan_bad.json``.
