@@ -29,16 +29,17 @@ Plan review
        taps enter the inverse shifted left by ``e`` (0 to 8), and the unload
        shifts the estimates left by ``8 - e`` with saturation.
      - model accuracy script at three input levels; bench run ``levels``
-     - open
+       (full scale, -66 and -84 dBFS)
+     - pass
    * - R2
      - Pilots sent stream by stream fill the banks with one stream while the
        PDP waits for the other, and ``pil_ready`` falls for good.
      - high
      - A pilot beat carries the same subcarrier of both streams (interface,
        pilot stream).
-     - bench run ``backpressure`` (long ``est_ready`` low, pilots always
-       valid)
-     - open
+     - bench run ``backpressure`` (``est_ready`` low for 30,000 cycles,
+       pilots always valid)
+     - pass
    * - R3
      - Ingress of slot n+1 overlaps the tail of slot n, so one
        configuration copy gives one of them the wrong parameters.
@@ -46,7 +47,7 @@ Plan review
      - The core keeps a *next* copy and the copy in force, switched at the
        first beat of a slot. With case S4 below, slots no longer overlap.
      - bench run ``config``
-     - open
+     - pass
    * - R4
      - After one commit the toggles are all 1. A lone ``hrst_n`` pulse
        returns the request toggle to 0, and the core snapshots defaults that
@@ -55,8 +56,9 @@ Plan review
      - Each reset is synchronized into both domains. Both ends of both
        handshakes are cleared while either reset is seen, and the edge
        detector starts from the cleared state.
-     - fabric unit test; bench run ``resets``
-     - open
+     - fabric unit test; bench runs ``reset_core``, ``reset_fabric``,
+       ``reset_both``, also from random start states
+     - pass
    * - R5
      - ``pil_ready`` stays high for edges after ``rst_n`` falls, and an AHB
        write in the first cycle after ``hrst_n`` rises completes OKAY but is
@@ -66,16 +68,19 @@ Plan review
        are gated by the synchronized reset. The AHB slave captures an address
        phase taken after the pin rises and holds its data phase with wait
        states until the logic is out of reset.
-     - bench run ``resets``; fabric unit test
-     - open
+     - bench runs ``reset_core``, ``reset_fabric``, ``reset_both``;
+       fabric unit test
+     - pass
    * - R6
      - First-stage reads of a new group take all four banks in the cycles
        when the previous group's last-stage results are written.
      - high
-     - See the specification's transpose-bank section for the boundary
-       handling; the schedule model enforces one access a bank a cycle.
-     - schedule model test; RTL bank-conflict assertion in every bench run
-     - open
+     - In-order issue with a bank reservation six cycles ahead, and lanes
+       started a fraction of a DFT apart so that their bank classes never
+       meet (specification, microarchitecture).
+     - schedule model test; RTL bank-conflict assertion in every run of the
+       four-state simulator
+     - pass
    * - R7
      - The skewed bank map puts first-stage pairs in one bank, halving the
        first stage's rate.
@@ -83,14 +88,15 @@ Plan review
      - Bank map defined on the access sets of the schedule, ingress, PDP and
        unload, checked by the schedule model.
      - schedule model test; RTL assertion
-     - open
+     - pass
    * - R8
      - Two interleaved 16-point DFTs reach a read-back distance of seven at
        best, so a lane with spare stages would read stale operands.
      - medium
-     - Lane fixed at six cycles from read to write, re-read from seven.
+     - Lane fixed at six cycles from read to write, re-read from seven; a
+       scoreboard holds each entry until it is readable.
      - schedule model; RTL read-back assertion
-     - open
+     - pass
    * - R9
      - With a 32-entry RF, three lanes reach about two butterflies a cycle
        and miss their bound.
@@ -98,23 +104,25 @@ Plan review
      - RF entries scale as ``16 * LANES``. A lane count is eligible only if
        the schedule model meets its bound.
      - schedule model figures for one, two and three lanes
-     - open
+       (``runs/lanes.rst``): three lanes are not eligible
+     - pass
    * - R10
      - Interpolation one segment behind with ingress ahead needs three
        segments in the banks.
      - medium
      - Second-symbol estimates are staged in the hold RAM's spare words, and
        the banks hold only the segment in work and the one arriving.
-     - bench run ``workload`` slot cycles
-     - open
+     - bench run ``workload`` slot cycles (59,908)
+     - pass
    * - R11
      - ``w1 h1 + w2 h2`` costs eight products for two outputs, and in the
        form ``h1 + a(h2 - h1)`` a 16-bit difference saturates.
      - high
      - Interpolation as ``h1 + a(h2 - h1)`` with a 17-bit difference, 17 by
        16 multipliers and Q2.14 weights.
-     - model test with opposite full-scale estimates; lane unit test
-     - open
+     - model test with opposite full-scale estimates; lane unit test; bench
+       run ``doppler``
+     - pass
 
 Second review
 -------------
@@ -137,7 +145,7 @@ Second review
      - The valid flop's input is gated by the ``hrst_n`` pin, so it is 0
        throughout the reset; address and control stay uncleared.
      - fabric unit test from random start states
-     - open
+     - pass
    * - S2
      - Staging 42-PRB segments of the second symbol needs 64 spare words, and
        the hold RAM has 58.
@@ -145,15 +153,15 @@ Second review
      - Segments of 40, 36, 40, 36, 40, 36 and 36 PRBs, 30 or 27 words each;
        two staged segments need at most 57.
      - model segment-plan test; bench run ``workload``
-     - open
+     - pass
    * - S3
      - A commit written in the cycles after a lone ``rst_n`` pulse, while the
        fabric end is still held clear, is answered OKAY and lost.
      - high
      - The commit stays pending while the fabric end is held clear and is
        sent when the clear ends.
-     - fabric unit test
-     - open
+     - fabric unit test; bench run ``reset_core``
+     - pass
    * - S4
      - The measured second slot includes the first slot's tail and exceeds
        65,000 cycles.
@@ -161,11 +169,50 @@ Second review
      - ``pil_ready`` stays low for a new slot until the previous slot's last
        estimate beat has been taken.
      - bench run ``workload`` slot cycles
-     - open
+     - pass
    * - S5
      - Rounding the product before adding ``h1`` decides ties on the wrong
        value (``h1 = 1``, ``h2 = 8193``, weight 5461 gives 2731, not 2732).
      - medium
      - Every lane operation rounds its exact result once.
      - model test; lane unit test with that case
+     - pass
+
+Own findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+     - Result
+   * - F1
+     - With the specified forward transform a path of positive delay lands at
+       the top of the tap range, so a window of taps 0 to ``WIN_POST - 1``
+       cut the channel away (2.9 dB against the true channel).
+     - high
+     - The window covers taps up to ``WIN_PRE`` and from
+       ``257 - WIN_POST`` on.
+     - model accuracy script; PDP unit test
+     - pass
+   * - F2
+     - Class-2 weights reach 2.5 (symbol 13 with DMRS symbols 3 and 7),
+       which Q2.14 cannot hold.
+     - medium
+     - The weight stays exact and the lane takes
+       ``h2 + (1 - a)(h1 - h2)`` for weights above 32767.
+     - twiddle and interpolation unit tests; bench run ``doppler``
+     - pass
+   * - F3
+     - The schedule takes no operand through the register file's C read
+       ports or L write port, so six read and five write ports cannot be
+       built as the requirements name them.
+     - medium
+     - None yet: the ports are tied off and synthesis removes them.
+     - none
      - open

@@ -71,3 +71,12 @@ checks in both modes.
 
 Not checked here: the clock tree, hold with real clocks, routing, and
 anything that needs extracted parasitics.
+
+Repeat
+------
+
+``make check`` in a clean clone of commit f2440f3 ran the same flow and gave
+the same figures: worst setup slack +35.4 ps, hold with ideal clocks
++0.28 ps, 47,336 placed cells, the floorplan check 18 of 18, the placed
+netlist equivalent to the RTL, and the early sign-off run passing placement,
+sdc, constrained and exceptions in both modes.

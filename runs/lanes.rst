@@ -1,0 +1,32 @@
+Lane count
+==========
+
+The lane count is the block's main area lever, and the requirements accept
+one to three after trial synthesis. We keep two.
+
+Eligibility comes from the schedule model (``model/schedule.py``, figures in
+``schedule_model.csv``), which replays the sequencer's issue logic cycle by
+cycle over a full-band slot:
+
+======= ============== ========= ==========
+Lanes   Slot (cycles)  Bound     Eligible
+======= ============== ========= ==========
+1       93,451         130,000   yes
+2       59,935         65,000    yes
+3       52,039         43,333    no
+======= ============== ========= ==========
+
+Three lanes miss by 8,700 cycles. Interpolation is held to one beat a cycle
+by the estimate bus, and with PDP and unload it takes about 26,700 cycles
+whatever the lanes do, so the third lane cannot pay for itself while the
+phases of a segment run one after another.
+
+Size. The first placement of the whole block at two lanes (``place-1.rst``)
+holds 47,336 cells and 3,990 taps. One lane would remove one lane (about
+5,900 cells in the lane's own trial synthesis) and half of the register file's
+entries and ports, which by our estimate leaves the block near 37,000 cells
+(not synthesized). Two lanes are
+therefore both eligible and nearest the planned 50,000 cells.
+
+The testbench's workload measures 59,908 cycles for the second slot at two
+lanes, so ``slot_cycles * lanes`` is 119,816 against the locked 130,000.

@@ -1,0 +1,100 @@
+# Coalinga-CHEST
+
+CHEST is the uplink DMRS channel estimator of a 5G base-station baseband SoC.
+One block serves two receive streams of a 400 MHz FR2 carrier (264 PRBs at
+120 kHz). It descrambles the comb-2 pilots of two DMRS symbols into
+least-squares estimates, cleans them in the delay domain with a 256-point
+four-step transform and a power-delay-profile window, and interpolates an
+estimate for every subcarrier of the twelve data symbols of each slot. It is
+one flat hardened block on ASAP7 at 1.125 GHz, with seven SRAM macros, in an
+L-shaped outline whose notch holds the equalizer's SRAMs.
+
+![Placed block](runs/place-1-placed.png)
+
+The picture is the placement density of run `place-1`: the two hold RAMs at
+the far ends of the arms, the four transpose banks flanking the register file
+and lanes in the elbow, the PDP RAM north of them, and the notch at the
+northeast.
+
+## Status
+
+The RTL, the testbench and the flow through global placement are complete at
+full size. The block is **not signed off**: it has no clock tree, routing or
+GDS yet, so every layout, timing and deck check of the sign-off is still to
+run.
+
+| Target | Limit | Measured | Source |
+| --- | --- | --- | --- |
+| Slot cycles x lanes, full band | at most 130,000 | 59,908 x 2 = 119,816 | sign-off bench in `make check`, commit f2440f3 |
+| Lane count | 1 to 3 | 2 | `runs/lanes.rst` |
+| Core clock setup at SS, 889 ps, OCV | slack >= 0 | +35.4 ps after placement, ideal clocks | `place-1`, reproduced by `make check` on commit f2440f3 |
+| Hold at SS and FF | slack >= 0 | not measured (no clock tree) | open |
+| Utilization over the L core | 52% at the start | 52.1% (197 um outline) | `place-1` |
+| SLVT share of cells | at most 32% | 5.9% after placement | `place-1` |
+| Hold buffers | under 8% of cell area | not measured | open |
+| Static IR drop per rail | at most 3% | not measured | open |
+| Placed cells | about 50,000 (estimate) | 47,336 and 3,990 taps | `place-1` |
+| Coverage, mutants | sign-off's bars | pass (5 survivors) | sign-off function run in `make check`, commit f2440f3 |
+| Placed netlist against RTL | equivalent | equivalent | `place-1` |
+| Constraints, taps (early sign-off) | pass | pass in both modes | `place-1` |
+| DRC, LVS, antennas, extracted timing, power | pass | not run | open |
+
+The run names refer to records in `runs/`, and `runs/runs.csv` holds the
+table of runs.
+
+What is closed: the specification and interface, the reference model and its
+accuracy check, the full RTL at two lanes, the testbench (eleven runs, both
+simulators), unit tests, the four-state and random-start reset runs, the
+constraints for both modes, synthesis, the L-shaped floorplan with its power
+grid, scan insertion and stitching, global placement, the equivalence check
+of the placed netlist and the floorplan check.
+
+What is open, besides the layout and sign-off work above:
+
+- The register file's C read ports and L write port are tied off, because the
+  schedule takes twiddles from the twiddle table and first-stage operands
+  straight from the banks. The gates therefore hold four read and four write
+  ports, not the six and five that the requirements name.
+- Five mutants survive the testbench (the sign-off's bars still pass).
+- The scan shift simulation through every chain, flat timing and the
+  hand-off views (`make handoff`) do not exist yet.
+- The equivalence check leaves the interpolation unit's out-of-range FIFO
+  reads free (`tools/logs/equivalence-trial.rst`).
+
+## Using the repository
+
+The test command, which CI runs, is
+
+    make check
+
+It runs the model's tests and accuracy check, the unit tests, the testbench
+under both simulators with the four-state and random-start reset runs, the
+sign-off's lock, design, bench, coverage and mutant checks, and the flow
+through global placement with the floorplan check, the equivalence check and
+the early sign-off run. It takes about 25 minutes on 15 cores.
+
+The flow's stages are `make synth`, `make floorplan` and `make place`; each
+saves its database under `build/chest/` and is redone only when the content
+of its inputs changes. `build/` may be a link to a cache folder.
+
+The project needs the installed sign-off command `signoff` (configured in
+`signoff/chest.toml` with the locked `signoff/chest.limits.toml`), the
+synthesis, place-and-route, simulation and equivalence tools described in
+[tools/README.rst](tools/README.rst), Verilator, OpenROAD, KLayout, the
+ASAP7 kit in `$FLOW_HOME/platforms/asap7`, and Python 3 with numpy and
+pytest (`.ci/run` installs the Python packages).
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `doc/` | specification, interface, unit connections, floorplan, integration notes, design review |
+| `rtl/` | the block's SystemVerilog, one module per file |
+| `tb/` | the top-level testbench |
+| `model/` | bit-exact model, floating-point reference, schedule model |
+| `tests/` | unit testbenches, cases, SRAM simulation models, floorplan check |
+| `constraints/` | the SDC for modes `func` and `shift` |
+| `flow/` | floorplan, power grid, scan, placement scripts and the flow's make file |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `signoff/` | sign-off configuration and locked limits |
+| `runs/` | the table of runs and a record of each run that decided something |
