@@ -1106,6 +1106,7 @@ module chest_tb;
   // Fabric reset alone
   task automatic test_reset_fabric();
     int record;
+    int other;
     int seq;
     real time_ns;
 
@@ -1171,6 +1172,20 @@ module chest_tb;
         check_status("after the transfer sweep");
       end
     end
+
+    // A fabric reset that falls just before the hclk edge that starts a commit
+    // drops it, so the slot runs under the copy committed before. That first
+    // commit leaves the toggle request high, the other phase from the sweep's.
+    record = take_record();
+    configure(record);
+    commit_wait();
+    other = take_record();
+    configure(other, 0);
+    bus.write(REG_COMMIT, 32'h1);
+    reset_at(bus.end_time_ns[0] + HCLK_PS / 1000.0 - 0.45, 0, 1);
+    settle();
+    bus.check_read(REG_COMMIT, 32'h0, "after a fabric reset before the commit started");
+    play(record, "slot under the copy before the dropped commit");
   endtask
 
   // Both resets together

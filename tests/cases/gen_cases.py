@@ -187,6 +187,8 @@ def run_levels():
         slot(nprb_div4=10, pilots=channel(605, max_delay=12.0, level=-84.0, snr=None)),
         slot(nprb_div4=1, pilots=fill(0)),
         slot(nprb_div4=11, pilots=noise(607, 20000.0)),
+        # a wide band near full scale, with the largest Doppler sums of any run
+        slot(nprb_div4=20, classes=(0, 0), pilots=constant([[32767, -32768], [31000, -31000]])),
     ]
 
 
@@ -227,7 +229,10 @@ def run_reset_core():
 
 
 def run_reset_fabric():
-    return [small(after_reset=number == 0) for number in range(19)]
+    records = [small(after_reset=number == 0) for number in range(19)]
+    # a commit that a fabric reset drops, and the one in force before it
+    records += [small(), slot(config_only=True, **dict(SMALL, n_id=0x15A))]
+    return records
 
 
 def run_reset_both():
