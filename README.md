@@ -34,7 +34,7 @@ run.
 | Hold buffers | under 8% of cell area | not measured | open |
 | Static IR drop per rail | at most 3% | not measured | open |
 | Placed cells | about 50,000 (estimate) | 47,336 and 3,990 taps | `place-1` |
-| Coverage, mutants | sign-off's bars | pass (5 survivors) | sign-off function run in `make check`, commit f2440f3 |
+| Coverage, mutants | sign-off's bars | pass; 3 survivors that change no port | `runs/mutants-1.rst`, commit 18ef849 |
 | Placed netlist against RTL | equivalent | equivalent | `place-1` |
 | Constraints, taps (early sign-off) | pass | pass in both modes | `place-1` |
 | DRC, LVS, antennas, extracted timing, power | pass | not run | open |
@@ -55,7 +55,7 @@ What is open, besides the layout and sign-off work above:
   schedule takes twiddles from the twiddle table and first-stage operands
   straight from the banks. The gates therefore hold four read and four write
   ports, not the six and five that the requirements name.
-- Five mutants survive the testbench (the sign-off's bars still pass).
+- Three mutants survive; each changes no port (`runs/mutants-1.rst`).
 - The scan shift simulation through every chain, flat timing and the
   hand-off views (`make handoff`) do not exist yet.
 - The equivalence check leaves the interpolation unit's out-of-range FIFO
