@@ -4,10 +4,10 @@ include flow/flow.mk
 
 SIGNOFF_JOBS ?= 4
 
-.PHONY: check check-model check-units check-bench check-function
+.PHONY: check check-model check-units check-bench check-function check-scan
 
 # The README's test command, and what CI runs
-check: check-model check-units check-bench check-function ci-flow
+check: check-model check-units check-bench check-function ci-flow check-scan
 
 check-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -28,3 +28,8 @@ check-bench:
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# Shift through every chain of the placed netlist, and the bad copies that
+# must fail
+check-scan: place
+	$(MAKE) -f tools/scan.mk scan-shift scan-shift-bad
