@@ -47,7 +47,8 @@ accuracy check, the full RTL at two lanes, the testbench (eleven runs, both
 simulators), unit tests, the four-state and random-start reset runs, the
 constraints for both modes, synthesis, the L-shaped floorplan with its power
 grid, scan insertion and stitching, global placement, the equivalence check
-of the placed netlist and the floorplan check.
+of the placed netlist, the floorplan check, and a shift through all sixteen
+chains of the placed netlist in both simulators.
 
 What is open, besides the layout and sign-off work above:
 
@@ -56,8 +57,8 @@ What is open, besides the layout and sign-off work above:
   straight from the banks. The gates therefore hold four read and four write
   ports, not the six and five that the requirements name.
 - Three mutants survive; each changes no port (`runs/mutants-1.rst`).
-- The scan shift simulation through every chain, flat timing and the
-  hand-off views (`make handoff`) do not exist yet.
+- Flat timing across levels does not apply to a flat block; the hand-off
+  views (`make handoff`) do not exist yet.
 - The equivalence check leaves the interpolation unit's out-of-range FIFO
   reads free (`tools/logs/equivalence-trial.rst`).
 
@@ -71,7 +72,8 @@ It runs the model's tests and accuracy check, the unit tests, the testbench
 under both simulators with the four-state and random-start reset runs, the
 sign-off's lock, design, bench, coverage and mutant checks, and the flow
 through global placement with the floorplan check, the equivalence check and
-the early sign-off run. It takes about 25 minutes on 15 cores.
+the early sign-off run, and the scan shift through every chain. It takes
+about 25 minutes on 15 cores.
 
 The flow's stages are `make synth`, `make floorplan` and `make place`; each
 saves its database under `build/chest/` and is redone only when the content
