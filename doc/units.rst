@@ -4,7 +4,8 @@ Units and their connections
 This page fixes the signals between the units inside ``chest``. Every unit
 runs on ``clk`` except ``chest_ahb`` and the fabric half of ``chest_cdc``. All
 core units take ``rst`` (active high, synchronous, from ``chest_cdc``), which
-is the core's synchronized reset or the fabric reset seen in the core. ``cfg``
+is the core's synchronized reset alone, since the core keeps running through a
+fabric reset. ``cfg``
 is the configuration in force (``chest_pkg::cfg_t``, clamped), stable for a
 whole slot. Valid/ready pairs transfer at an edge where both are high.
 
