@@ -59,14 +59,19 @@ Knot
 ----
 
 The register file, the lanes and the sequencer form the knot, the block's
-densest logic. It sits in the elbow of the L with its northeast corner 15 um
-short of the inner corner, so that wires can pass it on all four sides, and it
-spans 46 by 66 um, so at 197 um it lies between x 37.5 and 83.5 and y 17.5
-and 83.5. A placement region holds the knot's registers and clock
-gates, which are the only cells that keep their unit's name after flat
-synthesis; their logic follows them. The placer's target density of 0.65 caps
-the local density there. A partial placement blockage would say the same more
-directly, but the legalizer takes it for a full one.
+densest logic. It belongs in the elbow of the L with its northeast corner
+15 um short of the inner corner, so that wires can pass it on all four sides,
+in a box of 46 by 66 um (x 37.5 to 83.5, y 17.5 to 83.5 at 197 um). The
+transpose banks stand on either side of that box and the PDP RAM north of
+it, so the placer pulls the knot's logic there by its wires to the macros'
+pins.
+
+The first layouts held the knot's registers and clock gates in a placement
+region. A region keeps every other cell out, so the knot's own logic was
+pushed beyond the transpose banks and global routing overflowed over them
+(``runs/route-0.rst``). The region is gone, and the placer's target density
+of 0.65 caps the local density instead. The floorplan check measures the
+density inside the box.
 
 Pins
 ----

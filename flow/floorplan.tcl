@@ -84,29 +84,9 @@ foreach name $macros {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Knot region: the registers and clock gates of its units stay inside (after
-# flat synthesis only they keep their unit's name, and their logic follows).
-# The placer's target density holds the region to the knot's density, since
-# the legalizer takes a partial blockage for a full one.
-set region [odb::dbRegion_create $block knot]
-odb::dbBox_create $region [ord::microns_to_dbu $knot_x0] [ord::microns_to_dbu $knot_y0] \
-  [ord::microns_to_dbu $knot_x1] [ord::microns_to_dbu $knot_y1]
-set group [odb::dbGroup_create $region knot]
-set knot_area 0
-foreach inst [$block getInsts] {
-  foreach pattern $knot_units {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      set knot_area [expr {$knot_area + [cell_area $inst]}]
-      break
-    }
-  }
-}
-set knot_fill [expr {100.0 * $knot_area / ($knot_width * $knot_height)}]
-puts [format "knot: %d cells, %.0f um2, %.1f%% of its region" [llength [$group getInsts]] $knot_area $knot_fill]
-if {$knot_fill > $knot_density} {
-  error "floorplan: the knot's cells need more than $knot_density% of its region"
-}
+# The knot has no placement region. A region keeps every other cell out, so
+# with one the knot's logic was placed beyond the transpose banks, and global
+# routing overflowed over the banks and along the region's edges.
 
 # Pins: pilots on the west edge beside the ingress; AHB, clocks, resets and
 # scan on the south edge; estimates on both notch edges near the inner corner

@@ -1,4 +1,4 @@
-# Implementation flow of the block through global placement, with its checks.
+# Implementation flow of the block from synthesis to GDS, with its checks.
 # Each stage keeps a SHA-256 stamp of its command and inputs, and is redone
 # only when that changes (flow/stage.py).
 
@@ -60,3 +60,56 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/placed.def
 
 ci-flow: synth floorplan place check-floorplan check-floorplan-bad equivalence early
+
+# Layout after global placement: clock tree and repair, routing, ECO, GDS
+.PHONY: cts route eco gds final picture-route picture-congestion equivalence-final
+
+cts: place
+	@$(STAGE) --stamp $(OUT)/cts.sha --log $(OUT)/cts.log \
+	  --outputs $(OUT)/cts.odb $(OUT)/cts.def \
+	  --inputs $(OUT)/place.odb $(SDC) flow/clock.tcl flow/clock_taps.tcl tools/clock_tree.tcl $(FLOW_TCL) -- \
+	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) \
+	  $(PNR_RUN) flow/clock.tcl
+
+route: cts
+	@$(STAGE) --stamp $(OUT)/route.sha --log $(OUT)/route.log \
+	  --outputs $(OUT)/routed.odb $(OUT)/routed.def $(OUT)/routed.v $(OUT)/groute.def \
+	  --inputs $(OUT)/cts.odb $(SDC) flow/route.tcl flow/clock_taps.tcl $(FLOW_TCL) -- \
+	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) \
+	  $(PNR_RUN) flow/route.tcl
+
+eco: route
+	@$(STAGE) --stamp $(OUT)/eco.sha --log $(OUT)/eco.log \
+	  --outputs $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final_eq.v \
+	  --inputs $(OUT)/routed.odb $(SDC) flow/eco.tcl flow/clock_taps.tcl $(FLOW_TCL) -- \
+	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) \
+	  $(PNR_RUN) flow/eco.tcl
+
+gds: eco
+	@$(STAGE) --stamp $(OUT)/gds.sha --log $(OUT)/gds.log \
+	  --outputs $(OUT)/final.gds \
+	  --inputs $(OUT)/final.def flow/gds.sh flow/setup.tcl -- \
+	  bash flow/gds.sh $(OUT)/final.def $(OUT)/final.gds
+
+equivalence-final: eco
+	@$(STAGE) --stamp $(OUT)/equivalence_final.sha --log $(OUT)/equivalence_final.log \
+	  --inputs $(OUT)/final_eq.v $(OUT)/synth/hints $(RTL) $(EQUIV_FILES) flow/setup.tcl -- \
+	  env THREADS=$(THREADS) $(EQUIV_RUN) $(OUT)/final_eq.v $(OUT)/synth/hints $(OUT)/equivalence_final $(RTL)
+
+final: cts route eco gds picture-route picture-congestion equivalence-final
+
+# Pictures of the routed block: the whole die on M6 and M7 (macros, the knot's
+# box and the notch), the inner corner on every layer, and the global route's
+# track use with its overflow
+picture-route: eco
+	@$(STAGE) --stamp $(OUT)/picture_route.sha --log $(OUT)/picture_route.log \
+	  --outputs $(OUT)/routed.png $(OUT)/routed_corner.png \
+	  --inputs $(OUT)/final.def flow/picture_route.tcl flow/setup.tcl flow/outline.tcl -- \
+	  sh -c 'export PICTURE_DEF=$(OUT)/final.def QT_QPA_PLATFORM=offscreen && \
+	    PICTURE_HIDE="M1 M2 M3 M4 M5 V1 V2 V3 V4 V5" PICTURE_PNG=$(OUT)/routed.png PICTURE_WIDTH=600 \
+	      openroad -exit -no_init flow/picture_route.tcl && \
+	    PICTURE_HIDE="" PICTURE_AREA="75 75 120 120" PICTURE_PNG=$(OUT)/routed_corner.png PICTURE_WIDTH=400 \
+	      openroad -exit -no_init flow/picture_route.tcl'
+
+picture-congestion: route
+	python3 flow/congestion_map.py $(OUT)/route.guide $(OUT)/congestion_repaired.rpt $(OUT)/groute.def $(OUT)/congestion.png 600

@@ -17,7 +17,6 @@ set knot_gap 15.0
 set knot_width 46.0
 set knot_height 66.0
 set knot_density 65
-set knot_units {u_rf.* u_lane* g_lane* u_seq.*}
 
 # Placement target density, which caps the knot's local density too
 set place_density 0.65

@@ -8,6 +8,12 @@ synth = "build/chest/synth/synth.v"
 def = "build/chest/final.def"
 gds = "build/chest/final.gds"
 
+# Static drop: M9 feed points every 50 um on each rail, for the chip's bumps
+# (written by flow/feed_points.py, make feed-points)
+[power]
+sources.VDD = [["M9", 19.830, 25.000], ["M9", 69.830, 25.000], ["M9", 119.830, 25.000], ["M9", 169.830, 25.000], ["M9", 19.830, 75.000], ["M9", 69.830, 75.000], ["M9", 119.830, 75.000], ["M9", 169.830, 75.000], ["M9", 19.830, 125.000], ["M9", 69.830, 125.000], ["M9", 19.830, 175.000], ["M9", 69.830, 175.000]]
+sources.VSS = [["M9", 32.330, 25.000], ["M9", 82.330, 25.000], ["M9", 132.330, 25.000], ["M9", 182.330, 25.000], ["M9", 32.330, 75.000], ["M9", 82.330, 75.000], ["M9", 132.330, 75.000], ["M9", 182.330, 75.000], ["M9", 32.330, 125.000], ["M9", 82.330, 125.000], ["M9", 32.330, 175.000], ["M9", 82.330, 175.000]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chest.sdc"]

@@ -1,0 +1,232 @@
+# SRAM clock taps on the register tree, and the clock and stage reports
+
+# Macro clock pins, taken off their nets: {iterm net} for each
+proc detach_sram_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    lappend detached [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+  puts "detach_sram_clocks: [llength $detached] macro clock pins off the tree"
+  return $detached
+}
+
+# Worst late arrival of a rising clock at a pin, in ps
+proc rise_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+# Mean of the late rising arrivals at pins, in ps
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [rise_arrival $pin]}]
+  }
+  expr {$sum / max(1, [llength $pins])}
+}
+
+# Tree nets without a clock gate between them and the root: {net driver_pin}
+# for each, walked down from the root net through buffers
+proc ungated_tree_nets {root} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue [list [$block findNet $root]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      } else {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    lappend found [list $net $driver]
+  }
+  return $found
+}
+
+# Flops whose outputs reach an instance's inputs other than its clock
+proc launching_clock_pins {inst_name} {
+  set inputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
+  set data {}
+  foreach pin $inputs {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend data $pin
+    }
+  }
+  set clock_pins {}
+  foreach start [get_fanin -to $data -flat -startpoints_only] {
+    set name [get_full_name $start]
+    set inst [[ord::get_db_block] findInst [file dirname $name]]
+    if {$inst eq "NULL"} continue
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend clock_pins $name
+    }
+  }
+  return $clock_pins
+}
+
+# Gives each detached SRAM clock pin a buffer of its own beside the pin, and
+# feeds that buffer from the ungated tree net that brings the pin closest to
+# its lead ahead of the mean arrival at the flops that launch its inputs.
+# A shared leaf was tried first: three SRAMs and their wires on one leaf gave
+# that leaf 270 ps of slew.
+proc attach_sram_clocks {detached lead} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set count 0
+  foreach pair $detached {
+    lassign $pair iterm root_net
+    set macro [$iterm getInst]
+    set name [$macro getName]
+
+    # Target arrival
+    set launch [launching_clock_pins $name]
+    set mean [mean_arrival $launch]
+    set target [expr {$mean - $lead}]
+
+    # Buffer just outside the pin's edge of the macro
+    set pin_box [$iterm getBBox]
+    set macro_box [$macro getBBox]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [ord::microns_to_dbu 3.0]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+      set bx [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+    } else {
+      set bx [expr {[$macro_box xMax] + $gap}]
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_sram_$count]
+    $buffer setLocation $bx $py
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set input [$buffer findITerm A]
+    incr count
+
+    # Candidates ranked by the driver's arrival plus a guess at the buffer
+    # and its wire, then tried on the estimated wires; the guess is corrected
+    # by what the first tries measured
+    set ranked {}
+    foreach candidate [ungated_tree_nets [$root_net getName]] {
+      lassign $candidate tree_net driver
+      if {$driver eq ""} continue
+      set box [[$block findInst [file dirname $driver]] getBBox]
+      set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $bx) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]]
+      lappend ranked [list [expr {[rise_arrival $driver] + 20.0 + 0.2 * $distance}] $tree_net $distance]
+    }
+    set best ""
+    set best_miss 1e30
+    set offset 0.0
+    set tried {}
+    foreach round {0 1} {
+      set order [lsort -real -index 0 [lmap candidate $ranked {
+        list [expr {abs([lindex $candidate 0] + $offset - $target)}] {*}$candidate
+      }]]
+      set errors {}
+      set tries 0
+      foreach candidate $order {
+        lassign $candidate rank guess tree_net distance
+        if {$tree_net in $tried} continue
+        lappend tried $tree_net
+        $input connect $tree_net
+        estimate_parasitics -placement
+        set at [rise_arrival $name/clk]
+        $input disconnect
+        lappend errors [expr {$at - $guess}]
+        set miss [expr {abs($at - $target)}]
+        if {$miss < $best_miss} {
+          set best_miss $miss
+          set best [list $tree_net $at $distance]
+        }
+        if {[incr tries] == 8} break
+      }
+      set offset [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+    }
+    lassign $best tree_net at distance
+    $input connect $tree_net
+    lappend ::sram_taps [list $name [$tree_net getName] [llength $launch] $mean $at $distance]
+    puts [format "attach_sram_clocks: %s from %s, %d launching flops at %.1f ps, pin at %.1f ps, tap %.0f um away" \
+      $name [$tree_net getName] [llength $launch] $mean $at $distance]
+  }
+  estimate_parasitics -placement
+}
+
+# Insertion delay and spread of each clock at the registers (latest corner),
+# and the timer's skew between registers on paths at each corner
+proc report_clock_tree {file} {
+  set stream [open $file w]
+  puts $stream [format "%-6s %8s %10s %10s %10s %10s" clock sinks mean_ps min_ps max_ps spread_ps]
+  foreach clock {clk hclk} {
+    set pins [all_registers -clock $clock -clock_pins]
+    set times {}
+    foreach pin $pins {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $stream [format "%-6s %8d %10.1f %10.1f %10.1f %10.1f" $clock [llength $times] \
+      [mean_arrival $pins] $low $high [expr {$high - $low}]]
+  }
+  foreach corner {ss ff} {
+    with_output_to_variable text {
+      report_clock_skew -corner $corner
+    }
+    puts $stream "\nCorner $corner\n$text"
+  }
+  close $stream
+  puts [exec cat $file]
+}
+
+# Each SRAM's clock arrival against the flops that launch its inputs
+proc report_sram_clocks {file} {
+  set stream [open $file w]
+  puts $stream [format "%-34s %10s %10s %8s %8s" macro clock_ps launch_ps lead_ps flops]
+  foreach tap $::sram_taps {
+    set name [lindex $tap 0]
+    set at [rise_arrival $name/clk]
+    set launch [launching_clock_pins $name]
+    set mean [mean_arrival $launch]
+    puts $stream [format "%-34s %10.1f %10.1f %8.1f %8d" $name $at $mean [expr {$mean - $at}] [llength $launch]]
+  }
+  close $stream
+  puts [exec cat $file]
+}
+
+# Area of the hold repair's buffers against all standard cells
+proc report_hold_buffers {} {
+  set hold 0.0
+  set count 0
+  set total 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [cell_area $inst]
+    set total [expr {$total + $area}]
+    if {[string match hold* [$inst getName]]} {
+      incr count
+      set hold [expr {$hold + $area}]
+    }
+  }
+  puts [format "hold buffers: %d cells, %.1f um2, %.2f%% of standard cell area" $count $hold [expr {100.0 * $hold / $total}]]
+}
+
+# Setup and hold at each corner, in the form that flow/run_row.py reads
+proc report_stage_slack {} {
+  foreach corner {ss ff} {
+    puts [format "worst slack max %s %.2f" $corner [worst_slack -max -corner $corner]]
+    puts [format "worst slack min %s %.2f" $corner [worst_slack -min -corner $corner]]
+    puts [format "tns max %s %.2f" $corner [total_negative_slack -max -corner $corner]]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
