@@ -4,3 +4,19 @@ flow-trial-2,2026-12-23,uncommitted,place,27.0,0.0,-2.9,0.097,,46255,14611
 flow-trial-3,2026-12-23,uncommitted,place,23.5,0.0,2.2,0.098,,46521,14573
 place-1,2026-12-23,uncommitted,place,35.4,0.0,0.3,0.097,,47336,14604
 ci-f2440f3,2026-12-23,f2440f3,place,35.4,0.0,0.3,0.097,,47336,14604
+route-0,2026-12-23,uncommitted,cts,12.4,0.0,5.3,,,48877,14804
+route-0,2026-12-23,uncommitted,groute,,,,42141,,48877,14804
+route-trial-A,2026-12-23,uncommitted,cts,10.8,0.0,5.2,12077,,48787,14812
+route-trial-B,2026-12-23,uncommitted,cts,14.2,0.0,5.8,1635,,47172,14673
+route-trial-C,2026-12-23,uncommitted,cts,20.2,0.0,5.2,1505,,47865,14807
+route-trial-D,2026-12-23,uncommitted,cts,10.4,0.0,5.1,91,,47975,14726
+route-trial-E,2026-12-23,uncommitted,cts,12.9,0.0,5.0,3,,47916,14704
+route-1,2026-12-23,uncommitted,cts,11.7,0.0,5.2,,,47987,14728
+route-1,2026-12-23,uncommitted,groute,22.1,0.0,6.4,2,,,
+route-1,2026-12-23,uncommitted,route,28.3,0.0,4.2,,262,,
+route-1,2026-12-23,uncommitted,eco,28.3,0.0,4.2,,262,,
+route-2,2026-12-23,uncommitted,cts,12.6,0.0,6.0,,,47961,14728
+route-2,2026-12-23,uncommitted,groute,14.2,0.0,6.8,7,,,
+route-2,2026-12-23,uncommitted,route,19.6,0.0,2.7,,262,48839,14794
+route-2,2026-12-23,uncommitted,eco,19.6,0.0,2.7,,262,48839,14794
+route-3,2026-12-23,uncommitted,eco,19.6,0.0,7.1,,262,48962,14803
