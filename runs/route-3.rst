@@ -46,3 +46,8 @@ before it writes the database costs no wiring:
 The final netlist, without its scan outputs, proved equal to the RTL
 (``make equivalence-final``, 25 s). Not run: sign-off's drc, lvs, power and
 ir checks.
+
+``make final`` on commit cd77318, after the tree's report moved to our own
+arrival sums and the skew option into the tools folder, rebuilt the tree,
+the route and the ECO and gave the same final DEF, byte for byte (the GDS
+stage found its input unchanged), with the same slacks.

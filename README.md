@@ -9,35 +9,38 @@ estimate for every subcarrier of the twelve data symbols of each slot. It is
 one flat hardened block on ASAP7 at 1.125 GHz, with seven SRAM macros, in an
 L-shaped outline whose notch holds the equalizer's SRAMs.
 
-![Placed block](runs/place-1-placed.png)
+![Routed block](runs/route-3-routed.png)
 
-The picture is the placement density of run `place-1`: the two hold RAMs at
-the far ends of the arms, the four transpose banks flanking the register file
-and lanes in the elbow, the PDP RAM north of them, and the notch at the
-northeast.
+The picture is the routed block of run `route-3` on M6 and M7: the two hold
+RAMs at the far ends of the arms, the four transpose banks flanking the
+register file and lanes in the elbow, the PDP RAM north of them, and the
+notch at the northeast.
 
 ## Status
 
-The RTL, the testbench and the flow through global placement are complete at
-full size. The block is **not signed off**: it has no clock tree, routing or
-GDS yet, so every layout, timing and deck check of the sign-off is still to
-run.
+The RTL, the testbench and the flow from synthesis to a routed, ECO-repaired
+layout and its GDS are complete at full size. The block is **not signed
+off**: a whole sign-off run has not yet finished on this layout, and the
+decks (DRC, LVS), power and IR drop have not been judged.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Slot cycles x lanes, full band | at most 130,000 | 59,908 x 2 = 119,816 | sign-off bench in `make check`, commit f2440f3 |
 | Lane count | 1 to 3 | 2 | `runs/lanes.rst` |
-| Core clock setup at SS, 889 ps, OCV | slack >= 0 | +35.4 ps after placement, ideal clocks | `place-1`, reproduced by `make check` on commit f2440f3 |
-| Hold at SS and FF | slack >= 0 | not measured (no clock tree) | open |
+| Core clock setup at SS, 889 ps, OCV, extracted | slack >= 0 | +31.4 ps | sign-off slack check on `route-3`, commit cd77318 |
+| Hold at SS and FF, extracted | slack >= 0 | +7.0 ps (FF) | sign-off slack check on `route-3` |
+| Slew, capacitance, fanout, port buffers | pass | pass | sign-off electrical check on `route-3` |
+| Clock tree, port-register skew | pass | pass | sign-off clocks check on `route-3` |
+| Routing: opens, shorts, rules | pass | pass | sign-off routing check on `route-3` |
 | Utilization over the L core | 52% at the start | 52.1% (197 um outline) | `place-1` |
-| SLVT share of cells | at most 32% | 5.9% after placement | `place-1` |
-| Hold buffers | under 8% of cell area | not measured | open |
+| SLVT share of cells | at most 32% | 5.2% | `route-3` |
+| Hold buffers | under 8% of cell area | 2.3% | `route-3` |
 | Static IR drop per rail | at most 3% | not measured | open |
-| Placed cells | about 50,000 (estimate) | 47,336 and 3,990 taps | `place-1` |
+| Placed cells | about 50,000 (estimate) | 48,962 and 3,990 taps | `route-3` |
 | Coverage, mutants | sign-off's bars | pass; 3 survivors that change no port | `runs/mutants-1.rst`, commit 18ef849 |
-| Placed netlist against RTL | equivalent | equivalent | `place-1` |
+| Final netlist against RTL | equivalent | equivalent | `route-3` |
 | Constraints, taps (early sign-off) | pass | pass in both modes | `place-1` |
-| DRC, LVS, antennas, extracted timing, power | pass | not run | open |
+| DRC, LVS, power, gate-level simulation | pass | not run | open |
 
 The run names refer to records in `runs/`, and `runs/runs.csv` holds the
 table of runs.
@@ -46,19 +49,24 @@ What is closed: the specification and interface, the reference model and its
 accuracy check, the full RTL at two lanes, the testbench (eleven runs, both
 simulators), unit tests, the four-state and random-start reset runs, the
 constraints for both modes, synthesis, the L-shaped floorplan with its power
-grid, scan insertion and stitching, global placement, the equivalence check
-of the placed netlist, the floorplan check, and a shift through all sixteen
-chains of the placed netlist in both simulators.
+grid, scan insertion and stitching, placement, the clock tree with early SRAM
+clock taps, routing, the ECO stage and the GDS merge, the equivalence checks
+of the placed and final netlists, the floorplan check, and a shift through
+all sixteen chains of the placed netlist in both simulators.
 
-What is open, besides the layout and sign-off work above:
+What is open, besides the sign-off checks above:
 
 - The register file's C read ports and L write port are tied off, because the
   schedule takes twiddles from the twiddle table and first-stage operands
   straight from the banks. The gates therefore hold four read and four write
   ports, not the six and five that the requirements name.
 - Three mutants survive; each changes no port (`runs/mutants-1.rst`).
-- Flat timing across levels does not apply to a flat block; the hand-off
-  views (`make handoff`) do not exist yet.
+- The router leaves 262 markers where the estimate pins touch the notch,
+  which sign-off's routing check does not count; the pins may need to stand
+  back from the die edge.
+- The RTL and the outline are not frozen yet, and the hand-off views
+  (`make handoff`) do not exist. Flat timing across levels does not apply to
+  a flat block.
 - The equivalence check leaves the interpolation unit's out-of-range FIFO
   reads free (`tools/logs/equivalence-trial.rst`).
 
@@ -75,9 +83,12 @@ through global placement with the floorplan check, the equivalence check and
 the early sign-off run, and the scan shift through every chain. It takes
 about 25 minutes on 15 cores.
 
-The flow's stages are `make synth`, `make floorplan` and `make place`; each
-saves its database under `build/chest/` and is redone only when the content
-of its inputs changes. `build/` may be a link to a cache folder.
+The flow's stages are `make synth`, `make floorplan`, `make place`,
+`make cts`, `make route`, `make eco` and `make gds` (`make final` runs the
+last four with the pictures and the final equivalence check); each saves its
+database under `build/chest/` and is redone only when the content of its
+inputs changes. `build/` may be a link to a cache folder. From an empty build
+the whole chain to GDS takes about five minutes on 8 threads.
 
 The project needs the installed sign-off command `signoff` (configured in
 `signoff/chest.toml` with the locked `signoff/chest.limits.toml`), the
@@ -96,7 +107,7 @@ pytest (`.ci/run` installs the Python packages).
 | `model/` | bit-exact model, floating-point reference, schedule model |
 | `tests/` | unit testbenches, cases, SRAM simulation models, floorplan check |
 | `constraints/` | the SDC for modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement scripts and the flow's make file |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS scripts, and the flow's make file |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
