@@ -51,3 +51,8 @@ ir checks.
 arrival sums and the skew option into the tools folder, rebuilt the tree,
 the route and the ECO and gave the same final DEF, byte for byte (the GDS
 stage found its input unchanged), with the same slacks.
+
+``make check`` in a clean clone of commit fb4eaf9 ran the flow through
+placement without the knot's region: worst setup slack +28.4 ps with ideal
+clocks, 46,090 placed cells, 51.7% of the L core, the knot's box at 56.1%
+density, SLVT 4.5% of cells, and every check of the flow passing.

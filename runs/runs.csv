@@ -20,3 +20,4 @@ route-2,2026-12-23,uncommitted,groute,14.2,0.0,6.8,7,,,
 route-2,2026-12-23,uncommitted,route,19.6,0.0,2.7,,262,48839,14794
 route-2,2026-12-23,uncommitted,eco,19.6,0.0,2.7,,262,48839,14794
 route-3,2026-12-23,uncommitted,eco,19.6,0.0,7.1,,262,48962,14803
+ci-fb4eaf9,2026-12-23,fb4eaf9,place,28.4,0.0,,,,46090,14615

@@ -32,14 +32,14 @@ decks (DRC, LVS), power and IR drop have not been judged.
 | Slew, capacitance, fanout, port buffers | pass | pass | sign-off electrical check on `route-3` |
 | Clock tree, port-register skew | pass | pass | sign-off clocks check on `route-3` |
 | Routing: opens, shorts, rules | pass | pass | sign-off routing check on `route-3` |
-| Utilization over the L core | 52% at the start | 52.1% (197 um outline) | `place-1` |
+| Utilization over the L core | 52% at the start | 51.7% after placement (197 um outline) | `make check` on commit fb4eaf9 |
 | SLVT share of cells | at most 32% | 5.2% | `route-3` |
 | Hold buffers | under 8% of cell area | 2.3% | `route-3` |
 | Static IR drop per rail | at most 3% | not measured | open |
 | Placed cells | about 50,000 (estimate) | 48,962 and 3,990 taps | `route-3` |
 | Coverage, mutants | sign-off's bars | pass; 3 survivors that change no port | `runs/mutants-1.rst`, commit 18ef849 |
 | Final netlist against RTL | equivalent | equivalent | `route-3` |
-| Constraints, taps (early sign-off) | pass | pass in both modes | `place-1` |
+| Constraints, taps (early sign-off) | pass | pass in both modes | `make check` on commit fb4eaf9 |
 | DRC, LVS, power, gate-level simulation | pass | not run | open |
 
 The run names refer to records in `runs/`, and `runs/runs.csv` holds the
