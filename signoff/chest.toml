@@ -39,22 +39,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "hrst_n"]
-modes = ["func"]
-reason = "each reset pin enters both domains through a two-flop synchronizer"
-
 # The address-phase valid flop and the commit pending flag take the fabric
 # reset pin itself, so that nothing is captured while the pin is low; at
 # release HTRANS is IDLE and the flop's input is 0 whichever way it samples.
+# This entry stands ahead of the reset scheme so that it takes these two.
 [[crossing]]
 scheme = "other"
 from = ["hrst_n"]
 to = ["u_ahb.data_valid", "u_ahb.commit_pending"]
 modes = ["func"]
 reason = "the pin only forces these flops to 0 while low; at release the bus is idle, so their input does not change"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hrst_n"]
+modes = ["func"]
+reason = "each reset pin enters both domains through a two-flop synchronizer"
 
 # Configuration and status handshakes
 [[crossing]]
@@ -66,3 +67,14 @@ reason = "toggle handshakes between clk and hclk"
 scheme = "qualified"
 from = ["u_cdc.u_commit_send.data", "u_cdc.u_status_send.data"]
 reason = "snapshot and status words, held stable until the receiving end's synchronized toggle takes them"
+
+# Register bits that do not exist
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]"]
+reason = "no register has bits 29 to 26 and the ID register holds zeros there, so these read-data bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "HTRANS[1] alone tells a transfer from IDLE and BUSY, and no register has a writable bit above 24"
