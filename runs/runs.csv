@@ -21,3 +21,4 @@ route-2,2026-12-23,uncommitted,route,19.6,0.0,2.7,,262,48839,14794
 route-2,2026-12-23,uncommitted,eco,19.6,0.0,2.7,,262,48839,14794
 route-3,2026-12-23,uncommitted,eco,19.6,0.0,7.1,,262,48962,14803
 ci-fb4eaf9,2026-12-23,fb4eaf9,place,28.4,0.0,,,,46090,14615
+signoff-1,2026-12-23,fb4eaf9,signoff,31.4,0.0,7.0,,0,48962,7461

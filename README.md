@@ -20,27 +20,31 @@ notch at the northeast.
 
 The RTL, the testbench and the flow from synthesis to a routed, ECO-repaired
 layout and its GDS are complete at full size. The block is **not signed
-off**: a whole sign-off run has not yet finished on this layout, and the
-decks (DRC, LVS), power and IR drop have not been judged.
+off**. The first whole sign-off run (`runs/signoff-1.rst`, commit fb4eaf9)
+passed 25 checks and failed three: structure and crossings, which were
+faults of the configuration and pass since commit 9251345, and the static
+IR drop, which is open.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Slot cycles x lanes, full band | at most 130,000 | 59,908 x 2 = 119,816 | sign-off bench in `make check`, commit f2440f3 |
 | Lane count | 1 to 3 | 2 | `runs/lanes.rst` |
-| Core clock setup at SS, 889 ps, OCV, extracted | slack >= 0 | +31.4 ps | sign-off slack check on `route-3`, commit cd77318 |
-| Hold at SS and FF, extracted | slack >= 0 | +7.0 ps (FF) | sign-off slack check on `route-3` |
-| Slew, capacitance, fanout, port buffers | pass | pass | sign-off electrical check on `route-3` |
-| Clock tree, port-register skew | pass | pass | sign-off clocks check on `route-3` |
-| Routing: opens, shorts, rules | pass | pass | sign-off routing check on `route-3` |
+| Core clock setup at SS, 889 ps, OCV, extracted | slack >= 0 | +31.4 ps | `signoff-1`, commit fb4eaf9 |
+| Hold at SS and FF, extracted | slack >= 0 | +7.0 ps (FF) | `signoff-1` |
+| Slew, capacitance, fanout, port buffers | pass | pass | `signoff-1` |
+| Clock tree, port-register skew | pass | pass | `signoff-1` |
+| Routing: opens, shorts, rules | pass | pass | `signoff-1` |
 | Utilization over the L core | 52% at the start | 51.7% after placement (197 um outline) | `make check` on commit fb4eaf9 |
 | SLVT share of cells | at most 32% | 5.2% | `route-3` |
 | Hold buffers | under 8% of cell area | 2.3% | `route-3` |
-| Static IR drop per rail | at most 3% | not measured | open |
+| Static IR drop per rail | at most 3% | 7.8% VDD, 4.1% VSS (estimate) | `signoff-1`, open |
 | Placed cells | about 50,000 (estimate) | 48,962 and 3,990 taps | `route-3` |
-| Coverage, mutants | sign-off's bars | pass; 3 survivors that change no port | `runs/mutants-1.rst`, commit 18ef849 |
-| Final netlist against RTL | equivalent | equivalent | `route-3` |
+| Coverage, mutants | sign-off's bars | pass; 3 survivors that change no port | `signoff-1`, `runs/mutants-1.rst` |
+| Final netlist against RTL and synthesis | equivalent | equivalent | `signoff-1` |
 | Constraints, taps (early sign-off) | pass | pass in both modes | `make check` on commit fb4eaf9 |
-| DRC, LVS, power, gate-level simulation | pass | not run | open |
+| DRC, LVS, gate-level simulation | pass | pass | `signoff-1` |
+| Power on the workload | reported | 56.2 mW (estimate) | `signoff-1` |
+| Structure, crossings | pass | pass | `signoff run --only structure,crossings`, commit 9251345 |
 
 The run names refer to records in `runs/`, and `runs/runs.csv` holds the
 table of runs.
@@ -54,8 +58,11 @@ clock taps, routing, the ECO stage and the GDS merge, the equivalence checks
 of the placed and final netlists, the floorplan check, and a shift through
 all sixteen chains of the placed netlist in both simulators.
 
-What is open, besides the sign-off checks above:
+What is open:
 
+- The static IR drop is 7.8% on VDD and 4.1% on VSS at the west transpose
+  bank against the 3% limit, with feed points every 50 um on M9. The cause is
+  not analysed yet.
 - The register file's C read ports and L write port are tied off, because the
   schedule takes twiddles from the twiddle table and first-stage operands
   straight from the banks. The gates therefore hold four read and four write
