@@ -166,15 +166,15 @@ proc report_clock_tree {file} {
   set stream [open $file w]
   puts $stream [format "%-6s %8s %10s %10s %10s %10s" clock sinks mean_ps min_ps max_ps spread_ps]
   foreach clock {clk hclk} {
-    set pins [all_registers -clock $clock -clock_pins]
     set times {}
-    foreach pin $pins {
-      lappend times [get_property $pin arrival_max_rise]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      lappend times [rise_arrival $pin]
     }
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / [llength $times]}]
     puts $stream [format "%-6s %8d %10.1f %10.1f %10.1f %10.1f" $clock [llength $times] \
-      [mean_arrival $pins] $low $high [expr {$high - $low}]]
+      $mean $low $high [expr {$high - $low}]]
   }
   foreach corner {ss ff} {
     with_output_to_variable text {

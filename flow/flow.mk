@@ -7,7 +7,6 @@ OUT := build/$(DESIGN)
 RTL := rtl/chest_pkg.sv $(filter-out rtl/chest_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/chest.sdc
 SIGNOFF_CONFIG ?= signoff/chest.toml
-RUN_ID ?= uncommitted
 FLOW_TCL := flow/setup.tcl flow/outline.tcl flow/report.tcl flow/scan.tcl
 STAGE := python3 flow/stage.py
 
