@@ -5,151 +5,9 @@
 """
 
 import os
-import re
-import subprocess
 import sys
 
-SETTINGS = """
-source flow/setup.tcl
-source flow/outline.tcl
-foreach name {die_width die_height corner_x corner_y core_margin macro_halo
-              knot_gap knot_width knot_height knot_density est_reach
-              target_utilization signal_layers clock_layers supply_pin_layers
-              async_inputs} {
-  puts "$name=[set $name]"
-}
-puts "lefs=[join [concat $cell_lefs $macro_lefs] { }]"
-"""
-
-# Output pins of the kit's cells that this check follows
-OUTPUT_PINS = {"Y", "QN", "GCLK", "CON", "SN", "H", "L"}
-
-
-def settings():
-    text = subprocess.run(["tclsh"], input=SETTINGS, capture_output=True, text=True, check=True).stdout
-    values = dict(line.split("=", 1) for line in text.splitlines() if "=" in line)
-    numbers = {}
-    for key, value in values.items():
-        try:
-            numbers[key] = float(value)
-        except ValueError:
-            numbers[key] = value
-    return numbers
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as stream:
-            for line in stream:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif words[:1] == ["SIZE"] and name:
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
-
-
-def statements(lines):
-    """DEF statements of a section, each from '-' to ';'."""
-    words = []
-    for line in lines:
-        words.extend(line.split())
-        if words and words[-1] == ";":
-            if words[0] == "-":
-                yield words
-            words = []
-
-
-def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "die": [], "units": 1000.0, "routed_layers": set()}
-    section = None
-    block = []
-    with open(path) as stream:
-        for line in stream:
-            words = line.split()
-            if not words:
-                continue
-            if section is None:
-                if words[0] == "UNITS":
-                    design["units"] = float(words[3])
-                elif words[0] == "DIEAREA":
-                    numbers = [float(w) / design["units"] for w in words if re.fullmatch(r"-?\d+(\.\d+)?", w)]
-                    design["die"] = list(zip(numbers[0::2], numbers[1::2]))
-                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
-                    section = words[0]
-                    block = []
-                continue
-            if words[0] == "END" and words[1:2] == [section]:
-                parse_section(design, section, block)
-                section = None
-                continue
-            block.append(line)
-    return design
-
-
-def parse_section(design, section, lines):
-    units = design["units"]
-    for words in statements(lines):
-        name = words[1]
-        if section == "COMPONENTS":
-            master = words[2]
-            place = None
-            for index, word in enumerate(words):
-                if word in ("PLACED", "FIXED", "FIRM", "COVER"):
-                    place = (float(words[index + 2]) / units, float(words[index + 3]) / units, words[index + 5])
-            design["components"][name] = (master, place)
-        elif section == "PINS":
-            pin = {"net": None, "use": "SIGNAL", "direction": None, "ports": []}
-            index = 0
-            rects = []
-            while index < len(words):
-                word = words[index]
-                if word == "NET":
-                    pin["net"] = words[index + 1]
-                elif word == "USE":
-                    pin["use"] = words[index + 1]
-                elif word == "DIRECTION":
-                    pin["direction"] = words[index + 1]
-                elif word == "LAYER":
-                    rects.append((words[index + 1], [float(words[index + k]) / units for k in (3, 4, 7, 8)]))
-                elif word in ("PLACED", "FIXED", "FIRM", "COVER") and rects:
-                    x = float(words[index + 2]) / units
-                    y = float(words[index + 3]) / units
-                    for layer, rect in rects:
-                        pin["ports"].append((layer, (x + rect[0], y + rect[1], x + rect[2], y + rect[3])))
-                    rects = []
-                index += 1
-            design["pins"][name] = pin
-        else:
-            members = []
-            index = 2
-            while index < len(words) and words[index] == "(":
-                members.append((words[index + 1], words[index + 2]))
-                index += 4
-            design["nets"][name] = members
-            for index, word in enumerate(words):
-                if word in ("ROUTED", "NEW") and index + 1 < len(words):
-                    design["routed_layers"].add(words[index + 1])
-
-
-class Checks:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def check(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-        if ok:
-            self.passed += 1
-        else:
-            self.failed += 1
-
-
-def layer_number(layer):
-    match = re.fullmatch(r"M(\d+)", layer)
-    return int(match.group(1)) if match else 99
+from def_reader import Checks, Scan, core_area, footprints, layer_number, lef_sizes, pin_nets, read_def, settings
 
 
 def main():
@@ -161,17 +19,10 @@ def main():
     checks = Checks()
 
     width, height = conf["die_width"], conf["die_height"]
-    cx, cy, m = conf["corner_x"], conf["corner_y"], conf["core_margin"]
+    cx, cy = conf["corner_x"], conf["corner_y"]
     components = design["components"]
 
-    boxes = {}
-    for name, (master, place) in components.items():
-        if place is None:
-            continue
-        w, h = sizes[master]
-        if place[2] in ("W", "E", "FW", "FE"):
-            w, h = h, w
-        boxes[name] = (place[0], place[1], place[0] + w, place[1] + h)
+    boxes = footprints(components, sizes)
     unplaced = [name for name, (_, place) in components.items() if place is None]
     macros = {name for name, (master, _) in components.items() if master.startswith("fakeram")}
 
@@ -182,7 +33,7 @@ def main():
     checks.check("placed", not unplaced, f"{len(unplaced)} unplaced components")
 
     # Utilization over the L core
-    core = (width - 2 * m) * (cy - 2 * m) + (cx - 2 * m) * (height - cy)
+    core = core_area(conf)
     used = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
     utilization = 100 * used / core
     target = conf["target_utilization"]
@@ -212,10 +63,7 @@ def main():
                  f"{density:.1f}% in the knot's region, held to about {conf['knot_density']:.0f}%")
 
     # Macros: orientation, and pins facing the logic that they serve
-    pin_net = {}
-    for net, members in design["nets"].items():
-        for comp, pin in members:
-            pin_net[(comp, pin)] = net
+    pin_net = pin_nets(design)
     bad_orient = []
     bad_facing = []
     for macro in sorted(macros):
@@ -290,104 +138,21 @@ def main():
                  f"supply pins on {sorted(supply_layers)}, flow setting {conf['supply_pin_layers']}")
 
     # Scan chains
-    def driver(net):
-        for comp, pin in design["nets"].get(net, []):
-            if comp == "PIN":
-                if design["pins"].get(pin, {}).get("direction") == "INPUT":
-                    return ("PIN", pin)
-            elif pin in OUTPUT_PINS:
-                return (comp, pin)
-        return None
-
-    def through(comp):
-        master = components[comp][0]
-        return master.startswith(("BUF", "INV", "HB"))
-
-    def clock_of(flop):
-        net = pin_net.get((flop, "CLK"))
-        for _ in range(64):
-            source = driver(net)
-            if source is None:
-                return None
-            comp, pin = source
-            if comp == "PIN":
-                return pin
-            master = components[comp][0]
-            if master.startswith("ICG"):
-                net = pin_net.get((comp, "CLK"))
-            elif through(comp):
-                net = pin_net.get((comp, "A"))
-            else:
-                return None
-        return None
-
-    flops = sorted(name for name, (master, _) in components.items() if master.startswith("SDF"))
-    plain = sorted(name for name, (master, _) in components.items() if master.startswith("DFF"))
-    clocks = {flop: clock_of(flop) for flop in flops}
-    def next_in_chain(net):
-        """Scan inputs and scan outputs that a net reaches, through buffers and inverters."""
-        flops, ports, todo, done = [], [], [net], set()
-        while todo:
-            current = todo.pop()
-            if current in done or current is None:
-                continue
-            done.add(current)
-            for comp, pin in design["nets"].get(current, []):
-                if comp == "PIN":
-                    if pin.startswith("scan_out"):
-                        ports.append(pin)
-                elif pin == "SI":
-                    flops.append(comp)
-                elif pin == "A" and components[comp][0].startswith(("BUF", "HB", "INV")):
-                    todo.append(pin_net.get((comp, "Y")))
-        return flops, ports
-    chains = {}
-    faults = []
-    seen = set()
-    for index in range(16):
-        net = design["pins"].get(f"scan_in[{index}]", {}).get("net")
-        chain = []
-        while True:
-            nexts, ends = next_in_chain(net)
-            if len(nexts) != 1:
-                if len(nexts) > 1:
-                    faults.append(f"chain {index} forks at {net}")
-                break
-            flop = nexts[0]
-            if flop in seen:
-                faults.append(f"chain {index} loops at {flop}")
-                break
-            seen.add(flop)
-            chain.append(flop)
-            net = pin_net.get((flop, "QN"))
-        if ends != [f"scan_out[{index}]"]:
-            faults.append(f"chain {index} ends at {ends or 'no port'}, not scan_out[{index}]")
-        chains[index] = chain
-    missing = [flop for flop in flops if flop not in seen]
-    lengths = {index: len(chain) for index, chain in chains.items()}
-    chain_clocks = {index: sorted({clocks[f] for f in chain}) for index, chain in chains.items()}
-    mixed = [index for index, found in chain_clocks.items() if len(found) != 1 or found[0] != ("hclk" if index == 15 else "clk")]
-    core_lengths = [lengths[i] for i in range(15)]
-    checks.check("scan flops", not plain and not missing and flops,
-                 f"{len(flops)} scan flops, {len(plain)} plain flops, {len(missing)} on no chain")
-    checks.check("scan chains", not faults and all(lengths[i] for i in range(16)),
-                 f"16 chains from scan_in to scan_out; faults: {faults[:3]}")
-    checks.check("chain clocks", not mixed, f"chains 0-14 on clk, 15 on hclk; wrong: {mixed}")
-    checks.check("chain lengths", core_lengths and max(core_lengths) - min(core_lengths) <= 1,
-                 f"clk chains {min(core_lengths)} to {max(core_lengths)} flops, hclk chain {lengths[15]}")
+    scan = Scan(design, pin_net)
+    scan.check(checks)
 
     def foreign(flop, clock):
         net = pin_net.get((flop, "D"))
         for _ in range(64):
-            source = driver(net)
+            source = scan.driver(net)
             if source is None:
                 return False
             comp, pin = source
             if comp == "PIN":
                 return pin in asynchronous
             if components[comp][0].startswith("SDF"):
-                return clocks.get(comp) != clock
-            if not through(comp):
+                return scan.clocks.get(comp) != clock
+            if not scan.through(comp):
                 return False
             net = pin_net.get((comp, "A"))
         return False
@@ -397,23 +162,23 @@ def main():
         net = pin_net.get((comp, "SE"))
         inverted = 0
         for _ in range(64):
-            source = driver(net)
+            source = scan.driver(net)
             if source is None:
                 return None
             if source[0] == "PIN":
                 return source[1] if inverted % 2 == 0 else None
-            if not through(source[0]):
+            if not scan.through(source[0]):
                 return None
             inverted += components[source[0]][0].startswith("INV")
             net = pin_net.get((source[0], "A"))
         return None
 
     gates = sorted(name for name, (master, _) in components.items() if master.startswith("ICG"))
-    stuck = [name for name in flops + gates if enable_source(name) != "scan_en"]
+    stuck = [name for name in scan.flops + gates if enable_source(name) != "scan_en"]
     checks.check("scan enable", not stuck,
-                 f"{len(flops)} flops and {len(gates)} clock gates take scan_en; wrong: {stuck[:3]}")
+                 f"{len(scan.flops)} flops and {len(gates)} clock gates take scan_en; wrong: {stuck[:3]}")
 
-    sync_ends = [chain[-1] for index, chain in chains.items()
+    sync_ends = [chain[-1] for index, chain in scan.chains.items()
                  if chain and foreign(chain[-1], "hclk" if index == 15 else "clk")]
     checks.check("chain ends", not sync_ends, f"no chain ends on a synchronizer's first stage; wrong: {sync_ends}")
 
