@@ -105,20 +105,32 @@ M1, M2      0.018     0.54     rails along the rows
 M5          0.12      5.4      straps, joined to the rails and macros
 M6          0.288     5.4      straps
 M7          0.544     10.8     straps
-M8, M9      1.6       25       chip grid, the block's supply pins
+M8, M9      1.9       12.5     chip grid, the block's supply pins
 =========== ========= ======== ========================================
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 one of 0.114 um, because the default arrays break the V6 spacing rule
 and the GDS check. The macros' supply pins are M4 stripes, which the M5 straps
-cross and join. The chip's grid runs on M8 and M9 at a pitch of 25 um per
+cross and join. The chip's grid runs on M8 and M9 at a pitch of 12.5 um per
 rail pair (our choice, as the requirements give none), and its straps over the
 L are the block's ``VDD`` and ``VSS`` pins.
 
 For the static drop analysis the chip feeds the grid from bumps, which stand
 as points on the M9 straps every 50 um in x and y for each rail, within the L.
-``make feed-points`` writes them, for the sign-off configuration's
-``[power]`` sources.
+A bump lands where a strap of its rail on M9 crosses one on M8, so each point
+sits on the crossing nearest to its lattice point and feeds the grid through
+that crossing's via array. ``make feed-points`` writes them, and
+``make check-feed-points`` fails when the sign-off configuration's
+``[power]`` sources differ from those of the built grid.
+
+The grid's two upper layers set the drop. The kit gives M8 and M9 0.4 ohm a
+square, so a 1.6 um strap has 0.25 ohm per um, and the first grid (1.6 um
+straps every 25 um, points on the lattice between crossings) dropped 7.8% on
+``VDD`` and 4.1% on ``VSS`` against the limit of 3%. Replayed on the same
+placed cells and power, points on the crossings alone brought the old grid to
+2.0% and 2.1%, and the present straps, 1.9 um wide (the rules allow 2 um)
+every 12.5 um, to 1.4% on ``VDD``. The straps cover 30% of M8 and M9, which
+carry no signals. The record of the analysis is ``runs/ir-1.rst``.
 
 Scan
 ----

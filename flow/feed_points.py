@@ -2,6 +2,7 @@
 """Supply feed points for the static drop analysis, from a DEF of the block.
 
     python3 flow/feed_points.py build/chest/placed.def > build/chest/feed_points.toml
+    python3 flow/feed_points.py --compare signoff/chest.toml build/chest/feed_points.toml
 """
 
 import re
@@ -14,10 +15,27 @@ foreach name {feed_pitch die_width die_height corner_x corner_y core_margin} { p
 """
 
 
+def compare(config, generated):
+    """Exit status 0 when the configuration's sources are those of the built grid."""
+    def sources(path):
+        with open(path) as stream:
+            return sorted(line.strip() for line in stream if line.startswith("sources."))
+    wanted, found = sources(generated), sources(config)
+    if not wanted or wanted != found:
+        print(f"FAIL feed points: {config} does not hold the sources of {generated}")
+        return 1
+    print(f"PASS feed points: {config} holds the {len(wanted)} source lists of the built grid")
+    return 0
+
+
 # The chip feeds the grid from bumps, which stand here as points on the M9
-# supply pins: for each rail one every feed_pitch in x and y, on the rail's
-# strap nearest to the lattice point, within the L
+# supply pins: for each rail one every feed_pitch in x and y, where the rail's
+# M9 strap nearest to the lattice point crosses its nearest M8 strap, within
+# the L. A bump lands on such a crossing, whose via array takes its current
+# down into the grid.
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--compare":
+        return compare(sys.argv[2], sys.argv[3])
     if len(sys.argv) != 2:
         sys.exit(__doc__)
     text = subprocess.run(["tclsh"], input=SETTINGS, capture_output=True, text=True, check=True).stdout
@@ -29,15 +47,16 @@ def main():
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", content).group(1))
     pins = content[content.index("\nPINS"):content.index("END PINS")]
     straps = {}
+    rows = {}
     for block in pins.split("\n    - ")[1:]:
         name = block.split()[0]
         if "USE POWER" not in block and "USE GROUND" not in block:
             continue
         origin = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", block)
         ox, oy = float(origin.group(1)), float(origin.group(2))
-        for x0, y0, x1, y1 in re.findall(r"\+ LAYER M9 \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block):
-            straps.setdefault(name, []).append(((ox + float(x0)) / units, (oy + float(y0)) / units,
-                                                (ox + float(x1)) / units, (oy + float(y1)) / units))
+        for layer, x0, y0, x1, y1 in re.findall(r"\+ LAYER (M8|M9) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block):
+            box = ((ox + float(x0)) / units, (oy + float(y0)) / units, (ox + float(x1)) / units, (oy + float(y1)) / units)
+            (straps if layer == "M9" else rows).setdefault(name, []).append(box)
 
     def inside(x, y):
         m = conf["core_margin"]
@@ -56,8 +75,14 @@ def main():
             while x < conf["die_width"]:
                 best = min(straps[net], key=lambda s: abs((s[0] + s[2]) / 2 - x) if s[1] <= y <= s[3] else 1e9)
                 px = (best[0] + best[2]) / 2
-                if best[1] <= y <= best[3] and abs(px - x) <= pitch / 2 and inside(px, y):
-                    points.append((px, y))
+                across = [r for r in rows.get(net, []) if r[0] <= px <= r[2]]
+                if not across or not best[1] <= y <= best[3]:
+                    x += pitch
+                    continue
+                row = min(across, key=lambda r: abs((r[1] + r[3]) / 2 - y))
+                py = (row[1] + row[3]) / 2
+                if abs(px - x) <= pitch / 2 and abs(py - y) <= pitch / 2 and inside(px, py):
+                    points.append((px, py))
                 x += pitch
             y += pitch
         listed = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)

@@ -31,8 +31,8 @@ set est_start 3.0
 set est_reach 60.0
 
 # Chip grid on M8 and M9: one VDD and one VSS strap every pitch
-set chip_grid_pitch 25.0
-set chip_grid_width 1.6
+set chip_grid_pitch 12.5
+set chip_grid_width 1.9
 
 # Supply feed points for the drop analysis: M9, every 50 um on each rail
 set feed_pitch 50.0

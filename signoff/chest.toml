@@ -8,11 +8,12 @@ synth = "build/chest/synth/synth.v"
 def = "build/chest/final.def"
 gds = "build/chest/final.gds"
 
-# Static drop: M9 feed points every 50 um on each rail, for the chip's bumps
+# Static drop: M9 feed points every 50 um on each rail, for the chip's bumps,
+# each on a crossing of its rail's M9 and M8 straps
 # (written by flow/feed_points.py, make feed-points)
 [power]
-sources.VDD = [["M9", 19.830, 25.000], ["M9", 69.830, 25.000], ["M9", 119.830, 25.000], ["M9", 169.830, 25.000], ["M9", 19.830, 75.000], ["M9", 69.830, 75.000], ["M9", 119.830, 75.000], ["M9", 169.830, 75.000], ["M9", 19.830, 125.000], ["M9", 69.830, 125.000], ["M9", 19.830, 175.000], ["M9", 69.830, 175.000]]
-sources.VSS = [["M9", 32.330, 25.000], ["M9", 82.330, 25.000], ["M9", 132.330, 25.000], ["M9", 182.330, 25.000], ["M9", 32.330, 75.000], ["M9", 82.330, 75.000], ["M9", 132.330, 75.000], ["M9", 182.330, 75.000], ["M9", 32.330, 125.000], ["M9", 82.330, 125.000], ["M9", 32.330, 175.000], ["M9", 82.330, 175.000]]
+sources.VDD = [["M9", 22.955, 22.955], ["M9", 72.955, 22.955], ["M9", 122.955, 22.955], ["M9", 172.955, 22.955], ["M9", 22.955, 72.955], ["M9", 72.955, 72.955], ["M9", 122.955, 72.955], ["M9", 172.955, 72.955], ["M9", 22.955, 122.955], ["M9", 72.955, 122.955], ["M9", 22.955, 172.955], ["M9", 72.955, 172.955]]
+sources.VSS = [["M9", 41.705, 29.205], ["M9", 91.705, 29.205], ["M9", 141.705, 29.205], ["M9", 191.705, 29.205], ["M9", 41.705, 79.205], ["M9", 91.705, 79.205], ["M9", 141.705, 79.205], ["M9", 191.705, 79.205], ["M9", 41.705, 129.205], ["M9", 91.705, 129.205], ["M9", 41.705, 179.205], ["M9", 91.705, 179.205]]
 
 [[mode]]
 name = "func"
