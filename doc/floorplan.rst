@@ -53,7 +53,10 @@ Instance                           Orient Place
 Each hold RAM reads out a 256-bit word, so its interpolation slice sits
 between the RAM and the nearest notch edge, and that word never crosses the
 knot. The 4 um between a bank and the knot is the halo plus a 2 um channel
-for the pins' wires.
+for the pins' wires. The two banks of a column stand 8 um apart, their halos
+and a 4 um channel. The wires from the knot to the east arm cross the east
+column there, on the horizontal layers that the banks block, and with the
+halos alone global routing overflowed by one track in seven places.
 
 Knot
 ----

@@ -60,7 +60,7 @@ set away [expr {$pin_channel + $macro_halo}]
 lassign [macro_size [macro_named u_tpose.u_bank0*]] bank_w bank_h
 set west_bank_x [expr {$knot_x0 - $away - $bank_w}]
 set east_bank_x [expr {$knot_x1 + $away}]
-set upper_bank_y [expr {$floor_y + $bank_h + 2 * $macro_halo}]
+set upper_bank_y [expr {$floor_y + $bank_h + 2 * $macro_halo + $bank_channel}]
 place_macro -macro_name [macro_named u_tpose.u_bank0*] -location [list $west_bank_x $upper_bank_y] -orientation MY
 place_macro -macro_name [macro_named u_tpose.u_bank1*] -location [list $west_bank_x $floor_y] -orientation MY
 place_macro -macro_name [macro_named u_tpose.u_bank2*] -location [list $east_bank_x $upper_bank_y] -orientation R0

@@ -26,6 +26,11 @@ set place_density 0.65
 set macro_halo 2.0
 set pin_channel 2.0
 
+# Routing channel between the two banks of each column, over their halos.
+# The wires from the knot to the east arm cross the east column there, and
+# with the halos alone global routing overflowed by a track.
+set bank_channel 4.0
+
 # Estimate pins on both notch edges, from this far off the inner corner
 set est_start 3.0
 set est_reach 60.0

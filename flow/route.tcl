@@ -25,6 +25,12 @@ set_wire_rc -clock -layer M5
 # and M6 is the only free horizontal layer over the transpose banks.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
+
+# The router writes its congestion reports only when it has something to
+# report, so they start empty here rather than left over from an older run
+foreach report {congestion.rpt congestion_repaired.rpt} {
+  close [open $out/$report w]
+}
 global_route -congestion_report_file $out/congestion.rpt -verbose
 write_guides $out/route.guide
 
