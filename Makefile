@@ -1,6 +1,8 @@
 # Coalinga-CHEST: the tool commands are in tools/, the flow's stages in flow/
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
+include tests/targets.mk
 
 SIGNOFF_JOBS ?= 4
 
@@ -33,3 +35,33 @@ check-function:
 # must fail
 check-scan: place
 	$(MAKE) -f tools/scan.mk scan-shift scan-shift-bad
+
+# Shift through every chain of the final netlist, as handed off (without fill
+# and taps, which have no simulation models)
+check-scan-final: handoff-netlist
+	$(MAKE) -f tools/scan.mk scan-shift SCAN_NETLIST=$(HANDOFF)/$(DESIGN).v SCAN_BUILD=build/scan-final
+
+# The sign-off configuration's feed points against those of the built grid
+check-feed-points: feed-points
+	python3 flow/feed_points.py --compare $(SIGNOFF_CONFIG) $(OUT)/feed_points.toml
+
+# A configuration with its first VDD point moved 100 um east must fail
+check-feed-points-bad: feed-points
+	sed -E '/^sources.VDD/s/\["M9", ([0-9.]+),/["M9", 1\1,/' $(SIGNOFF_CONFIG) > $(OUT)/feed_points_bad.toml
+	! python3 flow/feed_points.py --compare $(OUT)/feed_points_bad.toml $(OUT)/feed_points.toml
+
+# Everything from a clean build: the layout to GDS, the hand-off views, the
+# sign-off command and our own checks of what it does not measure
+.PHONY: signoff check-scan-final check-feed-points check-feed-points-bad
+signoff:
+	rm -rf $(OUT) build/scan build/scan-final
+	$(MAKE) final handoff
+	$(MAKE) -k check-feed-points check-feed-points-bad check-targets check-targets-bad check-handoff check-handoff-bad \
+	  check-scan check-scan-final check-four-state signoff-run
+
+.PHONY: signoff-run check-four-state
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+check-four-state:
+	bash tools/xcheck.sh

@@ -51,8 +51,13 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
+# The hand-off views are written without the drivers (SDC_HANDOFF=1), because
+# a timing model can count the clock driver's delay into every arc, and the
+# top level brings its own drivers.
+if {![info exists ::env(SDC_HANDOFF)] || !$::env(SDC_HANDOFF)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
+}
 set_load 5 [all_outputs]
 
 # Port budgets count from the registers' mean clock arrival

@@ -72,8 +72,35 @@ the block's share of the chip's budget, judged with feed points on M9 at a
 Hand-off views
 --------------
 
-``make handoff`` is to build the GDS, LEF, Liberty at SS and FF (each corner
-written in a session of its own, from constraints without the slow library's
-driving cell), the final netlist, SPEF and SDC. These are built, never
-committed. They do not exist yet: the block is placed, not routed (see the
-README).
+``make handoff`` builds the views from the final layout under
+``build/chest/handoff/``, and none is committed:
+
+==================== ======================================================
+File                 Contents
+==================== ======================================================
+``chest.gds``        the merged layout
+``chest.lef``        abstract: signal pins on M4 and M5, ``VDD`` and ``VSS``
+                     on the M8 and M9 straps, the rest as obstruction
+``chest_ss.lib``     timing model at SS (0.63 V, 100 C)
+``chest_ff.lib``     timing model at FF
+``chest.v``          final netlist without fill and tap cells
+``chest.spef``       parasitics of the final layout
+``chest.sdc``        constraints of mode ``func`` on the final layout
+==================== ======================================================
+
+Each timing model is written in a session with only its corner's Liberty
+loaded, because with both corners loaded the fast model took the slow
+corner's figures. Both are written without the port drivers of the
+block's SDC, since the top brings its own. The models carry no on-chip
+variation derate, so the top must derate the block's arcs itself, and they
+leave out the exceptions that end on a port (for example the bound on the
+path from ``hrst_n`` to ``ahb_hreadyout``). ``make check-handoff`` checks
+that every view exists, that the LEF and the models have every port of the
+netlist, and that the slow model's clock-to-output lies above the fast
+one's.
+
+The abstract is a rectangle of the bounding box, because LEF has no
+polygon outline and the kit has no overlap layer. The notch is free of
+shapes on M2 to M7 and covered by obstruction on the other layers. The
+chip's floorplan must place the equalizer's SRAMs in the notch by the L
+outline of the block's DEF, not by the LEF's rectangle.

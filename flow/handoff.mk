@@ -1,0 +1,83 @@
+# Hand-off views of the final layout for the chip's integration: GDS,
+# abstract LEF, timing models at SS and FF, netlist, parasitics and
+# constraints, built under $(OUT)/handoff and never committed. Each view is a
+# stage of its own, and each timing model a session of its own with only its
+# corner's Liberty loaded (flow/handoff.tcl).
+#
+# The constraints are written by the timer in mode func rather than copied.
+# The source file sources a helper of this machine's sign-off tool and picks
+# the port budgets' reference pins by timing the layout as it is read. The
+# written file is plain SDC that names those pins for this layout and sets
+# the clocks propagated. Like the timing models it leaves out the port
+# drivers, which the timer would write with the slow library's name, and the
+# top's own drivers take their place.
+
+HANDOFF := $(OUT)/handoff
+HANDOFF_TCL := flow/handoff.tcl flow/setup.tcl flow/report.tcl
+
+.PHONY: handoff handoff-gds handoff-lef handoff-ss handoff-ff handoff-netlist handoff-spef handoff-sdc
+.PHONY: check-handoff check-handoff-bad
+
+handoff: handoff-gds handoff-lef handoff-ss handoff-ff handoff-netlist handoff-spef handoff-sdc
+
+handoff-gds: gds
+	@mkdir -p $(HANDOFF)
+	@$(STAGE) --stamp $(OUT)/handoff_gds.sha \
+	  --outputs $(HANDOFF)/$(DESIGN).gds \
+	  --inputs $(OUT)/final.gds -- \
+	  cp $(OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
+
+handoff-lef: eco
+	@mkdir -p $(HANDOFF)
+	@$(STAGE) --stamp $(OUT)/handoff_lef.sha --log $(OUT)/handoff_lef.log \
+	  --outputs $(HANDOFF)/$(DESIGN).lef \
+	  --inputs $(OUT)/final.odb $(HANDOFF_TCL) -- \
+	  env FLOW_OUT=$(OUT) HANDOFF_VIEW=lef HANDOFF_FILE=$(HANDOFF)/$(DESIGN).lef \
+	  $(PNR_RUN) flow/handoff.tcl
+
+handoff-ss: eco
+	@mkdir -p $(HANDOFF)
+	@$(STAGE) --stamp $(OUT)/handoff_ss.sha --log $(OUT)/handoff_ss.log \
+	  --outputs $(HANDOFF)/$(DESIGN)_ss.lib \
+	  --inputs $(OUT)/final.odb $(OUT)/final.spef $(SDC) $(HANDOFF_TCL) -- \
+	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) HANDOFF_VIEW=ss HANDOFF_FILE=$(HANDOFF)/$(DESIGN)_ss.lib \
+	  $(PNR_RUN) flow/handoff.tcl
+
+handoff-ff: eco
+	@mkdir -p $(HANDOFF)
+	@$(STAGE) --stamp $(OUT)/handoff_ff.sha --log $(OUT)/handoff_ff.log \
+	  --outputs $(HANDOFF)/$(DESIGN)_ff.lib \
+	  --inputs $(OUT)/final.odb $(OUT)/final.spef $(SDC) $(HANDOFF_TCL) -- \
+	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) HANDOFF_VIEW=ff HANDOFF_FILE=$(HANDOFF)/$(DESIGN)_ff.lib \
+	  $(PNR_RUN) flow/handoff.tcl
+
+handoff-netlist: eco
+	@mkdir -p $(HANDOFF)
+	@$(STAGE) --stamp $(OUT)/handoff_netlist.sha --log $(OUT)/handoff_netlist.log \
+	  --outputs $(HANDOFF)/$(DESIGN).v \
+	  --inputs $(OUT)/final.odb $(HANDOFF_TCL) -- \
+	  env FLOW_OUT=$(OUT) HANDOFF_VIEW=netlist HANDOFF_FILE=$(HANDOFF)/$(DESIGN).v \
+	  $(PNR_RUN) flow/handoff.tcl
+
+# The ECO stage's extraction of the final layout, as it is
+handoff-spef: eco
+	@mkdir -p $(HANDOFF)
+	@$(STAGE) --stamp $(OUT)/handoff_spef.sha \
+	  --outputs $(HANDOFF)/$(DESIGN).spef \
+	  --inputs $(OUT)/final.spef -- \
+	  cp $(OUT)/final.spef $(HANDOFF)/$(DESIGN).spef
+
+handoff-sdc: eco
+	@mkdir -p $(HANDOFF)
+	@$(STAGE) --stamp $(OUT)/handoff_sdc.sha --log $(OUT)/handoff_sdc.log \
+	  --outputs $(HANDOFF)/$(DESIGN).sdc \
+	  --inputs $(OUT)/final.odb $(OUT)/final.spef $(SDC) $(HANDOFF_TCL) -- \
+	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) HANDOFF_VIEW=sdc HANDOFF_FILE=$(HANDOFF)/$(DESIGN).sdc \
+	  $(PNR_RUN) flow/handoff.tcl
+
+check-handoff: handoff
+	python3 tests/check_handoff.py $(HANDOFF)
+
+# The views against bad copies of them, which the check must refuse
+check-handoff-bad: handoff
+	python3 tests/check_handoff_bad.py $(HANDOFF) $(OUT)/handoff_bad
