@@ -61,7 +61,7 @@ signoff:
 
 .PHONY: signoff-run check-four-state
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 check-four-state:
 	bash tools/xcheck.sh
