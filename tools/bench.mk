@@ -1,5 +1,7 @@
 # Top-level testbench under Poppy and Verilator
 # Run from the repository root: make -f tools/bench.mk bench [BENCH_SEED=n]
+# Other targets: bench-seeds (the random runs under several seeds) and
+# bench-random-bad (the random flow run against spoiled case files)
 
 POPPY ?= poppy
 VERILATOR ?= verilator
@@ -11,7 +13,11 @@ BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.889
 
 # The runs, as the sign-off's plusargs name them
-BENCH_RUNS = workload backpressure config requests ahb bands levels doppler reset_core reset_fabric reset_both
+BENCH_RUNS = workload backpressure config requests ahb bands levels doppler reset_core reset_fabric reset_both random_flow
+
+# Runs with random stalls, repeated under these seeds in Verilator
+SEED_RUNS = random_flow backpressure
+BENCH_SEEDS = 1 2 3
 
 KIT_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RAM_MODELS = tests/models/fakeram7_256x32.sv tests/models/fakeram7_256x256.sv
@@ -42,7 +48,10 @@ endef
 VERILATOR_RESULTS = $(foreach r,$(BENCH_RUNS),$(BENCH_BUILD)/verilator/$(r).result)
 POPPY_RESULTS = $(foreach r,$(BENCH_RUNS),$(BENCH_BUILD)/poppy/$(r).result)
 
-.PHONY: bench bench-cases bench-cases-check bench-verilator bench-poppy bench-xcheck bench-reset-random FORCE
+SEED_RESULTS = $(foreach s,$(BENCH_SEEDS),$(foreach r,$(SEED_RUNS),$(BENCH_BUILD)/seeds/$(r).seed$(s).result))
+
+.PHONY: bench bench-cases bench-cases-check bench-verilator bench-poppy bench-seeds bench-random-bad \
+  bench-xcheck bench-reset-random FORCE
 
 bench: bench-cases-check bench-verilator bench-poppy
 
@@ -82,6 +91,42 @@ $(BENCH_BUILD)/poppy/%.result: $(BENCH_BUILD)/files.f FORCE
 	  +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(@D)/$*.log 2>&1; rc=$$?; \
 	seconds=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN {print e - s}'); \
 	$(call bench_judge,$(@D)/$*.log,$* poppy,$@)
+
+# Random runs under each seed, one NAME.seedN.result each
+bench-seeds: $(SEED_RESULTS)
+	$(call bench_count,$^)
+
+$(BENCH_BUILD)/seeds/%.result: $(BENCH_VERILATOR_BIN) FORCE
+	@mkdir -p $(@D)
+	@start=$$(date +%s.%N); \
+	$(BENCH_VERILATOR_BIN) +test=$(basename $*) +seed=$(subst .seed,,$(suffix $*)) +period_ns=$(BENCH_PERIOD) \
+	  > $(@D)/$*.log 2>&1; rc=$$?; \
+	seconds=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN {print e - s}'); \
+	$(call bench_judge,$(@D)/$*.log,$* verilator,$@)
+
+# Spoiled copies of the random flow run's case files. Each run must fail, and
+# for the reason its spoil gives: the middle beat of the second slot flipped,
+# one beat more expected of the last slot, or one beat fewer.
+BAD_KINDS = flip missing extra
+BAD_REASON_flip = BENCH FAIL .*slot 1 beat 9504 \(
+BAD_REASON_missing = BENCH FAIL .*slot 2 .*not done after
+BAD_REASON_extra = BENCH FAIL .*estimate beat taken outside a slot
+BAD_RESULTS = $(foreach k,$(BAD_KINDS),$(BENCH_BUILD)/bad/$(k).result)
+
+bench-random-bad: $(BAD_RESULTS)
+	$(call bench_count,$^)
+
+$(BENCH_BUILD)/bad/%.result: $(BENCH_VERILATOR_BIN) FORCE
+	@mkdir -p $(@D)/$*
+	@$(PYTHON) tests/cases/gen_cases.py --out $(@D)/$* --spoil $* random_flow > /dev/null
+	@start=$$(date +%s.%N); \
+	$(BENCH_VERILATOR_BIN) +test=random_flow +seed=$(BENCH_SEED) +cases=$(@D)/$* +period_ns=$(BENCH_PERIOD) \
+	  > $(@D)/$*.log 2>&1; rc=$$?; \
+	seconds=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN {print e - s}'); \
+	( $(call bench_judge,$(@D)/$*.log,random_flow $*,$(@D)/$*.judged) ) > /dev/null; \
+	reason=$$(grep -m 1 -E '$(BAD_REASON_$*)' $(@D)/$*.log); \
+	if grep -q '^FAIL' $(@D)/$*.judged && [ -n "$$reason" ]; then verdict=PASS; else verdict=FAIL; fi; \
+	printf '%s %-22s caught: %s\n' "$$verdict" "random_flow $*" "$${reason:-no such failure}" | tee $@
 
 # Four-state check of the control outputs, and the reset runs from random start states
 bench-xcheck: $(BENCH_BUILD)/files.f
