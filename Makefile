@@ -21,10 +21,12 @@ check-units:
 	$(MAKE) -f tools/unit_fabric.mk -j2
 	$(MAKE) -f tools/unit_core.mk
 
-# Both simulators, the four-state check of the control outputs, and the
+# Both simulators, the random runs under three seeds and against spoiled
+# cases, the four-state check of the control outputs, and the
 # reset runs from random start states
 check-bench:
 	$(MAKE) -f tools/bench.mk bench-cases-check bench-verilator bench-poppy -j4
+	$(MAKE) -f tools/bench.mk bench-seeds bench-random-bad -j4
 	bash tools/xcheck.sh
 	bash tools/reset_random.sh
 
@@ -64,4 +66,5 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 check-four-state:
+	$(MAKE) -f tools/bench.mk build/bench/files.f
 	bash tools/xcheck.sh

@@ -73,7 +73,8 @@
       "+test=doppler +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_fabric +seed=1",
-      "+test=reset_both +seed=1"
+      "+test=reset_both +seed=1",
+      "+test=random_flow +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,8 +37,9 @@ Plan review
      - high
      - A pilot beat carries the same subcarrier of both streams (interface,
        pilot stream).
-     - bench run ``backpressure`` (``est_ready`` low for 30,000 cycles,
-       pilots always valid)
+     - bench runs ``backpressure`` (``est_ready`` low for 30,000 cycles,
+       pilots always valid) and ``random_flow`` (random stalls on both
+       streams over three full-band slots, seeds 1 to 3)
      - pass
    * - R3
      - Ingress of slot n+1 overlaps the tail of slot n, so one

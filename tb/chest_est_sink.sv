@@ -28,6 +28,13 @@ module chest_est_sink (
   bit stable_check = 1;
   logic [31:0] random_state = 32'h7F4A_7C15;
 
+  // Long stalls: each cycle starts one with a chance of 1 in stall_odds
+  int stall_odds = 0;
+  int stall_min = 200;
+  int stall_max = 1000;
+  int stall_left = 0;
+  int stalls = 0;
+
   // Slot being checked
   bit active = 0;
   int first = 0;
@@ -42,6 +49,8 @@ module chest_est_sink (
   bit done [MAX_SEQ];
   int slots_done = 0;
   int beats_taken = 0;
+  longint valid_cycles = 0;
+  longint refused_cycles = 0;
   int errors = 0;
   real now_ns;
   int reported = 0;
@@ -80,6 +89,11 @@ module chest_est_sink (
   function automatic bit draw(input int percent);
     random_state = xorshift(random_state);
     return (random_state % 100) < percent;
+  endfunction
+
+  function automatic int roll(input int range);
+    random_state = xorshift(random_state);
+    return int'(random_state % 32'(range));
   endfunction
 
   function automatic void fail(input string text);
@@ -124,12 +138,22 @@ module chest_est_sink (
         index = 0;
         active = 1;
       end
-      if (!enabled || hold) est_ready = 0;
+      if (stall_left > 0) begin
+        stall_left--;
+      end else if (stall_odds > 0 && roll(stall_odds) == 0) begin
+        stall_left = stall_min + roll(stall_max - stall_min + 1);
+        stalls++;
+      end
+      if (!enabled || hold || stall_left > 0) est_ready = 0;
       else if (hold_last && active && index == count - 1) est_ready = 0;
       else est_ready = draw(ready_percent);
 
       @(posedge probe);
       if (!enabled) continue;
+      if (est_valid === 1'b1) begin
+        valid_cycles++;
+        if (!est_ready) refused_cycles++;
+      end
       if (stable_check && pending) begin
         if (est_valid !== 1'b1) fail("est_valid fell before its beat was taken");
         else if ({est_last, est_data} !== pending_beat) fail("est_data or est_last changed before the beat was taken");

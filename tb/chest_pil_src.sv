@@ -21,7 +21,15 @@ module chest_pil_src (
 
   // Settings from the test
   int valid_percent = 100;
+  bit hold = 0;
   logic [31:0] random_state = 32'h2545_F491;
+
+  // Long stalls: each cycle starts one with a chance of 1 in stall_odds
+  int stall_odds = 0;
+  int stall_min = 200;
+  int stall_max = 1000;
+  int stall_left = 0;
+  int stalls = 0;
 
   // Slot being sent
   bit active = 0;
@@ -35,6 +43,8 @@ module chest_pil_src (
   bit started [MAX_SEQ];
   longint first_edge [MAX_SEQ];
   int beats_taken = 0;
+  longint ready_cycles = 0;
+  longint idle_cycles = 0;
 
   task automatic load(input string path);
     $readmemh(path, beats);
@@ -65,6 +75,11 @@ module chest_pil_src (
     return (random_state % 100) < percent;
   endfunction
 
+  function automatic int roll(input int range);
+    random_state = xorshift(random_state);
+    return int'(random_state % 32'(range));
+  endfunction
+
   // Beat offer at the falling edge, handshake just before the rising edge
   initial begin
     for (int i = 0; i < MAX_SEQ; i++) started[i] = 0;
@@ -87,15 +102,28 @@ module chest_pil_src (
         active = 1;
         pil_valid = 0;
       end
+      if (stall_left > 0) begin
+        stall_left--;
+      end else if (stall_odds > 0 && roll(stall_odds) == 0) begin
+        stall_left = stall_min + roll(stall_max - stall_min + 1);
+        stalls++;
+      end
+
+      // A beat once offered stays until taken, whatever the stall
       if (!active) begin
         pil_valid = 0;
       end else if (!pil_valid) begin
         pil_data = beats[first + index][63:0];
         pil_last = beats[first + index][64];
-        pil_valid = draw(valid_percent);
+        if (hold || stall_left > 0) pil_valid = 0;
+        else pil_valid = draw(valid_percent);
       end
 
       @(posedge probe);
+      if (active && pil_ready === 1'b1) begin
+        ready_cycles++;
+        if (!pil_valid) idle_cycles++;
+      end
       if (active && pil_valid && pil_ready === 1'b1) begin
         taken = 1;
         beats_taken++;

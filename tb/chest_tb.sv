@@ -1,9 +1,10 @@
 `timescale 1ns/1ps
 
 // Top-level testbench of CHEST. Each run (+test=NAME) plays the slots of
-// tests/cases/NAME.*.hex through the pilot and estimate streams and programs the
-// block over AHB. Every estimate beat is checked against the reference model's,
-// and the monitors below hold the ports to the interface rules at every edge.
+// tests/cases/NAME.*.hex (another folder with +cases=DIR) through the pilot and
+// estimate streams and programs the block over AHB. Every estimate beat is
+// checked against the reference model's, and the monitors below hold the ports
+// to the interface rules at every edge.
 module chest_tb;
   import chest_tb_pkg::*;
 
@@ -121,7 +122,9 @@ module chest_tb;
 
   // Run settings
   string test_name = "workload";
+  string case_dir = "tests/cases/";
   int seed = 1;
+  logic [31:0] flow_state = 32'h1B87_3593;
   real watchdog_ns = 0.0;
 
   // Case data
@@ -697,6 +700,111 @@ module chest_tb;
     check_status("random ready after the stall");
   endtask
 
+  // Full-band slots back to back, with pilot and estimate stalls drawn from the seed
+  function automatic int flow_roll(input int range);
+    flow_state = xorshift(flow_state);
+    return int'(flow_state % 32'(range));
+  endfunction
+
+  // Stream counters at the start of a slot
+  longint flow_ready_cycles;
+  longint flow_idle_cycles;
+  longint flow_valid_cycles;
+  longint flow_refused_cycles;
+  int flow_pilot_stalls;
+  int flow_estimate_stalls;
+
+  function automatic void flow_shares(input int valid_low, input int ready_low);
+    src.valid_percent = 100 - valid_low;
+    sink.ready_percent = 100 - ready_low;
+    flow_ready_cycles = src.ready_cycles;
+    flow_idle_cycles = src.idle_cycles;
+    flow_valid_cycles = sink.valid_cycles;
+    flow_refused_cycles = sink.refused_cycles;
+    flow_pilot_stalls = src.stalls;
+    flow_estimate_stalls = sink.stalls;
+  endfunction
+
+  // Shares of the cycles in which the other side was ready
+  function automatic string flow_seen();
+    longint idle;
+    longint refused;
+    idle = 100 * (src.idle_cycles - flow_idle_cycles) / (src.ready_cycles - flow_ready_cycles + 1);
+    refused = 100 * (sink.refused_cycles - flow_refused_cycles) / (sink.valid_cycles - flow_valid_cycles + 1);
+    return $sformatf("seen %0d%% and %0d%%, %0d and %0d long stalls", idle, refused,
+                     src.stalls - flow_pilot_stalls, sink.stalls - flow_estimate_stalls);
+  endfunction
+
+  task automatic test_random_flow();
+    int record [3];
+    int seq [3];
+    int valid_low [3];
+    int ready_low [3];
+    int pilot_total;
+    int estimate_total;
+    int taken_before;
+
+    pilot_total = 0;
+    estimate_total = 0;
+    for (int i = 0; i < 3; i++) begin
+      record[i] = take_record();
+      pilot_total += field(record[i], F_PIL_COUNT);
+      estimate_total += field(record[i], F_EST_COUNT);
+      valid_low[i] = 10 + flow_roll(51);
+      ready_low[i] = 10 + flow_roll(51);
+    end
+    configure(record[0]);
+    commit_wait();
+
+    // Long stalls of 200 to 1,000 cycles start at about one cycle in 4,000 on each stream
+    src.stall_odds = 4000;
+    sink.stall_odds = 4000;
+    flow_shares(valid_low[0], ready_low[0]);
+    for (int i = 0; i < 3; i++) seq[i] = start_slot(record[i]);
+
+    for (int i = 0; i < 3; i++) begin
+      wait_slot_started(seq[i]);
+      if (i < 2) begin
+        configure(record[i + 1]);
+        commit_wait();
+      end
+
+      // Hold the first slot's last beat while the next slot's pilots wait
+      if (i == 0) begin
+        sink.hold_last = 1;
+        wait_last_offered(seq[0]);
+        clk_cycles(600);
+        sink.hold_last = 0;
+      end
+
+      // Stop the second slot's pilots once its second DMRS symbol is under way
+      if (i == 1) begin
+        wait_pilots(field(record[1], F_PILOTS) + 600);
+        src.hold = 1;
+        clk_cycles(900);
+        src.hold = 0;
+      end
+
+      wait_slot_done(seq[i]);
+      $display("slot %0d: pil_valid low %0d%%, est_ready low %0d%%, %s, %0d cycles", i, valid_low[i], ready_low[i],
+               flow_seen(), sink.end_edge[seq[i]] - src.first_edge[seq[i]]);
+      if (i < 2) flow_shares(valid_low[i + 1], ready_low[i + 1]);
+      check_status($sformatf("random flow slot %0d", i));
+      clear_status();
+    end
+
+    // Nothing more may come out
+    taken_before = sink.beats_taken;
+    src.stall_odds = 0;
+    sink.stall_odds = 0;
+    sink.ready_percent = 100;
+    clk_cycles(2000);
+    if (sink.beats_taken != taken_before) fail($sformatf("%0d estimate beats after the last slot", sink.beats_taken - taken_before));
+    if (src.beats_taken != pilot_total) fail($sformatf("%0d pilot beats taken, %0d sent", src.beats_taken, pilot_total));
+    if (sink.beats_taken != estimate_total)
+      fail($sformatf("%0d estimate beats taken, %0d expected", sink.beats_taken, estimate_total));
+  endtask
+
   // A new band, DMRS position and scrambling identity committed while a slot runs
   task automatic test_config();
     int record [2];
@@ -1270,24 +1378,27 @@ module chest_tb;
   initial begin
     string path;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     src.seed(seed);
     sink.seed(seed);
     bus.random_state = xorshift(32'(seed) ^ 32'hC2B2_AE35);
+    flow_state = xorshift(32'(seed) ^ 32'h27D4_EB2F);
     reset_min_ns = 12.0 * clk_period_ns;
     if (reset_min_ns < 4.0 * HCLK_PS / 1000.0) reset_min_ns = 4.0 * HCLK_PS / 1000.0;
     for (int i = 0; i < SLOT_WORDS; i++) slots[i] = 0;
     for (int i = 0; i < MAX_SEQ; i++) seq_record[i] = 0;
 
-    path = {"tests/cases/", test_name, ".slots.hex"};
+    if (case_dir.len() > 0 && case_dir[case_dir.len() - 1] != "/") case_dir = {case_dir, "/"};
+    path = {case_dir, test_name, ".slots.hex"};
     $readmemh(path, slots);
     record_count = slots[0];
     if (record_count == 0 || record_count > MAX_RECORDS) begin
       $display("BENCH FAIL: no slot records in %s", path);
       finish_run();
     end
-    src.load({"tests/cases/", test_name, ".pil.hex"});
-    sink.load({"tests/cases/", test_name, ".est.hex"});
+    src.load({case_dir, test_name, ".pil.hex"});
+    sink.load({case_dir, test_name, ".est.hex"});
     $display("run %s, seed %0d, clk %0.3f ns, hclk %0.3f ns, %0d slot records", test_name, seed,
              clk_period_ns, HCLK_PS / 1000.0, record_count);
 
@@ -1304,6 +1415,7 @@ module chest_tb;
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
+      "random_flow": test_random_flow();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     if (next_record != record_count) fail($sformatf("run used %0d of %0d slot records", next_record, record_count));
@@ -1317,6 +1429,7 @@ module chest_tb;
       "workload": return 700_000.0;
       "backpressure": return 700_000.0;
       "config": return 400_000.0;
+      "random_flow": return 1_000_000.0;
       default: return 500_000.0;
     endcase
   endfunction

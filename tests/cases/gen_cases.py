@@ -5,7 +5,7 @@ For every run this writes NAME.slots.hex (slot records), NAME.pil.hex (pilot
 beats) and NAME.est.hex (expected estimate beats, from the bit-exact model).
 The slot lists below follow the order in which tb/chest_tb.sv plays them.
 
-Usage: gen_cases.py [--check] [--out DIR]
+Usage: gen_cases.py [--check] [--out DIR] [--spoil KIND] [RUN ...]
 """
 
 import argparse
@@ -217,6 +217,20 @@ def run_doppler():
     ]
 
 
+def run_random_flow():
+    # full-band slots back to back, each under a configuration of its own
+    return [
+        slot(nprb_div4=66, start_prb=3, n_id=0x2C5, slot_num=17, after_reset=True,
+             pilots=channel(801, taps=5, max_delay=50.0, doppler=0.0, level=-15.0, snr=30.0)),
+        slot(nprb_div4=0, start_prb=250, n_id=1001, n_scid=1, l0_sel=1, l1_sel=4, slot_num=60,
+             win_post=40, win_pre=8, thresh=0x28, shift_slow=5, shift_med=2,
+             pilots=channel(802, taps=6, max_delay=35.0, doppler=0.1, level=-9.0, snr=24.0)),
+        slot(nprb_div4=66, start_prb=511, n_id=65000, l1_sel=2, slot_num=127, win_post=64, win_pre=64,
+             thresh=0x10, shift_slow=2, shift_med=1,
+             pilots=channel(803, taps=4, max_delay=60.0, doppler=0.25, level=-30.0, snr=20.0)),
+    ]
+
+
 def run_reset_core():
     records = []
     for step in range(3):
@@ -258,6 +272,7 @@ RUNS = {
     "reset_core": run_reset_core,
     "reset_fabric": run_reset_fabric,
     "reset_both": run_reset_both,
+    "random_flow": run_random_flow,
 }
 
 
@@ -326,6 +341,21 @@ def build(name, specs):
     return records, {"slots": slot_lines, "pil": pil_lines, "est": est_lines}
 
 
+def spoil(records, files, kind):
+    """Files that a correct block must fail against."""
+    played = [number for number, record in enumerate(records) if record[1]]
+    if kind == "flip":
+        # bit 0 of the middle beat of the second slot played
+        record = records[played[1] if len(played) > 1 else played[0]]
+        line = record[2] + record[3] // 2
+        files["est"][line] = f"{int(files['est'][line], 16) ^ 1:033x}"
+    else:
+        # the last slot one estimate beat longer or shorter than the block sends
+        number = played[-1]
+        change = 1 if kind == "missing" else -1
+        files["slots"][1 + number * RECORD_WORDS + 3] = f"{records[number][3] + change:08x}"
+
+
 def text(lines):
     return "\n".join([HEADER] + lines) + "\n"
 
@@ -334,12 +364,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
+    parser.add_argument("--spoil", choices=("flip", "missing", "extra"),
+                        help="flip one estimate bit, or expect one estimate beat more or less, in the last run named")
     parser.add_argument("runs", nargs="*", help="runs to generate (default: all)")
     args = parser.parse_args()
+    if args.spoil and (args.check or args.out.resolve() == pathlib.Path(__file__).resolve().parent):
+        parser.error("--spoil writes to another folder only")
 
     stale = 0
     for name in args.runs or RUNS:
         records, files = build(name, RUNS[name]())
+        if args.spoil and name == (args.runs or list(RUNS))[-1]:
+            spoil(records, files, args.spoil)
         played = [r for r in records if r[1]]
         summary = ", ".join(f"{r[13] // 6}:{r[10]:x}>{r[11]:x}" for r in played)
         print(f"{name}: {len(records)} records, {len(files['pil'])} pilot and {len(files['est'])} "

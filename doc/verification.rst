@@ -1,0 +1,74 @@
+Verification
+============
+
+The block is checked against the reference model (``model/``), which
+computes every estimate exactly as the specification states. The testbench
+drives the pilot stream and the AHB port, takes the estimate stream, and
+compares every estimate beat bit for bit with case files that
+``tests/cases/gen_cases.py`` writes from the model. It runs under both
+simulators, and the sign-off command runs the same runs on the RTL and on the
+final netlist.
+
+Testbench runs
+--------------
+
+Each run is chosen by ``+test=NAME`` and draws its random stalls from
+``+seed=N``.
+
+================ ==========================================================
+Run              What it covers
+================ ==========================================================
+``workload``     three full-band slots back to back with the pilot source
+                 always valid and the sink always ready; it prints the slot
+                 cycles that the goal bounds
+``backpressure`` random valid and ready on both streams, then ``est_ready``
+                 low for 30,000 cycles with the pilots always valid
+``config``       a new configuration committed while a slot runs
+``requests``     the request table of the interface document: write-one-to-
+                 clear against the slot-done event, and the commit cases
+``ahb``          register access in every size, ERROR responses, and the
+                 error on a misplaced ``pil_last``
+``bands``        bands of 4 to 100 PRBs at other start PRBs, with other
+                 windows, thresholds and sequence settings
+``levels``       input levels from above full scale (clipped) down to -84
+                 dBFS, constant, zero and noise pilots
+``doppler``      the three Doppler classes and their weight sets
+``reset_core``   ``rst_n`` alone, in mid-traffic and in each cycle of a
+                 transfer between the clocks, and an access in the first
+                 cycle after it
+``reset_fabric`` ``hrst_n`` alone, in the same cases
+``reset_both``   both resets together, at their minimum lengths
+``random_flow``  three full-band slots with different configurations and
+                 random stalls on both streams at once (10 to 60% of cycles
+                 each, and stalls of several hundred cycles), the next
+                 configuration committed during each slot
+================ ==========================================================
+
+Every run also checks the stream rules (valid held and data stable until
+taken, no estimate outside a slot, ``pil_ready`` low for a new slot until the
+previous slot's last estimate is taken) and the status after each slot.
+
+Further runs
+------------
+
+================================ ==========================================
+Command                          What it does
+================================ ==========================================
+``make check-units``             one testbench per unit, against the
+                                 specification's formulas or model vectors
+``bench-seeds`` (tools)          ``random_flow`` and ``backpressure`` under
+                                 seeds 1, 2 and 3
+``bench-random-bad`` (tools)     ``random_flow`` against case files with one
+                                 estimate flipped, one beat missing and one
+                                 extra, each of which must fail
+four-state run (tools)           no control output is unknown at any edge
+                                 after both resets have acted
+random-start reset runs (tools)  the reset runs from random start states
+scan shift (tools)               a pattern through all sixteen chains of the
+                                 placed and the final netlist, and two
+                                 broken copies that must fail
+================================ ==========================================
+
+``make check`` runs all of these except the final netlist's scan shift,
+which ``make signoff`` adds. Coverage and mutants are the sign-off command's
+checks, and run in ``make check`` too.
