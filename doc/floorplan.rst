@@ -21,15 +21,28 @@ With a bounding box of side ``B`` and core margin ``m``, the core of the L is
 
 We size ``B`` so that the placed cells, taps and macros cover 52% of ``A``.
 The macros alone take 7,342 um2 (five 256x32 RAMs of 351 um2 and two 256x256
-RAMs of 2,793 um2). The first placement of the whole block holds 7,379 um2
-of standard cells and taps, 14,721 um2 with the macros, so
+RAMs of 2,793 um2). The placement of the frozen netlist (scan flops, taps and
+the placer's repair buffers included) holds 7,266 um2 of standard cells and
+taps, 14,608 um2 with the macros, so
 
-``A`` = 14,721 / 0.52 = 28,310 um2, which ``B`` = 197 meets (``A`` = 28,260 um2,
-52.1% full).
+``A`` = 14,608 / 0.52 = 28,092 um2, between ``B`` = 196 (``A`` = 27,970 um2,
+52.2% full) and ``B`` = 197 (``A`` = 28,260 um2, 51.7% full).
+
+The outline is frozen at ``B`` = 197 um, on which every layout so far was
+built. The floorplan check holds the placement to 52% within three points.
+
+=============================== ===============
+Figure                          Value
+=============================== ===============
+Bounding box (``die_area_um2``) 197 x 197 um, 38,809 um2
+Die, the L                      29,107 um2
+Core, the L                     28,260 um2
+Notch                           98.5 x 98.5 um
+Inner corner                    (98.5, 98.5)
+=============================== ===============
 
 The first trial of 185 um was sized before the sequencer existed and came
-out 59% full. The outline is fixed from the first full synthesis of the block
-and is not changed after RTL freeze.
+out 59% full. The outline is not changed after RTL freeze.
 
 Macros
 ------

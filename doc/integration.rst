@@ -99,8 +99,8 @@ that every view exists, that the LEF and the models have every port of the
 netlist, and that the slow model's clock-to-output lies above the fast
 one's.
 
-The abstract is a rectangle of the bounding box, because LEF has no
-polygon outline and the kit has no overlap layer. The notch is free of
-shapes on M2 to M7 and covered by obstruction on the other layers. The
-chip's floorplan must place the equalizer's SRAMs in the notch by the L
-outline of the block's DEF, not by the LEF's rectangle.
+The abstract is a rectangle of the bounding box, because the kit's
+technology LEF has no overlap layer that could carry the L outline, and the
+notch is covered by obstruction on every layer. The chip's floorplan must
+place the equalizer's SRAMs in the notch by the L outline of the block's
+DEF, and treat the notch's obstruction as outside the block.

@@ -347,3 +347,16 @@ Every flop is on a scan chain. There are sixteen chains: fifteen on ``clk``
 and one on ``hclk``. In mode ``shift`` both clocks run at 100 MHz from their
 pins, ``scan_en`` selects the scan path and opens every clock gate through its
 test enable.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 29f7787, the last change to
+``rtl/``. The layout runs since then (clock tree, routing, the drop analysis
+and the whole sign-off runs in ``runs/``) called for no RTL change: setup and
+hold close with margin at both corners, hold buffers take under 3% of the
+cell area and global routing ends without overflow. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and its
+run record gives that reason. The review finding F3 (the register file's
+port count, see the design review) is the one open item that could be such
+a reason. The outline is frozen with the RTL (floorplan document, outline).
