@@ -22,3 +22,5 @@ route-2,2026-12-23,uncommitted,eco,19.6,0.0,2.7,,262,48839,14794
 route-3,2026-12-23,uncommitted,eco,19.6,0.0,7.1,,262,48962,14803
 ci-fb4eaf9,2026-12-23,fb4eaf9,place,28.4,0.0,,,,46090,14615
 signoff-1,2026-12-23,fb4eaf9,signoff,31.4,0.0,7.0,,0,48962,7461
+signoff-2a,2026-12-23,31e2836,signoff,36.0,0.0,5.7,0,0,49148,7476
+signoff-2,2026-12-23,b42b81e,signoff,36.0,0.0,5.7,0,0,49148,7476
