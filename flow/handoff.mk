@@ -5,7 +5,7 @@
 # corner's Liberty loaded (flow/handoff.tcl).
 #
 # The constraints are written by the timer in mode func rather than copied.
-# The source file sources a helper of this machine's sign-off tool and picks
+# The source file sources a Tcl file of the installed sign-off tool and picks
 # the port budgets' reference pins by timing the layout as it is read. The
 # written file is plain SDC that names those pins for this layout and sets
 # the clocks propagated. Like the timing models it leaves out the port
