@@ -265,9 +265,11 @@ Transforms run in groups of ``LANES`` 16-point DFTs. DFT ``i`` of a group uses
 RF entries ``16i`` to ``16i + 15``, and the stage-``t`` element ``(g, k)``
 lives in entry ``g + G * bitrev(k)`` (``G = 16 / 2**t``, the reversal over
 ``t`` bits), so each butterfly reads and writes the same two entries. Stage 1
-takes its operands straight from the banks, and in the inverse's first pass
-the window mask and block exponent are applied there. Stages 2 and 3 go
-through the RF, and stage 4 writes straight to the banks.
+takes its A and B operands straight from the banks, and in the inverse's
+first pass the window mask and block exponent are applied there. Stages 2 and
+3 go through the RF, and stage 4 writes straight to the banks. Every
+butterfly's C operand comes from the RF (see Coefficients in the register
+file, below).
 
 Each lane issues the next butterfly of a fixed stage-major order when its
 operands are readable and its bank slots are free. A scoreboard holds, for
@@ -279,6 +281,91 @@ The order gives 36 cycles per DFT instead of 32, and lane ``i`` starts
 last-stage writes fall on different bank classes. At two lanes no bank stall
 remains. A second-step pass waits only until the first step's last bank write
 of that stream has landed.
+
+Coefficients in the register file
+---------------------------------
+
+Every twiddle and every interpolation weight reaches a lane through the RF.
+The twiddle unit computes it, it is written through the L port into an entry
+that holds no live value, and the lane reads it on its own C port. Data and
+coefficients share the 32 entries, and no entry is set aside for either.
+
+Tokens. A lane can turn its C operand by ``-j`` (``+j`` in the inverse) on
+the way to the multipliers. Since ``W(e + 64) = -j W(e)`` holds exactly in the
+table, a stage-``t`` butterfly with ``k >= 2**(t-2)`` uses the twiddle of
+``k - 2**(t-2)`` turned. A DFT then needs eight coefficients, which we call
+tokens:
+
+===== ======= ============== ================== ============
+Token Stage   ``k`` of token  Butterflies (steps) Last use
+===== ======= ============== ================== ============
+0     1       0              0 to 7             7
+1     2       0              8 to 15            15
+2     3       0              16, 17, 20, 21     21
+3     3       1              18, 19, 22, 23     23
+4     4       0              24, 25             25
+5     4       1              28, 29             29
+6     4       2              26, 27             27
+7     4       3              30, 31             31
+===== ======= ============== ================== ============
+
+Steps count a lane's butterflies in issue order (stage ``t`` takes steps
+``8(t-1)`` to ``8t - 1``). The token's exponent is the butterfly formula's
+``e`` with the token's ``k``, using the line of the DFT it belongs to.
+
+Entry state. For each entry the sequencer keeps a claim bit, set when the
+entry's next data writer issues (a butterfly of stage 1, 2 or 3) and cleared
+when its last reader issues (stage 4); the readable-from counter, which says
+for how many more cycles the writer's result is in flight; and a
+coefficient bit. An entry can take a token when its coefficient bit is clear
+and it is either unclaimed or in flight for at least two more cycles.
+
+Allocation. In each cycle the L port writes at most one token. Each lane
+looks at the tokens of its current butterfly and of the next one (the first
+of its next DFT after step 31) and names the first that is missing; a lane
+that has not started yet adds its remaining start delay, and a request more
+than one step ahead is not made. The lane with the nearer request wins, lane
+0 on a tie. Of the entries that can take a token, the one with the longest
+life wins, the lowest entry number on a tie:
+
+* in flight: the cycles left until the result is readable, less one,
+* unclaimed: ``(s_w - s) mod 32 + d + 6``, where ``s_w`` is the step of the
+  stage-1 butterfly that writes the entry, ``s`` the owning lane's step and
+  ``d`` its start delay,
+* unclaimed in a lane that has no more DFTs in the group: unlimited.
+
+The exponent is registered in the decision cycle, the twiddle unit looks it
+up in the next cycle and the L write follows in the cycle after that. A
+butterfly can use the token from the cycle after the decision, since its C
+read then meets the L write and takes the value from the bypass.
+
+Lifetime. A token lives until its last use issues or until its entry's new
+data is about to land (the cycle in which the readable-from counter would
+reach zero), whichever is first. A butterfly issues only when its token is
+alive, in addition to its other conditions, and a lane whose token was
+dropped waits until the L port writes it again. Data issues never wait for
+coefficients, so no allocation can hold the transforms for good. A C read
+always comes at least one cycle before the data write that ends its entry's
+token.
+
+This rule replaces the plan's simpler one, in which a data issue waits while
+its destination holds a coefficient. The schedule model shows that rule to
+deadlock or to cost far more than the budget (see Cycle budget), and the
+token lives are too long for it without the turn by ``-j``. The rule needs
+two lanes, because one lane's turnaround and results in flight supply the
+other lane's entries (see the design review, A2).
+
+Weights. When a segment's interpolation starts, the interpolation unit
+writes the weight word of each data symbol (the two streams' 16-bit weights)
+through L into entries 0 to 11, one per data symbol in order, as soon as
+the twiddle unit's divider has it, and lane 0 reads the current symbol's
+word on its C port. Weights stay until the segment's interpolation ends. No
+transform runs during interpolation, so no data write can land on them.
+
+The sequencer asserts that every C read of a transform returns the twiddle
+of its butterfly, that no data write lands on an entry whose coefficient bit
+is set, and that no butterfly waits for its token longer than the model's
+longest wait, one cycle.
 
 Memories
 --------
@@ -311,24 +398,31 @@ Work per slot, full band          Cycles       Note
 ================================ ============ ============
 56 transforms                     28,672       ideal issue
 Transform pipeline and turnaround about 4,300  model
+Token waits                       924          model
 PDP, window and unload, 14 times  about 9,000  model
 Interpolation                     19,008       bus bound
 First segment's ingress           about 260
-Total                             59,935       bound 65,000
+Total                             60,859       bound 65,000
 ================================ ============ ============
 
-The schedule model replays this issue logic cycle by cycle for each lane
-count. Three lanes miss their bound because interpolation, held to the bus,
-does not shrink with the lanes, and the phases do not overlap. One lane is
-eligible but slower, so we build two.
+The schedule model replays the issue logic and the coefficient tokens cycle
+by cycle. The testbench's workload measures 60,832 cycles for the second
+slot, 27 fewer than the model, the same difference as before coefficients
+went through the RF (59,935 modelled, 59,908 measured). Three lanes miss
+their bound because interpolation, held to the bus, does not shrink with the
+lanes, and the phases do not overlap. One lane is eligible but slower, so we
+build two.
 
 ======= ============== ========= ==========
 Lanes   Model (cycles) Bound     Eligible
 ======= ============== ========= ==========
-1       93,451         130,000   yes
-2       59,935         65,000    yes
-3       52,039         43,333    no
+1       97,063         130,000   yes
+2       60,859         65,000    yes
+3       53,943         43,333    no
 ======= ============== ========= ==========
+
+Coefficients were tried three ways before this one was built (run record
+"Coefficients through the register file").
 
 Clocks and resets
 -----------------

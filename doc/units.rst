@@ -99,6 +99,8 @@ Signal              Width  Meaning
 ``in_b``            32     butterfly ``B``; interpolation ``h2`` for X
 ``in_c``            32     butterfly twiddle; interpolation weights,
                            ``[15:0]`` for X and ``[31:16]`` for Y
+``in_turn``         2      turn ``in_c`` by ``-j`` (01) or ``+j`` (10)
+                           before the multipliers; 00 for interpolation
 ``in_a2``           32     interpolation ``h1`` for Y
 ``in_b2``           32     interpolation ``h2`` for Y
 ``in_tag``          TAG_W  carried to the output unchanged
@@ -142,20 +144,20 @@ Twiddles and weights
 --------------------
 
 ``chest_twiddle`` turns an exponent ``e`` and an inverse flag given in cycle
-``t - 1`` into ``W(e)`` (or its conjugate) in cycle ``t``, one port a lane.
+``t - 1`` into ``W(e)`` (or its conjugate) in cycle ``t``, for the RF's L
+port.
 It also computes interpolation weights: ``wt_start`` with the data symbol,
 the class and ``cfg`` gives ``wt_weight`` with a one-cycle ``wt_done`` nine
 cycles later (``wt_start`` in cycle ``s``, ``wt_done`` in cycle ``s + 9``).
 The weight holds until the next ``wt_done``, and a ``wt_start`` while a weight
-is being computed starts over with the new operands. The twiddle ports are
-packed arrays with one entry a lane (``tw_exp`` is ``[LANES-1:0][7:0]``).
+is being computed starts over with the new operands.
 
 =================== ====== ===========================================
 Signal              Width  Meaning
 =================== ====== ===========================================
-``tw_exp``          8      exponent ``e``, one a lane
-``tw_inverse``      1      conjugate twiddle, one a lane
-``tw_data``         32     ``W(e)`` or its conjugate, one a lane
+``tw_exp``          8      exponent ``e``
+``tw_inverse``      1      conjugate twiddle
+``tw_data``         32     ``W(e)`` or its conjugate
 ``wt_start``        1      start a weight
 ``wt_symbol``       4      data symbol ``d``
 ``wt_class``        2      Doppler class; 3 is taken as 2
@@ -214,6 +216,13 @@ assertion checks that they never overlap). The ingress writes last, and
 ``chest_seq`` drives every lane's ``in_*`` signals. While interpolation runs,
 lane 0 takes the interpolation unit's ``ip_lane_*`` requests through a mux
 with no register, and its results go back on ``lane_out_*``. The lane tag is
-10 bits wide. The RF's C read ports and the L write port are tied off by the
-sequencer, because twiddles come from ``chest_twiddle`` and stage-1 operands
-straight from the banks.
+10 bits wide. Every lane's ``in_c`` is its RF C read port. The sequencer's
+``chest_coef`` keeps the coefficient tokens (specification, Coefficients in
+the register file) and gives the twiddle unit the exponent of each token that
+the L port writes.
+
+The interpolation unit writes each data symbol's weight word through the L
+port (``weight_load``, ``weight_entry`` 0 to 11, ``weight_word`` with stream
+0's weight in ``[15:0]``) once its segment has started, and names the entry
+that lane 0's C port must read for the next cycle (``weight_read``,
+``weight_read_entry``).

@@ -104,7 +104,265 @@ class BankLog:
             self.used[(cycle, b)] = who
 
 
-def transform_group(start, lanes, forward, log, trace=None):
+# Coefficients through the register file. Each DFT of a lane needs a token
+# per group of butterflies that share a twiddle; the L port writes a token
+# into an entry that holds no live value and the lane reads it on its C port.
+# With ROTATE the lane turns C by -j (+j in the inverse), so k and
+# k + 2^(stage-2) share a token and a DFT needs 8 instead of 15.
+ROTATE = True
+LOOKAHEAD = 1
+
+
+def token_of(step, rotate=None):
+    rotate = ROTATE if rotate is None else rotate
+    stage, j = ORDER[step]
+    _, k = butterfly(stage, j)
+    if rotate:
+        return (0, 1, 2, 4)[stage - 1] + (k & ((1 << max(stage - 2, 0)) - 1))
+    return (0, 1, 3, 7)[stage - 1] + k if stage != 3 else 3 + (j & 3)
+
+
+def token_count(rotate=None):
+    return 1 + max(token_of(s, rotate) for s in range(32))
+
+
+def uses(rotate=None):
+    """First and last step of each token."""
+    tokens = token_count(rotate)
+    first = [min(s for s in range(32) if token_of(s, rotate) == q) for q in range(tokens)]
+    last = [max(s for s in range(32) if token_of(s, rotate) == q) for q in range(tokens)]
+    return first, last
+
+
+def turn_of(step):
+    """The butterfly's C is its token's twiddle turned by -j (+j inverse)."""
+    stage, j = ORDER[step]
+    _, k = butterfly(stage, j)
+    return stage > 1 and ROTATE and bool(k >> (stage - 2))
+
+
+def token_exponent(q, line, merged, rotate=None):
+    rotate = ROTATE if rotate is None else rotate
+    first, _ = uses(rotate)
+    stage, j = ORDER[first[q]]
+    _, k = butterfly(stage, j)
+    if rotate and stage > 1:
+        k &= (1 << (stage - 2)) - 1
+    return exponent(stage, k, line if merged else 0)
+
+
+def writer_step(entry):
+    """Step of the stage-1 butterfly that writes a lane's entry."""
+    for j in range(8):
+        if entry in entries(1, *butterfly(1, j)):
+            return j
+    raise AssertionError(entry)
+
+
+WRITER = [writer_step(e) for e in range(16)]
+
+
+class Deadlock(AssertionError):
+    pass
+
+
+def dft_plan(lanes, lane, forward):
+    """(line, merged) of a lane's DFTs in issue order."""
+    plan = []
+    for number in range(4):
+        for count in range(lane, 16, lanes):
+            columns, merged, stream = pass_kind(forward, number)
+            plan.append((line_of(count), merged))
+    return plan
+
+
+class Pool:
+    """Entries of the register file shared by data and coefficients, as built.
+
+    An entry is claimed from the issue of its next data writer until its last
+    reader issues, and its new value lands at written[e] (the writer's issue
+    plus the read-back distance). A token goes into an entry that holds no
+    live coefficient and either has no writer yet or had its writer issue in
+    the cycle before, preferring an unclaimed entry, which lives longer, and
+    among those the one whose writer comes last. It lives until
+    its last use issues or until the cycle before its entry's data lands, and
+    is written again if still needed. Data issues never wait for coefficients.
+    Every change takes effect in the cycle after the decision.
+    """
+
+    def __init__(self, lanes, lookahead=LOOKAHEAD):
+        self.lanes = lanes
+        self.lookahead = lookahead
+        self.claimed = [[False] * 16 for _ in range(lanes)]
+        self.written = [[0] * 16 for _ in range(lanes)]
+        self.coef = [[None] * 16 for _ in range(lanes)]
+        self.tokens = [dict() for _ in range(lanes)]
+        self.plan = None
+        self.forward = True
+        self.writes = 0
+        self.rewrites = 0
+        self.max_wait = 0
+        self.seen = [set() for _ in range(lanes)]
+        self.loads = []
+
+    def start(self, lanes, forward):
+        self.forward = forward
+        self.plan = [dft_plan(lanes, lane, forward) for lane in range(lanes)]
+        self.tokens = [dict() for _ in range(lanes)]
+        self.seen = [set() for _ in range(lanes)]
+
+    def key(self, lane, step, number, delay):
+        """How long the lane's best free entry can live: until its last
+        stage-1 butterfly issues, or for good once it has no DFTs left."""
+        if number[lane] == 4:
+            return 1 << 20
+        return (7 - step[lane]) % 32 + delay[lane]
+
+    def allocate(self, cycle, step, number, dft, delay):
+        """The L port's decision of this cycle."""
+        want = None
+        for lane in range(self.lanes):
+            position = dft[lane] * 32 + step[lane]
+            for s in range(position, position + self.lookahead + 1):
+                instance = (s // 32, token_of(s % 32))
+                if instance[0] >= len(self.plan[lane]):
+                    break
+                if instance in self.tokens[lane]:
+                    continue
+                urgency = s - position + delay[lane]
+                if urgency <= self.lookahead and (want is None or urgency < want[0]):
+                    want = (urgency, lane, instance)
+                break
+        if want is None:
+            return None
+        _, lane, instance = want
+
+        # an unclaimed entry, in the lane whose free entries live longest,
+        # written last in stage 1 (lowest entry first in an idle lane)
+        order = sorted(range(self.lanes), key=lambda l: (-self.key(l, step, number, delay), l))
+        for l in order:
+            free = [e for e in range(16) if self.coef[l][e] is None and not self.claimed[l][e]]
+            if free:
+                if number[l] == 4:
+                    return lane, instance, (l, min(free)), cycle
+                return lane, instance, (l, max(free, key=lambda e: (WRITER[e], -e))), cycle
+
+        # else an entry whose writer issued in the cycle before, the lowest
+        for l in range(self.lanes):
+            for e in range(16):
+                if self.coef[l][e] is None and self.claimed[l][e] and self.written[l][e] - cycle == READ_BACK - 1:
+                    return lane, instance, (l, e), cycle
+        return None
+
+    def commit(self, decision):
+        if decision is None:
+            return
+        lane, instance, where, cycle = decision
+        self.tokens[lane][instance] = (where, cycle)
+        self.coef[where[0]][where[1]] = (lane, instance)
+        self.writes += 1
+        if instance in self.seen[lane]:
+            self.rewrites += 1
+        self.seen[lane].add(instance)
+        line, merged = self.plan[lane][instance[0]]
+        self.loads.append((cycle + 2, where, token_exponent(instance[1], line, merged)))
+
+    def ready(self, cycle, lane, step, stage, dest, dft):
+        token = self.tokens[lane].get((dft, token_of(step)))
+        return token is not None and token[1] < cycle
+
+    def entry(self, lane, step, dft):
+        return self.tokens[lane][(dft, token_of(step))][0]
+
+    def issued(self, cycle, lane, step, stage, dest, dft, updates):
+        q = token_of(step)
+        if step == uses()[1][q]:
+            updates.append(("done", lane, (dft, q)))
+        for e in dest:
+            updates.append(("claim", lane, e, stage < 4, cycle + READ_BACK))
+
+    def apply(self, cycle, updates):
+        for update in updates:
+            if update[0] == "done":
+                _, lane, instance = update
+                (l, e), _ = self.tokens[lane].pop(instance)
+                self.coef[l][e] = None
+            else:
+                _, lane, e, value, written = update
+                self.claimed[lane][e] = value
+                if value:
+                    self.written[lane][e] = written
+        # a token goes the cycle before its entry's new data lands
+        for l in range(self.lanes):
+            for e in range(16):
+                owner = self.coef[l][e]
+                if owner is not None and self.claimed[l][e] and cycle + 1 >= self.written[l][e]:
+                    self.tokens[owner[0]].pop(owner[1])
+                    self.coef[l][e] = None
+
+
+class PlanRule(Pool):
+    """The first rule of the plan: a data issue waits while a destination
+    holds a live coefficient, a token goes only into an entry whose next
+    writer has not issued, farthest writer first, and tokens are written up
+    to lookahead steps ahead. A token's own last reader may overwrite it."""
+
+    def __init__(self, lanes, lookahead=6):
+        super().__init__(lanes, lookahead)
+
+    def allocate(self, cycle, step, number, dft, delay):
+        decision = None
+        for lane in range(self.lanes):
+            position = dft[lane] * 32 + step[lane]
+            for s in range(position, position + self.lookahead + 1):
+                instance = (s // 32, token_of(s % 32))
+                if instance[0] >= len(self.plan[lane]):
+                    break
+                if instance in self.tokens[lane]:
+                    continue
+                urgency = s - position + delay[lane]
+                if urgency <= self.lookahead and (decision is None or urgency < decision[0]):
+                    decision = (urgency, lane, instance)
+                break
+        if decision is None:
+            return None
+        _, lane, instance = decision
+        best = None
+        for l in range(self.lanes):
+            for e in range(16):
+                if self.claimed[l][e] or self.coef[l][e] is not None:
+                    continue
+                distance = 1 << 20 if number[l] == 4 else (WRITER[e] - step[l]) % 32 + delay[l]
+                if distance == 0:
+                    continue
+                if best is None or distance > best[0]:
+                    best = (distance, l, e)
+        if best is None:
+            return None
+        return lane, instance, (best[1], best[2]), cycle
+
+    def ready(self, cycle, lane, step, stage, dest, dft):
+        if not super().ready(cycle, lane, step, stage, dest, dft):
+            return False
+        own = (lane, (dft, token_of(step))) if step == uses()[1][token_of(step)] else None
+        return stage == 4 or all(self.coef[lane][e] is None or self.coef[lane][e] == own for e in dest)
+
+    def apply(self, cycle, updates):
+        for update in updates:
+            if update[0] == "done":
+                _, lane, instance = update
+                (l, e), _ = self.tokens[lane].pop(instance)
+                self.coef[l][e] = None
+        for update in updates:
+            if update[0] == "claim":
+                _, lane, e, value, written = update
+                self.claimed[lane][e] = value
+                if value:
+                    assert self.coef[lane][e] is None, "data write on a live coefficient"
+                    self.written[lane][e] = written
+
+
+def transform_group(start, lanes, forward, log, trace=None, coefficients=None):
     """Four passes of a direction from decision cycle start; returns the first
     decision cycle after which every bank write has landed.
 
@@ -112,17 +370,22 @@ def transform_group(start, lanes, forward, log, trace=None):
     interleaved so that a pass's second half never waits on its first half.
     Lane i starts i * DFT_CYCLES / lanes cycles late, which keeps the lanes'
     bank accesses apart. trace(cycle, lane, number, line, stage, g, k) sees
-    every issue.
+    every issue. With coefficients (a Pool), every butterfly also waits for
+    its coefficient token, and the L port writes one token a cycle.
     """
     offset = DFT_CYCLES // lanes
     count = list(range(lanes))
     number = [0] * lanes
     step = [0] * lanes
+    dft = [0] * lanes
     ready_at = [[0] * 16 for _ in range(lanes)]
+    waiting = [0] * lanes
     written = 0
     settle = None
     last_write = start
     cycle = start
+    if coefficients is not None:
+        coefficients.start(lanes, forward)
     while True:
         lagging = min(number)
         if settle is None and lagging > written and lagging < 4:
@@ -132,6 +395,11 @@ def transform_group(start, lanes, forward, log, trace=None):
             settle = None
         if lagging == 4:
             break
+        decision = None
+        if coefficients is not None:
+            delay = [max(0, start + lane * offset - cycle) for lane in range(lanes)]
+            decision = coefficients.allocate(cycle, step, number, dft, delay)
+        updates = []
         claimed = set()
         for lane in range(lanes):
             if number[lane] == 4 or cycle < start + lane * offset:
@@ -166,6 +434,14 @@ def transform_group(start, lanes, forward, log, trace=None):
             # operands readable
             if stage > 1 and (ready_at[lane][a] > cycle or ready_at[lane][b] > cycle):
                 continue
+            if coefficients is not None and not coefficients.ready(cycle, lane, step[lane], stage, (a, b), dft[lane]):
+                waiting[lane] += 1
+                if waiting[lane] > 2000:
+                    raise Deadlock(f"lane {lane} waits for good at cycle {cycle - start}, step {step[lane]}")
+                continue
+            waiting[lane] = 0
+            if coefficients is not None:
+                coefficients.issued(cycle, lane, step[lane], stage, (a, b), dft[lane], updates)
             if when is not None:
                 log.take(when, banks, ("transform", lane, number[lane], line, stage, j))
             if stage == 4:
@@ -178,10 +454,16 @@ def transform_group(start, lanes, forward, log, trace=None):
             step[lane] += 1
             if step[lane] == len(ORDER):
                 step[lane] = 0
+                dft[lane] += 1
                 count[lane] += lanes
                 if count[lane] >= 16:
                     count[lane] = lane
                     number[lane] += 1
+        if coefficients is not None:
+            coefficients.commit(decision)
+            coefficients.apply(cycle, updates)
+            for lane in range(lanes):
+                coefficients.max_wait = max(coefficients.max_wait, waiting[lane])
         cycle += 1
     return max(cycle, last_write - ADDRESS_DELAY)
 
@@ -253,8 +535,11 @@ class Ingress:
             self.number += 1
 
 
-def slot_cycles(lanes, nprb=264, win_post=32, win_pre=8):
-    """Cycles from the first pilot beat to the last estimate beat, and the phase totals."""
+def slot_cycles(lanes, nprb=264, win_post=32, win_pre=8, pool=None):
+    """Cycles from the first pilot beat to the last estimate beat, and the phase totals.
+
+    pool() gives the coefficient scoreboard of a direction's four passes, or
+    None for twiddles that bypass the register file."""
     log = BankLog()
     plan = segment_plan(nprb)
     records = [(symbol, index, pilots) for symbol in (0, 1) for index, (pilots, _) in enumerate(plan)]
@@ -269,7 +554,7 @@ def slot_cycles(lanes, nprb=264, win_post=32, win_pre=8):
         totals["wait"] += take - idle
 
         # forward transforms from the cycle after the record
-        group_end = transform_group(take + 1, lanes, True, log)
+        group_end = transform_group(take + 1, lanes, True, log, coefficients=pool and pool())
         totals["transform"] += group_end - take
 
         # PDP: pass A reads every tap, pass C the window taps before the end
@@ -284,7 +569,7 @@ def slot_cycles(lanes, nprb=264, win_post=32, win_pre=8):
         totals["pdp"] += done - group_end
 
         # inverse transforms
-        group_end = transform_group(done + 1, lanes, False, log)
+        group_end = transform_group(done + 1, lanes, False, log, coefficients=pool and pool())
         totals["transform"] += group_end - done
 
         # unload, then the half is free
@@ -311,9 +596,35 @@ def slot_cycles(lanes, nprb=264, win_post=32, win_pre=8):
     return idle, totals
 
 
-def group_cycles(lanes):
+def group_cycles(lanes, pool=None):
     """Cycles of the four passes of one direction on their own."""
-    return transform_group(0, lanes, True, BankLog())
+    return transform_group(0, lanes, True, BankLog(), coefficients=pool)
+
+
+ARRANGEMENTS = (
+    ("twiddle unit", False, None),
+    ("plan rule", False, PlanRule),
+    ("pool", False, Pool),
+    ("pool, turn by -j", True, Pool),
+)
+BUILT = "pool, turn by -j"
+
+
+def arrangement_cycles(name, lanes):
+    """(group, slot, totals) of an arrangement, or None for a deadlock."""
+    global ROTATE
+    rotate, kind = {n: (r, k) for n, r, k in ARRANGEMENTS}[name]
+    saved = ROTATE
+    ROTATE = rotate
+    try:
+        pool = (lambda: kind(lanes)) if kind else None
+        group = group_cycles(lanes, pool and pool())
+        total, totals = slot_cycles(lanes, pool=pool)
+        return group, total, totals
+    except Deadlock:
+        return None
+    finally:
+        ROTATE = saved
 
 
 def main():
@@ -321,11 +632,18 @@ def main():
     parser.add_argument("--csv", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "runs", "schedule_model.csv"))
     args = parser.parse_args()
     rows = []
-    for lanes in (1, 2, 3):
-        total, totals = slot_cycles(lanes)
-        rows.append({"lanes": lanes, "group": group_cycles(lanes), "slot": total, **totals,
-                     "bound": 130000 // lanes})
-        print(f"{lanes} lanes: four passes {rows[-1]['group']} cycles, slot {total} cycles, bound {130000 // lanes}")
+    for name, _, _ in ARRANGEMENTS:
+        for lanes in (1, 2, 3):
+            if name != BUILT and name != "twiddle unit" and lanes != 2:
+                continue
+            result = arrangement_cycles(name, lanes)
+            row = {"arrangement": name, "lanes": lanes, "group": "deadlock", "slot": "deadlock",
+                   "transform": "", "pdp": "", "unload": "", "interp": "", "wait": "", "bound": 130000 // lanes}
+            if result is not None:
+                group, total, totals = result
+                row.update(group=group, slot=total, **totals)
+            rows.append(row)
+            print(f"{name}, {lanes} lanes: four passes {row['group']}, slot {row['slot']}, bound {row['bound']}")
     with open(args.csv, "w", newline="") as handle:
         handle.write("# generated by model/schedule.py, full band, source always valid, sink always ready\n")
         writer = csv.DictWriter(handle, fieldnames=list(rows[0]))

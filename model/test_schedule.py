@@ -139,15 +139,94 @@ def test_schedule_computes_the_model_transforms(lanes):
             assert banks[(s, n >> 4, n & 15)] == (z_re[s][n], z_im[s][n])
 
 
-def test_two_lane_group_has_no_stall():
-    # 32 DFTs a lane of 36 cycles, the second lane's start and the last write
+def test_two_lane_group_has_no_bank_stall():
+    # without coefficients: 32 DFTs a lane of 36 cycles, the second lane's
+    # start and the last write
     expected = 32 * sc.DFT_CYCLES + sc.DFT_CYCLES // 2 + sc.WRITE_DELAY - 1
     assert sc.group_cycles(2) == expected
 
 
+def shadow_check(lanes, forward):
+    """Replays a direction with coefficients through the RF and checks every
+    C read against a copy of the RF that sees only the L and data writes."""
+    pool = sc.Pool(lanes)
+    issued = [0] * lanes
+    reads = []
+    data_writes = []
+
+    def issue(cycle, lane, number, line, stage, g, k):
+        n = issued[lane]
+        issued[lane] += 1
+        step, dft = n % 32, n // 32
+        where = pool.entry(lane, step, dft)
+        columns, merged, stream = sc.pass_kind(forward, number)
+        reads.append((cycle + sc.ADDRESS_DELAY, where, sc.exponent(stage, k, line if merged else 0), sc.turn_of(step)))
+        if stage < 4:
+            for e in sc.entries(stage, g, k):
+                data_writes.append((cycle + sc.WRITE_DELAY, (lane, e)))
+
+    sc.transform_group(0, lanes, forward, sc.BankLog(), trace=issue, coefficients=pool)
+    writes = sorted([(c, where, ("coef", e)) for c, where, e in pool.loads] + [(c, where, ("data",)) for c, where in data_writes])
+    content = {}
+    index = 0
+    for fetch, where, e, turn in sorted(reads):
+        while index < len(writes) and writes[index][0] <= fetch:
+            content[writes[index][1]] = writes[index][2]
+            index += 1
+        held = content.get(where)
+        assert held is not None and held[0] == "coef", f"C read at {fetch} of {where} finds {held}"
+        assert (held[1] + (64 if turn else 0)) % 256 == e, f"C read at {fetch} of {where}: token {held[1]}, butterfly {e}"
+    return pool
+
+
+@pytest.mark.parametrize("forward", [True, False])
+def test_every_c_read_finds_its_twiddle(forward):
+    pool = shadow_check(2, forward)
+    assert pool.max_wait <= 1
+
+
+def test_turned_token_is_the_twiddle():
+    for e in range(256):
+        for inverse in (False, True):
+            re, im = (int(v) for v in cm.twiddle(e, inverse))
+            turned = (im, -re) if not inverse else (-im, re)
+            assert tuple(int(v) for v in cm.twiddle(e + 64, inverse)) == turned
+
+
+def test_plan_rule_deadlocks():
+    # the first rule of the plan stalls for good at two lanes (review A1)
+    with pytest.raises(sc.Deadlock):
+        sc.group_cycles(2, sc.PlanRule(2))
+
+
+def test_shadow_check_sees_a_broken_pool():
+    # a pool that keeps tokens past their entry's data must be caught
+    class Broken(sc.Pool):
+        def apply(self, cycle, updates):
+            for update in updates:
+                if update[0] == "done":
+                    _, lane, instance = update
+                    (l, e), _ = self.tokens[lane].pop(instance)
+                    self.coef[l][e] = None
+                else:
+                    _, lane, e, value, written = update
+                    self.claimed[lane][e] = value
+                    if value:
+                        self.written[lane][e] = written
+
+    original = sc.Pool
+    sc.Pool = Broken
+    try:
+        with pytest.raises(AssertionError, match="C read"):
+            shadow_check(2, True)
+    finally:
+        sc.Pool = original
+
+
 def test_two_lane_slot_figure():
-    total, _ = sc.slot_cycles(2)
+    total, _ = sc.slot_cycles(2, pool=lambda: sc.Pool(2))
     assert total <= 65000
     with open(CSV) as handle:
-        rows = {int(row["lanes"]): row for row in csv.DictReader(line for line in handle if not line.startswith("#"))}
-    assert int(rows[2]["slot"]) == total
+        rows = [row for row in csv.DictReader(line for line in handle if not line.startswith("#"))]
+    built = {int(row["lanes"]): row for row in rows if row["arrangement"] == sc.BUILT}
+    assert int(built[2]["slot"]) == total

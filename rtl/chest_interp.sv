@@ -31,7 +31,6 @@ module chest_interp
   output logic         lane_in_valid,
   output logic [31:0]  lane_in_a,
   output logic [31:0]  lane_in_b,
-  output logic [31:0]  lane_in_c,
   output logic [31:0]  lane_in_a2,
   output logic [31:0]  lane_in_b2,
   input  logic         lane_out_valid,
@@ -44,6 +43,11 @@ module chest_interp
   input  logic [15:0]  wt_weight,
   input  logic         wt_swap,
   input  logic         wt_done,
+  output logic         weight_load,
+  output logic [3:0]   weight_entry,
+  output logic [31:0]  weight_word,
+  output logic         weight_read,
+  output logic [3:0]   weight_read_entry,
 
   output logic         ip_valid,
   output logic [127:0] ip_data,
@@ -246,8 +250,10 @@ module chest_interp
   logic [15:0] nxt_w0;
   logic [15:0] nxt_w1;
   logic [1:0]  nxt_swap;
-  logic [15:0] cur_w0;
-  logic [15:0] cur_w1;
+  logic        nxt_loaded;
+  logic [3:0]  nxt_entry;
+  logic [3:0]  load_count;
+  logic [3:0]  cur_entry;
   logic [1:0]  cur_swap;
   logic        cur_ok;
   logic        fetching;
@@ -262,7 +268,16 @@ module chest_interp
   assign wt_start = !fetching && !nxt_valid;
   assign wt_class = stream ? cls1 : cls0;
   assign store = wt_done && !discard && !slot_start;
-  assign consume = nxt_valid && (symbol_end || !cur_ok);
+  // A weight word goes into the register file once the segment's
+  // interpolation has started, one entry a data symbol, and lane 0 reads the
+  // current one on its C port. The segment's last symbol takes no new word,
+  // since transforms may overwrite the entries before the next segment.
+  assign weight_load = busy && ops_more && nxt_valid && !nxt_loaded;
+  assign weight_entry = load_count;
+  assign weight_word = {nxt_w1, nxt_w0};
+  assign consume = ops_more && nxt_valid && nxt_loaded && ((symbol_end && op_symbol != 4'd11) || !cur_ok);
+  assign weight_read = busy;
+  assign weight_read_entry = consume ? nxt_entry : cur_entry;
 
   // Next data symbol, skipping l0 and l1
   assign step1 = wt_symbol + 4'd1;
@@ -304,9 +319,27 @@ module chest_interp
       nxt_swap[1] <= wt_swap;
     end
     if (consume) begin
-      cur_w0 <= nxt_w0;
-      cur_w1 <= nxt_w1;
+      cur_entry <= nxt_entry;
       cur_swap <= nxt_swap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nxt_loaded <= 1'b0;
+    end else if (slot_start || ip_start || consume) begin
+      nxt_loaded <= 1'b0;
+    end else if (weight_load) begin
+      nxt_loaded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ip_start) begin
+      load_count <= 4'd0;
+    end else if (weight_load) begin
+      load_count <= load_count + 4'd1;
+      nxt_entry <= load_count;
     end
   end
 
@@ -345,7 +378,6 @@ module chest_interp
   assign lane_in_b = cur_swap[0] ? early[0] : late[0];
   assign lane_in_a2 = cur_swap[1] ? late[1] : early[1];
   assign lane_in_b2 = cur_swap[1] ? early[1] : late[1];
-  assign lane_in_c = {cur_w1, cur_w0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -360,7 +392,7 @@ module chest_interp
       if (slot_start) begin
         cur_ok <= 1'b0;
       end else if (symbol_end || !cur_ok) begin
-        cur_ok <= nxt_valid;
+        cur_ok <= consume;
       end
     end
   end

@@ -1,11 +1,14 @@
-// One arithmetic lane: a radix-2 butterfly X, Y = A*2^14 +- B*C, or two
+// One arithmetic lane: a radix-2 butterfly X, Y = A*2^14 +- B*C, with C
+// turned by -j or +j on request, or two
 // interpolations h1*2^14 + w*(h2 - h1), each rounded once (ties to even) and
 // saturated. Both modes share four 17x16 multipliers: the first multiplier
 // stage forms the 17-bit multiplicands, the second multiplies them by the high
 // and low bytes of the twiddle or weight, and the product sum adds the halves
 // to A in one adder tree an output. Every stage is clock gated on the valid of
 // the stage before it, and results come out six cycles after the operands.
-module chest_lane #(
+module chest_lane
+  import chest_pkg::*;
+#(
   parameter int TAG_W = 8
 ) (
   input  logic             clk,
@@ -17,6 +20,7 @@ module chest_lane #(
   input  logic [31:0]      in_a,
   input  logic [31:0]      in_b,
   input  logic [31:0]      in_c,
+  input  logic [1:0]       in_turn,
   input  logic [31:0]      in_a2,
   input  logic [31:0]      in_b2,
   input  logic [TAG_W-1:0] in_tag,
@@ -60,6 +64,7 @@ module chest_lane #(
   logic [31:0]      op_a;
   logic [31:0]      op_b;
   logic [31:0]      op_c;
+  logic [1:0]       op_turn;
   logic [31:0]      op_a2;
   logic [31:0]      op_b2;
   logic [TAG_W-1:0] op_tag;
@@ -69,6 +74,7 @@ module chest_lane #(
     op_a <= in_a;
     op_b <= in_b;
     op_c <= in_c;
+    op_turn <= in_turn;
     op_a2 <= in_a2;
     op_b2 <= in_b2;
     op_tag <= in_tag;
@@ -105,7 +111,7 @@ module chest_lane #(
     end
     m1_interp <= op_interp;
     m1_a <= op_a;
-    m1_c <= op_c;
+    m1_c <= turned(op_c, op_turn);
     m1_a2 <= op_a2;
     m1_tag <= op_tag;
   end

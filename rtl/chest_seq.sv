@@ -4,7 +4,8 @@
 // Each direction is four passes (stream 0 and 1 of the first step, then of the
 // second), and lane i takes every LANES-th line of a pass. A lane issues its
 // DFT's butterflies in a fixed order and stalls while an RF operand is not yet
-// readable or a bank it needs is taken.
+// readable, its coefficient token is not in the RF yet or a bank it needs is
+// taken.
 module chest_seq
   import chest_pkg::*;
 #(
@@ -52,9 +53,9 @@ module chest_seq
   output logic [RF_WRITES-1:0][31:0]      rf_wr_data,
 
   // Twiddles
-  output logic [LANES-1:0][7:0]           tw_exp,
-  output logic [LANES-1:0]                tw_inverse,
-  input  logic [LANES-1:0][31:0]          tw_data,
+  output logic [7:0]                      tw_exp,
+  output logic                            tw_inverse,
+  input  logic [31:0]                     tw_data,
 
   // Lanes
   output logic [LANES-1:0]                lane_in_valid,
@@ -62,6 +63,7 @@ module chest_seq
   output logic [LANES-1:0][31:0]          lane_in_a,
   output logic [LANES-1:0][31:0]          lane_in_b,
   output logic [LANES-1:0][31:0]          lane_in_c,
+  output logic [LANES-1:0][1:0]           lane_in_turn,
   output logic [LANES-1:0][31:0]          lane_in_a2,
   output logic [LANES-1:0][31:0]          lane_in_b2,
   output logic [LANES-1:0][TAG_W-1:0]     lane_in_tag,
@@ -70,13 +72,17 @@ module chest_seq
   input  logic [LANES-1:0][31:0]          lane_out_y,
   input  logic [LANES-1:0][TAG_W-1:0]     lane_out_tag,
 
-  // Lane 0 operands of the interpolation
+  // Lane 0 operands of the interpolation, and its weights through the RF
   input  logic                            ip_lane_valid,
   input  logic [31:0]                     ip_lane_a,
   input  logic [31:0]                     ip_lane_b,
-  input  logic [31:0]                     ip_lane_c,
   input  logic [31:0]                     ip_lane_a2,
   input  logic [31:0]                     ip_lane_b2,
+  input  logic                            ip_weight_load,
+  input  logic [3:0]                      ip_weight_entry,
+  input  logic [31:0]                     ip_weight_word,
+  input  logic                            ip_weight_read,
+  input  logic [3:0]                      ip_weight_read_entry,
 
   // PDP
   output logic                            pdp_start,
@@ -191,7 +197,13 @@ module chest_seq
   logic [LANES-1:0][7:0]           near_pos;
   logic [LANES-1:0][7:0]           far_pos;
   logic [LANES-1:0][3:0]           pair_banks;
-  logic [LANES-1:0][7:0]           twiddle_exp;
+  logic [LANES-1:0][1:0]           turn;
+  logic [LANES-1:0][7:0]           check_exp;
+  logic [LANES-1:0]                next_valid;
+  logic [LANES-1:0][3:0]           next_line;
+  logic [LANES-1:0]                next_merged;
+  logic [LANES-1:0][5:0]           delay;
+  logic [LANES-1:0]                busy;
   logic [LANES-1:0]                allowed;
   logic [LANES-1:0]                operands_ready;
   logic [LANES-1:0]                banks_free;
@@ -214,7 +226,6 @@ module chest_seq
     for (int i = 0; i < LANES; i++) begin
       logic [2:0] j;
       logic [2:0] alternate;
-      logic [6:0] base_exp;
       j = step[i][2:0];
       alternate = {j[0] ^ j[2], j[1], j[2]};
       stage[i] = step[i][4:3];
@@ -256,8 +267,33 @@ module chest_seq
       far_pos[i] = columns[i] ? {1'b1, element[i], line[i]} : {line[i], 1'b1, element[i]};
       pair_banks[i] = bank_mask(stream[i], near_pos[i]) | bank_mask(stream[i], far_pos[i]);
 
-      base_exp = {k[i], merged[i] ? line[i] : 4'd0};
-      twiddle_exp[i] = {1'b0, base_exp} << (3 - step[i][4:3]);
+      check_exp[i] = {1'b0, k[i], merged[i] ? line[i] : 4'd0} << (3 - step[i][4:3]);
+
+      // The top bit of k turns the coefficient by -j, or +j in the inverse
+      case (step[i][4:3])
+        2'd0: turn[i] = 2'b00;
+        2'd1: turn[i] = {!forward & k[i][0], forward & k[i][0]};
+        2'd2: turn[i] = {!forward & k[i][1], forward & k[i][1]};
+        default: turn[i] = {!forward & k[i][2], forward & k[i][2]};
+      endcase
+
+      // The DFT after this one, for the coefficient lookahead
+      begin
+        logic [4:0] next_count;
+        logic [2:0] next_number;
+        next_count = {1'b0, count[i]} + 5'(LANES);
+        next_number = number[i];
+        if (next_count >= 5'd16) begin
+          next_count = 5'(i);
+          next_number = number[i] + 3'd1;
+        end
+        next_valid[i] = next_number != 3'd4;
+        next_line[i] = next_count[3:0] ^ {3'b000, next_count[2]};
+        next_merged[i] = next_number[1];
+      end
+
+      busy[i] = running && number[i] != 3'd4;
+      delay[i] = (start_count < START_W'(OFFSET * i)) ? 6'(OFFSET * i) - 6'(start_count) : 6'd0;
     end
   end
 
@@ -280,7 +316,7 @@ module chest_seq
         2'd3: banks_free[i] = (pair_banks[i] & writes) == '0;
         default: banks_free[i] = 1'b1;
       endcase
-      issue[i] = allowed[i] && operands_ready[i] && banks_free[i];
+      issue[i] = allowed[i] && operands_ready[i] && banks_free[i] && token_ready[i];
       if (allowed[i] && stage[i] == 2'd0) begin
         reads |= pair_banks[i];
       end
@@ -378,6 +414,40 @@ module chest_seq
     end
   end
 
+  // Coefficients through the RF
+
+  logic [LANES-1:0]              token_ready;
+  logic [LANES-1:0][RF_AW-1:0]   token_entry;
+  logic                          load_en;
+  logic [RF_AW-1:0]              load_entry;
+  logic [RF_ENTRIES-1:0]         entry_coef;
+
+  chest_coef u_coef (
+    .clk,
+    .rst,
+    .forward,
+    .lane_busy      (busy),
+    .lane_delay     (delay),
+    .lane_step      (step),
+    .lane_line      (line),
+    .lane_merged    (merged),
+    .next_valid,
+    .next_line,
+    .next_merged,
+    .lane_issue     (issue),
+    .lane_entry_a   (entry_a),
+    .lane_entry_b   (entry_b),
+    .hold,
+    .token_ready,
+    .token_entry,
+    .tw_exp,
+    .load_en,
+    .load_entry,
+    .entry_coef
+  );
+
+  assign tw_inverse = !forward;
+
   // Address cycle
 
   logic [LANES-1:0]              fetch_valid;
@@ -386,7 +456,8 @@ module chest_seq
   logic [LANES-1:0][3:0]         fetch_b;
   logic [LANES-1:0][8:0]         fetch_near;
   logic [LANES-1:0][8:0]         fetch_far;
-  logic [LANES-1:0][7:0]         fetch_exp;
+  logic [LANES-1:0][RF_AW-1:0]   fetch_coef;
+  logic [LANES-1:0][1:0]         fetch_turn;
   logic [LANES-1:0]              fetch_window;
   logic [LANES-1:0][7:0]         fetch_tap;
   logic [LANES-1:0][TAG_W-1:0]   fetch_tag;
@@ -406,7 +477,8 @@ module chest_seq
       fetch_b[i] <= entry_b[i];
       fetch_near[i] <= {stream[i], near_pos[i]};
       fetch_far[i] <= {stream[i], far_pos[i]};
-      fetch_exp[i] <= twiddle_exp[i];
+      fetch_coef[i] <= token_entry[i];
+      fetch_turn[i] <= turn[i];
       fetch_window[i] <= !forward && !number[i][1];
       fetch_tap[i] <= {1'b0, g[i], line[i]};
 
@@ -426,13 +498,20 @@ module chest_seq
     assign xf_rd_addr[2 * i + 1] = fetch_far[i];
     assign rf_rd_en[3 * i] = fetch_valid[i] && !fetch_bank[i];
     assign rf_rd_en[3 * i + 1] = fetch_valid[i] && !fetch_bank[i];
-    // Twiddles come from the twiddle unit, so the C ports stay idle.
-    assign rf_rd_en[3 * i + 2] = 1'b0;
     assign rf_rd_addr[3 * i] = RF_AW'(16 * i) + RF_AW'(fetch_a[i]);
     assign rf_rd_addr[3 * i + 1] = RF_AW'(16 * i) + RF_AW'(fetch_b[i]);
-    assign rf_rd_addr[3 * i + 2] = '0;
-    assign tw_exp[i] = fetch_exp[i];
-    assign tw_inverse[i] = !forward;
+  end
+
+  // C ports: the butterfly's token, or lane 0's weight while interpolating
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      rf_rd_en[3 * i + 2] = fetch_valid[i];
+      rf_rd_addr[3 * i + 2] = fetch_coef[i];
+    end
+    if (ip_weight_read) begin
+      rf_rd_en[2] = 1'b1;
+      rf_rd_addr[2] = RF_AW'(ip_weight_read_entry);
+    end
   end
 
   // Operand cycle, with the window of the inverse's first step
@@ -443,6 +522,7 @@ module chest_seq
   logic [LANES-1:0]              operand_keep_b;
   logic [LANES-1:0][3:0]         operand_shift;
   logic [LANES-1:0][TAG_W-1:0]   operand_tag;
+  logic [LANES-1:0][1:0]         operand_turn;
   logic [LANES-1:0][31:0]        operand_a;
   logic [LANES-1:0][31:0]        operand_b;
 
@@ -462,6 +542,7 @@ module chest_seq
       operand_keep_b[i] <= keep_mask[{~fetch_tap[i][7], fetch_tap[i][6:0]}];
       operand_shift[i] <= fetch_near[i][8] ? exp1 : exp0;
       operand_tag[i] <= fetch_tag[i];
+      operand_turn[i] <= fetch_turn[i];
     end
   end
 
@@ -493,7 +574,8 @@ module chest_seq
       lane_in_interp[i] = 1'b0;
       lane_in_a[i] = operand_a[i];
       lane_in_b[i] = operand_b[i];
-      lane_in_c[i] = tw_data[i];
+      lane_in_c[i] = rf_rd_data[3 * i + 2];
+      lane_in_turn[i] = operand_turn[i];
       lane_in_a2[i] = '0;
       lane_in_b2[i] = '0;
       lane_in_tag[i] = operand_tag[i];
@@ -503,7 +585,7 @@ module chest_seq
       lane_in_interp[0] = 1'b1;
       lane_in_a[0] = ip_lane_a;
       lane_in_b[0] = ip_lane_b;
-      lane_in_c[0] = ip_lane_c;
+      lane_in_turn[0] = 2'b00;
       lane_in_a2[0] = ip_lane_a2;
       lane_in_b2[0] = ip_lane_b2;
     end
@@ -540,10 +622,10 @@ module chest_seq
       xf_wr_data[2 * i] = lane_out_x[i];
       xf_wr_data[2 * i + 1] = lane_out_y[i];
     end
-    // Stage-1 operands come straight from the banks, so the L port stays idle.
-    rf_wr_en[2 * LANES] = 1'b0;
-    rf_wr_addr[2 * LANES] = '0;
-    rf_wr_data[2 * LANES] = '0;
+    // L port: a twiddle token, or a weight word while interpolating
+    rf_wr_en[2 * LANES] = load_en || ip_weight_load;
+    rf_wr_addr[2 * LANES] = load_en ? load_entry : RF_AW'(ip_weight_entry);
+    rf_wr_data[2 * LANES] = load_en ? tw_data : ip_weight_word;
   end
 
   // Unload
@@ -729,6 +811,31 @@ module chest_seq
           && !(rf_wr_en[2 * i] && (rf_wr_addr[2 * i] == RF_AW'(16 * i + e) || rf_wr_addr[2 * i + 1] == RF_AW'(16 * i + e)))));
     end
   end
+
+  // Every C read of a transform gives its butterfly's twiddle, no data write
+  // lands on a live coefficient, and no butterfly waits for its token longer
+  // than in the schedule model
+  for (genvar i = 0; i < LANES; i++) begin : g_coef_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      operand_valid[i] |-> turned(rf_rd_data[3 * i + 2], operand_turn[i]) == twiddle_word($past(check_exp[i], 2), !forward));
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      rf_wr_en[2 * i] |-> !entry_coef[rf_wr_addr[2 * i]] && !entry_coef[rf_wr_addr[2 * i + 1]]);
+
+    // the model's longest wait is one cycle
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (allowed[i] && operands_ready[i] && banks_free[i] && !token_ready[i])
+        |=> !(allowed[i] && operands_ready[i] && banks_free[i] && !token_ready[i]));
+  end
+
+  // Weights are resident while the interpolation reads them, and no lane
+  // result is written to the RF meanwhile
+  for (genvar q = 0; q < 2 * LANES; q++) begin : g_weight_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rf_wr_en[q] && ip_weight_read));
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ip_weight_read && fetch_valid[0]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ip_weight_load && load_en));
 
   // Transforms and interpolation never share lane 0
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ip_lane_valid && operand_valid[0]));

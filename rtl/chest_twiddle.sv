@@ -1,17 +1,17 @@
-// Twiddle factors for every lane and interpolation weights. A twiddle
-// W(e) = C(e) - jS(e) comes from one quarter-wave table of cosines, mirrored
-// and negated for the other quadrants, and is registered for the cycle after
-// the exponent. A weight rne(num * 4096 / gap) is found by a restoring divider
-// taking three quotient bits a cycle, and comes out nine cycles after wt_start.
+// Twiddle factors and interpolation weights. A twiddle W(e) = C(e) - jS(e)
+// comes from the quarter-wave table of the package and is registered for the
+// cycle after the exponent, when the register file's L port writes it. A
+// weight rne(num * 4096 / gap) is found by a restoring divider taking three
+// quotient bits a cycle, and comes out nine cycles after wt_start.
 module chest_twiddle
   import chest_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst,
 
-  input  logic [LANES-1:0][7:0] tw_exp,
-  input  logic [LANES-1:0]      tw_inverse,
-  output logic [LANES-1:0][31:0] tw_data,
+  input  logic [7:0]            tw_exp,
+  input  logic                  tw_inverse,
+  output logic [31:0]           tw_data,
 
   input  cfg_t                  cfg,
   input  logic                  wt_start,
@@ -22,117 +22,9 @@ module chest_twiddle
   output logic                  wt_done
 );
 
-  // round(16384 cos(2 pi i / 256)) for i = 0 to 64, from Python's math.cos
-  function automatic logic [14:0] quarter_cos(logic [6:0] i);
-    case (i)
-      7'd0: return 15'd16384;
-      7'd1: return 15'd16379;
-      7'd2: return 15'd16364;
-      7'd3: return 15'd16340;
-      7'd4: return 15'd16305;
-      7'd5: return 15'd16261;
-      7'd6: return 15'd16207;
-      7'd7: return 15'd16143;
-      7'd8: return 15'd16069;
-      7'd9: return 15'd15986;
-      7'd10: return 15'd15893;
-      7'd11: return 15'd15791;
-      7'd12: return 15'd15679;
-      7'd13: return 15'd15557;
-      7'd14: return 15'd15426;
-      7'd15: return 15'd15286;
-      7'd16: return 15'd15137;
-      7'd17: return 15'd14978;
-      7'd18: return 15'd14811;
-      7'd19: return 15'd14635;
-      7'd20: return 15'd14449;
-      7'd21: return 15'd14256;
-      7'd22: return 15'd14053;
-      7'd23: return 15'd13842;
-      7'd24: return 15'd13623;
-      7'd25: return 15'd13395;
-      7'd26: return 15'd13160;
-      7'd27: return 15'd12916;
-      7'd28: return 15'd12665;
-      7'd29: return 15'd12406;
-      7'd30: return 15'd12140;
-      7'd31: return 15'd11866;
-      7'd32: return 15'd11585;
-      7'd33: return 15'd11297;
-      7'd34: return 15'd11003;
-      7'd35: return 15'd10702;
-      7'd36: return 15'd10394;
-      7'd37: return 15'd10080;
-      7'd38: return 15'd9760;
-      7'd39: return 15'd9434;
-      7'd40: return 15'd9102;
-      7'd41: return 15'd8765;
-      7'd42: return 15'd8423;
-      7'd43: return 15'd8076;
-      7'd44: return 15'd7723;
-      7'd45: return 15'd7366;
-      7'd46: return 15'd7005;
-      7'd47: return 15'd6639;
-      7'd48: return 15'd6270;
-      7'd49: return 15'd5897;
-      7'd50: return 15'd5520;
-      7'd51: return 15'd5139;
-      7'd52: return 15'd4756;
-      7'd53: return 15'd4370;
-      7'd54: return 15'd3981;
-      7'd55: return 15'd3590;
-      7'd56: return 15'd3196;
-      7'd57: return 15'd2801;
-      7'd58: return 15'd2404;
-      7'd59: return 15'd2006;
-      7'd60: return 15'd1606;
-      7'd61: return 15'd1205;
-      7'd62: return 15'd804;
-      7'd63: return 15'd402;
-      7'd64: return 15'd0;
-      default: return 15'd0;
-    endcase
-  endfunction
-
   // Twiddles
-  logic [LANES-1:0][1:0]  quadrant;
-  logic [LANES-1:0][6:0]  near_index;
-  logic [LANES-1:0][6:0]  far_index;
-  logic [LANES-1:0][14:0] cos_magnitude;
-  logic [LANES-1:0][14:0] sin_magnitude;
-  logic [LANES-1:0][15:0] real_part;
-  logic [LANES-1:0][15:0] imag_part;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      quadrant[l] = tw_exp[l][7:6];
-      near_index[l] = {1'b0, tw_exp[l][5:0]};
-      far_index[l] = 7'd64 - near_index[l];
-      if (quadrant[l][0]) begin
-        cos_magnitude[l] = quarter_cos(far_index[l]);
-        sin_magnitude[l] = quarter_cos(near_index[l]);
-      end else begin
-        cos_magnitude[l] = quarter_cos(near_index[l]);
-        sin_magnitude[l] = quarter_cos(far_index[l]);
-      end
-      if (quadrant[l][1] ^ quadrant[l][0]) begin
-        real_part[l] = -{1'b0, cos_magnitude[l]};
-      end else begin
-        real_part[l] = {1'b0, cos_magnitude[l]};
-      end
-      // Forward twiddles carry -sin, inverse ones +sin
-      if (quadrant[l][1] ^ tw_inverse[l]) begin
-        imag_part[l] = {1'b0, sin_magnitude[l]};
-      end else begin
-        imag_part[l] = -{1'b0, sin_magnitude[l]};
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      tw_data[l] <= {imag_part[l], real_part[l]};
-    end
+    tw_data <= twiddle_word(tw_exp, tw_inverse);
   end
 
   // Weight operands
