@@ -1,73 +1,256 @@
 Integration notes
 =================
 
-CHEST is one flat hardened block. The SoC places eight copies along the
-uplink spine, each beside the equalizer's SRAM corner that fills the block's
-notch. This page lists what the top level must provide and what it can rely
-on. Ports, registers and reset behaviour are in the interface document.
+CHEST is one flat hardened block, and the SoC carries eight instances. Each
+sits on the uplink spine with its notch filled by the equalizer's SRAM
+corner, and its estimates leave through the two notch edges towards the
+equalizer. This page gives what the chip's top level must provide and what
+it can rely on. Ports, registers and reset behaviour are in the interface
+document. Figures that depend on the layout come from run ``signoff-2`` and
+will change when the block is signed off again.
 
-Clocks
-------
+Outline and pins
+----------------
 
-============ ============ =============================================
-Clock        Frequency    Notes
-============ ============ =============================================
-``clk``      1.125 GHz    core; drive with at least a BUFx4 equivalent
-``hclk``     400 MHz      AHB fabric; asynchronous to ``clk``
-============ ============ =============================================
+The block is an L. Its bounding box is 197 by 197 um with the origin at the
+southwest corner, and the northeast quarter (98.5 by 98.5 um) is the notch.
+The inner corner of the L is at (98.5, 98.5) and the L covers 29,106.75 um2.
 
-Both clocks enter on the south edge. In scan shift both run at 100 MHz from
-their pins. No clock leaves the block, and no generated clock is made inside
-it.
+Every signal pin is 0.024 um wide and 0.084 um deep and ends on the die
+edge. Coordinates are the pins' centres along their edge.
 
-Resets
-------
+============================================= ================= ====== ==========================
+Ports                                         Edge              Layer  Along the edge (um)
+============================================= ================= ====== ==========================
+``pil_*``                                     west              M4     y 17.6 to 65.4
+``ahb_*``                                     south             M5     x 37.5 to 83.4
+``hclk``, ``hrst_n``, ``rst_n``, ``clk``      south             M5     x 83.5 to 83.8
+``scan_*``                                    south             M5     x 98.5 to 107.4
+``est_data[127:64]``                          notch west        M4     y 101.5 to 152.9
+``est_valid``, ``est_ready``, ``est_last``    notch south       M5     x 101.5 to 103.1
+``est_data[63:0]``                            notch south       M5     x 103.9 to 155.3
+``VDD``, ``VSS``                              straps over the L M8, M9 see power
+============================================= ================= ====== ==========================
 
-``rst_n`` and ``hrst_n`` are asynchronous, active low, and are synchronized
-inside. Hold each low for at least 4 ``hclk`` periods and 12 ``clk`` periods,
-with both clocks running. After either reset the core needs a new commit
-before it accepts pilots. ``ahb_hreadyout`` is driven high from the
-``hrst_n`` pin through one gate while it is low.
+The estimate pins stand one every 0.816 um (17 tracks), starting 3 um from
+the inner corner. On the west notch edge ``est_data[127]`` is nearest the
+corner and ``est_data[64]`` farthest. On the south notch edge the order is
+``est_valid``, ``est_ready``, ``est_last``, then ``est_data[63]`` down to
+``est_data[0]``. All of them lie within 60 um of the inner corner. No pin
+is on the north or east edge.
 
-Streams
--------
+The notch
+---------
 
-The pilot port (west edge) and the estimate port (both notch edges, within
-about 60 um of the inner corner) are valid/ready streams on ``clk``.
-``pil_ready`` and ``est_valid`` come from registers, gated by the core's
-synchronized reset. The budgets at the block's pins, counted from the
-registers' mean clock arrival, are 355 ps on the pilot inputs, 310 ps on the
-estimate outputs and 1.25 ns on AHB, each way.
+The chip fills the notch with the equalizer's SRAMs, and the 131 estimate
+wires leave the block into it: 64 on M4 eastwards from the west notch edge
+and 67 on M5 northwards from the south notch edge. The chip must keep the
+first 60 um of both notch edges, measured from the inner corner, open for
+these wires on M4 and M5, and place the SRAMs' own pins and halos beyond
+them.
 
-Software sequence
------------------
+Shapes of the chip next to an estimate pin must keep the kit's spacing from
+it: 0.024 um for minimum-width metal and 0.072 um for wide metal (0.025 um
+wide and over), such as an SRAM's obstruction or a strap. Our own flow
+obstructs the notch on every layer, because the block must not route there.
+That obstruction is a wide shape, so on M4 and M5 we start it 0.072 um
+beyond the notch edge that carries that layer's pins. Flush with the edge,
+the router's own check counted a short and an end-of-line fault at every
+estimate pin (262 markers in run ``signoff-2``), and with the gap it reports
+none. No shape of the block lies in the notch.
 
-1. Write ``BAND``, ``SCRAMBLE``, ``DMRS``, ``PDP``, ``DOPPLER`` and ``CTRL``
-   (with ``ENABLE``).
-2. Write 1 to ``COMMIT.GO``. The commit applies from the next slot whose
-   first pilot beat the block accepts.
-3. Once per slot, update ``DMRS.SLOT_NUM`` (and anything else) and commit
-   again. Without a new commit a slot reuses the configuration in force,
-   slot number included.
-4. ``ahb_irq`` (with ``CTRL.IRQ_EN``) signals each finished slot; clear
-   ``STATUS.SLOT_DONE`` by writing 1.
+Keep-outs at the boundary
+-------------------------
 
-Test
-----
+=================================== =============================================
+What                                Distance inside the block's edges
+=================================== =============================================
+Rows, cells and taps                1.08 um, the notch edges included
+Macros of the block                 3.08 um or more (1.08 um and their 2 um halo)
+``VDD`` and ``VSS`` straps          1.0 um or more
+Signal pins                         none, they end on the edge
+=================================== =============================================
 
-Sixteen scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on
-``clk`` and chain 15 on ``hclk``. ``scan_en`` selects shift and opens every
-clock gate. ``scan_mode`` holds the reset synchronizers inactive and must be
-0 in functional mode. Chains are stitched in the layout, so the RTL drives
-``scan_out`` low.
+The chip can abut its own cells and macros against every edge, since the
+block has no cell within 1.08 um of it. The block's signal wires run close
+to the notch edges in places, so the chip's routing beside the block must
+respect the abstract's obstructions, which show every shape of the block on
+M1 to M9 and stop at the L.
 
 Power
 -----
 
-Supplies ``VDD`` and ``VSS`` are pins on M8 and M9 straps at the chip grid's
-pitch; signals stay on M1 to M7. The static IR-drop limit of 3% per rail is
-the block's share of the chip's budget, judged with feed points on M9 at a
-50 um pitch for each rail.
+The supply pins ``VDD`` and ``VSS`` are the block's straps of the chip grid,
+on M8 (horizontal) and M9 (vertical), 1.9 um wide. Each rail has one strap
+every 12.5 um on each layer, measured from the block's origin:
+
+====== ====== ======================== ================
+Rail   Layers First strap centre (um)  Pitch (um)
+====== ====== ======================== ================
+VSS    M8, M9 4.205                    12.5
+VDD    M8, M9 10.455                   12.5
+====== ====== ======================== ================
+
+So the chip's M8 and M9 grid must run at a pitch of 12.5 um per rail pair,
+with its straps on these lines, and continue the block's straps. Signals of
+the block stay on M1 to M7, so M8 and M9 over the L carry nothing else.
+
+The static IR-drop limit is 3% per rail for the block and the chip's grid
+together, since their drops add. The block takes 1.34% on ``VDD`` and 1.89%
+on ``VSS`` (run ``signoff-2``), measured from feed points on M9 every 50 um
+on each rail, where a strap of the rail on M9 crosses one on M8. The points
+are listed in the ``[power]`` table of the sign-off configuration. The
+chip's bumps and grid down to those points may therefore drop at most 1.66%
+on ``VDD`` and 1.11% on ``VSS``. The block's figures hold for bumps that
+land on those crossings, and bumps elsewhere change them. The block draws
+55.8 mW on the workload run (an estimate, run ``signoff-2``).
+
+Clocks
+------
+
+============ ======================== ============ =========================================
+Clock        Mode ``func``            Mode shift   Notes
+============ ======================== ============ =========================================
+``clk``      1.125 GHz (889 ps)       100 MHz      core, drive with at least a BUFx4 equivalent
+``hclk``     400 MHz (2.5 ns)         100 MHz      AHB fabric, asynchronous to ``clk``
+============ ======================== ============ =========================================
+
+Both clocks enter on the south edge. No clock leaves the block, and no
+clock is generated inside it. The clock trees take the following from an
+ideal edge at the pin to the earliest and the latest sink (run
+``signoff-2``):
+
+========= ================= =================
+Clock     SS                FF
+========= ================= =================
+``clk``   158 to 280 ps     91 to 157 ps
+``hclk``  61 to 86 ps       37 to 49 ps
+========= ================= =================
+
+Port timing
+-----------
+
+Every port belongs to one clock, and the top's share of each cycle is given
+as a budget at the block's pin:
+
+================================================== ======== ===============
+Ports                                              Clock    Top's budget
+================================================== ======== ===============
+``pil_valid``, ``pil_data``, ``pil_last`` (in)     ``clk``  355 ps
+``pil_ready`` (out)                                ``clk``  355 ps
+``est_ready`` (in)                                 ``clk``  310 ps
+``est_valid``, ``est_data``, ``est_last`` (out)    ``clk``  310 ps
+``ahb_*`` in and out                               ``hclk`` 1.25 ns
+``scan_in[14:0]``, ``scan_out[14:0]``              ``clk``  40% of the period
+``scan_in[15]``, ``scan_out[15]``                  ``hclk`` 40% of the period
+================================================== ======== ===============
+
+A budget counts from the mean clock arrival at the block's registers, which
+is the latency of the reference pin that the hand-off constraints name. An
+input may change no earlier than that arrival and must be stable by the
+budget after it. An output is valid at the pin early enough to leave the
+top its budget before the next edge at that arrival. The block was signed
+off with a BUFx2 driving every input, a BUFx4 on each clock and 5 fF on
+every output. The hand-off views leave these drivers out, so the top's own
+drivers and loads take their place.
+
+Hold at the AHB inputs is the block's narrowest margin. Its worst hold path
+starts at ``ahb_hwdata[12]`` and had +5.7 ps at FF in run ``signoff-2``,
+with the input changing at the mean clock arrival. The models carry that
+requirement as hold arcs at the pins: up to 24.6 ps at FF and 31.4 ps at SS
+after an ideal ``hclk`` edge at the pin, at ``ahb_hwdata[12]``. The top
+must meet them with its own clock skew between the AHB master and the
+block.
+
+The reset pins enter through synchronizers and have no hold requirement.
+Their wires inside the block are bounded to 889 ps. ``ahb_hreadyout`` also
+follows ``hrst_n`` through one gate, and that path is bounded to
+889 + 1250 ps. The models leave out exceptions that end on a port, so the
+top must bound this path itself.
+
+Clock crossings
+---------------
+
+``clk`` and ``hclk`` only meet inside the block. The configuration crosses
+from ``hclk`` to ``clk`` and the status back by toggle handshakes, with the
+data held stable until the other side acknowledges it, and each reset
+enters both domains through a two-flop synchronizer. The block's
+constraints bound each crossing wire to one core period and check no hold
+across them. The top must keep the two clocks asynchronous to each other
+and never time a path from one to the other through the block.
+
+Resets
+------
+
+``rst_n`` and ``hrst_n`` are asynchronous and active low. Each is
+synchronized in its own domain and then acts synchronously. Hold each low
+for at least 4 ``hclk`` periods and 12 ``clk`` periods, with both clocks
+running.
+
+============= ================================================================
+Reset alone   Effect
+============= ================================================================
+``rst_n``     The core stops: ``pil_ready`` and ``est_valid`` go low, pilots
+              taken and estimates not yet delivered are dropped, and both
+              configuration copies are cleared, so no slot starts until
+              software commits again. The registers keep their values and
+              ``STATUS.CORE_RESET`` reads 1 while the reset is seen on
+              ``hclk``, and a commit written then stays pending.
+``hrst_n``    The registers, the pending commit and the status return to their
+              reset values, and a transfer between the clocks is dropped. The
+              core keeps running with the configuration it holds.
+              ``ahb_hreadyout`` is high from the pin through one gate while
+              ``hrst_n`` is low, and no transfer is taken.
+============= ================================================================
+
+The interface document gives the exact edges at which each reset acts and
+ends.
+
+Configuration and interrupt
+---------------------------
+
+Software configures the block over AHB and then commits:
+
+1. Write ``BAND``, ``SCRAMBLE``, ``DMRS``, ``PDP``, ``DOPPLER`` and ``CTRL``
+   (with ``ENABLE``).
+2. Write 1 to ``COMMIT.GO``. The commit applies from the next slot whose
+   first pilot beat the block accepts, and ``COMMIT.GO`` reads 1 until the
+   core has taken it.
+3. Once per slot, update ``DMRS.SLOT_NUM`` (and anything else) and commit
+   again. Without a new commit a slot reuses the configuration in force,
+   slot number included.
+
+``ahb_irq`` is a level from a register on ``hclk``. It is high while
+``STATUS.SLOT_DONE`` and ``CTRL.IRQ_EN`` are both set, until software
+clears ``STATUS.SLOT_DONE`` by writing 1 to it. An interrupt controller on
+``hclk`` can sample it directly, and one on another clock must synchronize
+it.
+
+Scan
+----
+
+There are sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, stitched in
+the layout (the RTL drives ``scan_out`` low). The final netlist
+``chest.v`` gives each chain's order.
+
+======= ======== ==================================
+Chains  Clock    Flops per chain (run ``signoff-2``)
+======= ======== ==================================
+0 to 14 ``clk``  542 or 543
+15      ``hclk`` 189
+======= ======== ==================================
+
+``scan_en`` selects the scan path of every flop and opens every clock gate.
+``scan_mode`` holds the synchronized resets inactive. Both must be 0 in
+mode ``func``, and both are 1 in shift. Both clocks shift at 100 MHz from
+their pins. The scan flops have only an inverted output, so a chain may
+pass its data inverted, depending on the flops and inverters along it.
+
+The timing models and the hand-off constraints are for mode ``func``. In
+them the scan inputs and outputs carry arcs against their chain's clock,
+and ``scan_en`` and ``scan_mode`` are held at 0. Shift timing at the top
+runs on ``chest.v`` and ``chest.spef`` with the block's constraints in mode
+shift.
 
 Hand-off views
 --------------
@@ -78,29 +261,81 @@ Hand-off views
 ==================== ======================================================
 File                 Contents
 ==================== ======================================================
-``chest.gds``        the merged layout
-``chest.lef``        abstract: signal pins on M4 and M5, ``VDD`` and ``VSS``
-                     on the M8 and M9 straps, the rest as obstruction
-``chest_ss.lib``     timing model at SS (0.63 V, 100 C)
-``chest_ff.lib``     timing model at FF
+``chest.gds``        the merged layout, top cell ``chest``
+``chest.lef``        abstract: the L on the overlap layer, signal pins on M4
+                     and M5, ``VDD`` and ``VSS`` on the M8 and M9 straps,
+                     the rest as obstruction over the L
+``chest_ss.lib``     timing model at SS (0.63 V, 100 C), library ``chest_ss``
+``chest_ff.lib``     timing model at FF (0.77 V, 0 C), library ``chest_ff``
 ``chest.v``          final netlist without fill and tap cells
 ``chest.spef``       parasitics of the final layout
 ``chest.sdc``        constraints of mode ``func`` on the final layout
 ==================== ======================================================
 
-Each timing model is written in a session with only its corner's Liberty
-loaded, because with both corners loaded the fast model took the slow
-corner's figures. Both are written without the port drivers of the
-block's SDC, since the top brings its own. The models carry no on-chip
-variation derate, so the top must derate the block's arcs itself, and they
-leave out the exceptions that end on a port (for example the bound on the
-path from ``hrst_n`` to ``ahb_hreadyout``). ``make check-handoff`` checks
-that every view exists, that the LEF and the models have every port of the
-netlist, and that the slow model's clock-to-output lies above the fast
-one's.
+The abstract's ``SIZE`` is the bounding box, and an ``OBS`` polygon on the
+layer ``OVERLAP`` gives the L, as LEF does for a rectilinear block. The
+chip's technology LEF must declare that layer to read it::
 
-The abstract is a rectangle of the bounding box, because the kit's
-technology LEF has no overlap layer that could carry the L outline, and the
-notch is covered by obstruction on every layer. The chip's floorplan must
-place the equalizer's SRAMs in the notch by the L outline of the block's
-DEF, and treat the notch's obstruction as outside the block.
+    LAYER OVERLAP
+      TYPE OVERLAP ;
+    END OVERLAP
+
+The kit's technology LEF carries this declaration only as a comment. With
+it, OpenROAD reads the polygon as two rectangles on ``OVERLAP`` and KLayout
+takes it as the cell's outline. Without it OpenROAD skips the polygon with
+a warning of an undefined layer, and KLayout keeps the 197 um square as the
+outline. The routing obstructions stop at the L, so the notch is free for
+the chip.
+
+Each timing model comes from a session with only its own corner loaded,
+because with both corners loaded the fast model took the slow corner's
+figures. Each carries setup and hold arcs at every input that the block
+reads (the resets setup only), clock-to-output arcs at every output that is
+not constant, the clock pins with their minimum periods and tree delays,
+the power pins ``VDD`` and ``VSS``, and the L's area. Eight inputs that no
+register reads (``ahb_htrans[0]`` and ``ahb_hwdata[31:25]``) and four
+outputs tied low (``ahb_hrdata[29:26]``) have no arcs. The models carry no
+on-chip-variation derate, so the top must derate the block's arcs itself.
+
+================================== ============ ============
+Figure (run ``signoff-2``)         SS           FF
+================================== ============ ============
+Minimum period, ``clk``            857.5 ps     574.8 ps
+Minimum period, ``hclk``           942.1 ps     482.9 ps
+``clk`` to ``est_data[0]``, 5 fF   373.9 ps     197.7 ps
+Largest AHB input hold             31.4 ps      24.6 ps
+================================== ============ ============
+
+``make check-handoff`` checks that every view exists with the cell or module
+``chest``, that the abstract has the L on the overlap layer and no
+obstruction in the notch, that the router and KLayout both read the L from
+it, that every pin sits on its edge and layer as in the table above, and that
+both models have every port with the arcs above, their own corner's figures
+(the slow model slower on every estimate output, and a longer minimum
+period for each clock), the power pins and the area. ``make
+check-handoff-bad`` shows that the check refuses bad copies of each view.
+
+Estimates and what was not judged
+---------------------------------
+
+The SRAMs have typical Liberty views only, used at every corner with twice
+the cells' derate, so the block's timing around them rests on that model.
+The power and drop figures rest on the SRAMs' stated powers (1.5 mW for a
+256x32 and 5 mW for a 256x256) and leave out glitch power, because the
+workload's activity comes from a run without cell delays. Both are
+estimates.
+
+In run ``signoff-2`` the DRC deck ran on 80 of the die's 400 windows, and
+59,645 markers in 14 rules that stock blocks also break were not judged.
+The sign-off command does not read the hand-off views, and our own check
+above stands in for it there.
+
+Rebuilding the block
+--------------------
+
+``make signoff`` rebuilds everything from an empty ``build/chest/``: the
+layout to GDS, the hand-off views, our own checks (``check-handoff`` and
+``check-handoff-bad`` among them) and then the whole sign-off. ``make
+handoff`` builds the views, and the layout first wherever it is out of
+date. Each view is redone only when its inputs change. The tools folder's
+own page (Tools, steps) lists which tool runs each step.

@@ -115,6 +115,39 @@ foreach name $south_pins {
   place_pin -pin_name $name -layer M5 -location [list $track [expr {$corner_y - $half_pin}]]
   set along [expr {$along + $step}]
 }
+
+# Notch obstruction off the pins. The floorplan obstructs the notch on every
+# layer flush with its edges, where the router's own check counted a short and
+# an end-of-line fault at every estimate pin. On each pin layer we start it
+# the layer's spacing to wide metal (72 nm) beyond the pins' edge, which
+# leaves no room for another shape in between.
+set notch_x [ord::microns_to_dbu $corner_x]
+set notch_y [ord::microns_to_dbu $corner_y]
+foreach {layer_name axis} {M4 x M5 y} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set found {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer_name && [$box xMin] == $notch_x && [$box yMin] == $notch_y} {
+      lappend found $obstruction
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] obstructions of the notch on $layer_name, expected 1"
+  }
+  set box [[lindex $found 0] getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set gap [$layer getSpacing [expr {min($x1 - $x0, $y1 - $y0)}] 0]
+  odb::dbObstruction_destroy [lindex $found 0]
+  if {$axis eq "x"} {
+    incr x0 $gap
+  } else {
+    incr y0 $gap
+  }
+  odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+  puts [format "floorplan: notch obstruction on %s starts %.3f um off the pins" $layer_name [ord::dbu_to_microns $gap]]
+}
+
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude top:* -exclude right:*
 
 # Scan flops in place of the plain ones, and every clock gate open in shift

@@ -1,8 +1,8 @@
 # Hand-off views of the final layout for the chip's integration: GDS,
-# abstract LEF, timing models at SS and FF, netlist, parasitics and
-# constraints, built under $(OUT)/handoff and never committed. Each view is a
-# stage of its own, and each timing model a session of its own with only its
-# corner's Liberty loaded (flow/handoff.tcl).
+# abstract LEF with the L outline, timing models at SS and FF, netlist,
+# parasitics and constraints, built under $(OUT)/handoff and never committed.
+# Each view is a stage of its own, and each timing model a session of its own
+# with only its corner's Liberty loaded (flow/handoff.tcl).
 #
 # The constraints are written by the timer in mode func rather than copied.
 # The source file sources a Tcl file of the installed sign-off tool and picks
@@ -13,10 +13,10 @@
 # top's own drivers take their place.
 
 HANDOFF := $(OUT)/handoff
-HANDOFF_TCL := flow/handoff.tcl flow/setup.tcl flow/report.tcl
+HANDOFF_TCL := flow/handoff.tcl flow/setup.tcl flow/outline.tcl flow/report.tcl
 
 .PHONY: handoff handoff-gds handoff-lef handoff-ss handoff-ff handoff-netlist handoff-spef handoff-sdc
-.PHONY: check-handoff check-handoff-bad
+.PHONY: handoff-lef-read check-handoff check-handoff-bad
 
 handoff: handoff-gds handoff-lef handoff-ss handoff-ff handoff-netlist handoff-spef handoff-sdc
 
@@ -34,6 +34,15 @@ handoff-lef: eco
 	  --inputs $(OUT)/final.odb $(HANDOFF_TCL) -- \
 	  env FLOW_OUT=$(OUT) HANDOFF_VIEW=lef HANDOFF_FILE=$(HANDOFF)/$(DESIGN).lef \
 	  $(PNR_RUN) flow/handoff.tcl
+
+# The abstract read back by the router with a technology LEF that declares
+# the overlap layer, as the chip's must
+handoff-lef-read: handoff-lef
+	@$(STAGE) --stamp $(OUT)/handoff_lef_read.sha --log $(OUT)/handoff_lef_read.log \
+	  --outputs $(OUT)/handoff_lef_read.txt \
+	  --inputs $(HANDOFF)/$(DESIGN).lef tests/cases/overlap_layer.lef $(HANDOFF_TCL) -- \
+	  env FLOW_OUT=$(OUT) HANDOFF_VIEW=lef_read HANDOFF_FILE=$(HANDOFF)/$(DESIGN).lef \
+	  HANDOFF_REPORT=$(OUT)/handoff_lef_read.txt $(PNR_RUN) flow/handoff.tcl
 
 handoff-ss: eco
 	@mkdir -p $(HANDOFF)
@@ -75,9 +84,9 @@ handoff-sdc: eco
 	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) HANDOFF_VIEW=sdc HANDOFF_FILE=$(HANDOFF)/$(DESIGN).sdc \
 	  $(PNR_RUN) flow/handoff.tcl
 
-check-handoff: handoff
-	python3 tests/check_handoff.py $(HANDOFF)
+check-handoff: handoff handoff-lef-read
+	python3 tests/check_handoff.py $(HANDOFF) --read $(OUT)/handoff_lef_read.txt
 
 # The views against bad copies of them, which the check must refuse
-check-handoff-bad: handoff
-	python3 tests/check_handoff_bad.py $(HANDOFF) $(OUT)/handoff_bad
+check-handoff-bad: handoff handoff-lef-read
+	python3 tests/check_handoff_bad.py $(HANDOFF) $(OUT)/handoff_bad --read $(OUT)/handoff_lef_read.txt
