@@ -9,3 +9,21 @@ check-targets:
 
 check-targets-bad:
 	python3 tests/check_targets_bad.py $(OUT)/final.def $(OUT)/bad
+
+# Read and write ports of the register file in the synthesized netlist, and a
+# register file with the C reads and the L write tied off, which must fail the
+# count (exit 1) rather than the reading of the netlist
+RF_NETLIST ?= $(OUT)/synth/synth.v
+RF_BAD := $(OUT)/rf_ports_bad
+RF_BAD_RTL := rtl/chest_pkg.sv rtl/chest_icg.sv rtl/chest_rf.sv tests/cases/rf_ports_bad.sv
+
+.PHONY: check-rf-ports check-rf-ports-bad
+
+check-rf-ports:
+	python3 tests/check_rf_ports.py $(RF_NETLIST)
+
+check-rf-ports-bad:
+	@mkdir -p $(RF_BAD)
+	env SYNTH_TOP=rf_ports_bad SYNTH_OUT=$(RF_BAD) SYNTH_SDC=$(SDC) "SYNTH_RTL=$(RF_BAD_RTL)" THREADS=$(THREADS) \
+	  $(SYNTH_RUN) > $(RF_BAD)/synth.log 2>&1
+	python3 tests/check_rf_ports.py $(RF_BAD)/synth.v; test $$? = 1
