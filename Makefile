@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: check check-model check-units check-bench check-function check-scan
 
 # The README's test command, and what CI runs
-check: check-model check-units check-bench check-function ci-flow check-scan
+check: check-model check-units check-bench check-function ci-flow check-rf-ports check-rf-ports-bad check-scan
 
 check-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -59,7 +59,7 @@ signoff:
 	rm -rf $(OUT) build/scan build/scan-final
 	$(MAKE) final handoff
 	$(MAKE) -k check-feed-points check-feed-points-bad check-targets check-targets-bad check-handoff check-handoff-bad \
-	  check-scan check-scan-final check-four-state signoff-run
+	  check-rf-ports check-rf-ports-bad check-scan check-scan-final check-four-state signoff-run
 
 .PHONY: signoff-run check-four-state
 signoff-run:

@@ -58,7 +58,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 estimate_parasitics -placement
-set hold_margin 5
+set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

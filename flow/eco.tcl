@@ -29,7 +29,7 @@ read_extracted $out/routed.spef
 # Setup at the slow corner, hold at both, and the kit's limits. Hold is held
 # to the margin that the earlier repairs aimed at, since routing spends about
 # half of it.
-set hold_margin 5
+set hold_margin 10
 set setup [worst_slack -max -corner ss]
 set hold [tcl::mathfunc::min [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 set limits [sta::max_slew_violation_count]
@@ -96,6 +96,8 @@ if {$setup < 0 || $hold < $hold_margin || $limits > 0} {
   global_route -end_incremental
   detailed_route -output_drc $out/eco_drc.rpt -verbose 1
 } else {
+  # the router writes no report when it does not run, so an old one must go
+  file delete -force $out/eco_drc.rpt
   puts "eco: nothing left to repair, the routed block is kept as it is"
 }
 

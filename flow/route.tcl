@@ -36,7 +36,7 @@ write_guides $out/route.guide
 
 # Repair on the global routes: setup at the slow corner, hold at both, then
 # the moved and new cells routed again
-set hold_margin 5
+set hold_margin 10
 estimate_parasitics -global_routing
 report_stage_slack
 global_route -start_incremental

@@ -95,3 +95,8 @@ max = 3
 figure = "slot_lane_cycles"
 value = "bench_slot_cycles * bench_lanes"
 max = 130000
+
+# Outline, frozen with the RTL: the L's 197 x 197 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 38809
