@@ -410,15 +410,17 @@ by cycle. The testbench's workload measures 60,832 cycles for the second
 slot, 27 fewer than the model, the same difference as before coefficients
 went through the RF (59,935 modelled, 59,908 measured). Three lanes miss
 their bound because interpolation, held to the bus, does not shrink with the
-lanes, and the phases do not overlap. One lane is eligible but slower, so we
-build two.
+lanes, and the phases do not overlap. One lane cannot be built with the RF
+shared by data and coefficients: with no second lane in turnaround, its
+tokens find no entry in its first stage 3 and it stalls for good, so one
+lane would need entries that data never claims.
 
 ======= ============== ========= ==========
 Lanes   Model (cycles) Bound     Eligible
 ======= ============== ========= ==========
-1       97,063         130,000   yes
+1       stalls         130,000   no
 2       60,859         65,000    yes
-3       53,943         43,333    no
+3       53,411         43,333    no
 ======= ============== ========= ==========
 
 Coefficients were tried three ways before this one was built (run record
