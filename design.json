@@ -5,6 +5,7 @@
     "rtl/chest.sv",
     "rtl/chest_ahb.sv",
     "rtl/chest_cdc.sv",
+    "rtl/chest_coef.sv",
     "rtl/chest_egress.sv",
     "rtl/chest_gold.sv",
     "rtl/chest_icg.sv",
