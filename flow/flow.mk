@@ -113,8 +113,8 @@ picture-route: eco
 picture-congestion: route
 	python3 flow/congestion_map.py $(OUT)/route.guide $(OUT)/congestion_repaired.rpt $(OUT)/groute.def $(OUT)/congestion.png 600
 
-# Worst paths of the knot's operand cycle, at placement and at global route
+# Worst paths of the knot's operand cycle, at placement and on the final layout
 .PHONY: knot-paths
-knot-paths: place route
+knot-paths: place eco
 	env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) KNOT_STAGE=place KNOT_REPORT=$(OUT)/knot_paths_place.txt $(PNR_RUN) flow/knot_paths.tcl
-	env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) KNOT_STAGE=route KNOT_REPORT=$(OUT)/knot_paths_route.txt $(PNR_RUN) flow/knot_paths.tcl
+	env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) KNOT_STAGE=final KNOT_REPORT=$(OUT)/knot_paths_final.txt $(PNR_RUN) flow/knot_paths.tcl

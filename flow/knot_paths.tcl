@@ -1,5 +1,5 @@
 # Worst paths of the knot's operand cycle at SS with the derates of the SDC,
-# from a stage's database: RF read selects and bypasses through the read
+# at placement or on the final layout's extracted wires: RF read selects and bypasses through the read
 # AND-OR trees into the lane operand registers, and the sequencer's read
 # addresses into the selects
 source flow/setup.tcl
@@ -17,7 +17,7 @@ set_wires
 if {$::env(KNOT_STAGE) eq "place"} {
   estimate_parasitics -placement
 } else {
-  estimate_parasitics -global_routing
+  read_spef $out/$::env(KNOT_STAGE).spef
 }
 
 set selects [get_cells -quiet {u_rf.read_select* u_rf.read_bypass* u_rf.g_entry*value* u_rf.write_data*}]
