@@ -35,7 +35,8 @@ module chest_coef
   output logic [RF_AW-1:0]                 load_entry,
 
   // Interpolation weights
-  output logic [RF_ENTRIES-1:0]            entry_coef
+  output logic [RF_ENTRIES-1:0]            entry_coef,
+  output logic [LANES-1:0][15:0]           entry_claimed
 );
 
   localparam int TOKENS = 8;
@@ -258,6 +259,28 @@ module chest_coef
   end
 
   assign entry_coef = coef;
+  assign entry_claimed = claimed;
+
+  // An entry holds a coefficient exactly while a live token names it
+  for (genvar x = 0; x < RF_ENTRIES; x++) begin : g_coef_owner
+    logic named;
+
+    always_comb begin
+      named = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        for (int t = 0; t < TOKENS; t++) begin
+          named |= token_valid[i][t] && token_place[i][t] == RF_AW'(x);
+        end
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) coef[x] == named);
+  end
+
+  // A lane with no DFT left has released every entry
+  for (genvar l = 0; l < LANES; l++) begin : g_claim_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !lane_busy[l] |-> claimed[l] == '0);
+  end
 
   // A token is read only while its entry holds it
   for (genvar i = 0; i < LANES; i++) begin : g_read_check

@@ -264,6 +264,8 @@ module chest_interp
   logic [3:0]  step1;
   logic [3:0]  step2;
   logic        symbol_end;
+  logic        ops_more;
+  logic [3:0]  op_symbol;
 
   assign wt_start = !fetching && !nxt_valid;
   assign wt_class = stream ? cls1 : cls0;
@@ -344,10 +346,8 @@ module chest_interp
   end
 
   // Op issue
-  logic        ops_more;
   logic        xpend;
   logic [4:0]  op_word;
-  logic [3:0]  op_symbol;
   logic        regular;
   logic        extra;
   logic        pair_end;
@@ -576,6 +576,7 @@ module chest_interp
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) arrive |-> lane_out_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !busy |-> !rd_more && !ops_more);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) ip_start |-> !busy && (ip_seg == rec_new.index || ip_seg == rec_old.index));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) unl_take && unl_last |-> unl_count == 3'd7);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) send |-> !head_tag.extra);

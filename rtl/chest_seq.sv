@@ -421,6 +421,7 @@ module chest_seq
   logic                          load_en;
   logic [RF_AW-1:0]              load_entry;
   logic [RF_ENTRIES-1:0]         entry_coef;
+  logic [LANES-1:0][15:0]        entry_claimed;
 
   chest_coef u_coef (
     .clk,
@@ -443,7 +444,8 @@ module chest_seq
     .tw_exp,
     .load_en,
     .load_entry,
-    .entry_coef
+    .entry_coef,
+    .entry_claimed
   );
 
   assign tw_inverse = !forward;
@@ -496,15 +498,16 @@ module chest_seq
     assign xf_rd_en[2 * i + 1] = fetch_valid[i] && fetch_bank[i];
     assign xf_rd_addr[2 * i] = fetch_near[i];
     assign xf_rd_addr[2 * i + 1] = fetch_far[i];
-    assign rf_rd_en[3 * i] = fetch_valid[i] && !fetch_bank[i];
-    assign rf_rd_en[3 * i + 1] = fetch_valid[i] && !fetch_bank[i];
-    assign rf_rd_addr[3 * i] = RF_AW'(16 * i) + RF_AW'(fetch_a[i]);
-    assign rf_rd_addr[3 * i + 1] = RF_AW'(16 * i) + RF_AW'(fetch_b[i]);
   end
 
-  // C ports: the butterfly's token, or lane 0's weight while interpolating
+  // RF reads: A and B of stages 2 to 4, and on C the butterfly's token, or
+  // lane 0's weight while interpolating
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
+      rf_rd_en[3 * i] = fetch_valid[i] && !fetch_bank[i];
+      rf_rd_en[3 * i + 1] = fetch_valid[i] && !fetch_bank[i];
+      rf_rd_addr[3 * i] = RF_AW'(16 * i) + RF_AW'(fetch_a[i]);
+      rf_rd_addr[3 * i + 1] = RF_AW'(16 * i) + RF_AW'(fetch_b[i]);
       rf_rd_en[3 * i + 2] = fetch_valid[i];
       rf_rd_addr[3 * i + 2] = fetch_coef[i];
     end
@@ -836,6 +839,13 @@ module chest_seq
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ip_weight_read && fetch_valid[0]));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ip_weight_load && load_en));
+
+  // A result is in flight only in an entry that its writer has claimed
+  for (genvar i = 0; i < LANES; i++) begin : g_hold_check
+    for (genvar e = 0; e < 16; e++) begin : g_entry
+      assert property (@(posedge clk) disable iff (rst !== 1'b0) hold[i][e] != 3'd0 |-> entry_claimed[i][e]);
+    end
+  end
 
   // Transforms and interpolation never share lane 0
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ip_lane_valid && operand_valid[0]));
