@@ -50,10 +50,10 @@ POPPY_RESULTS = $(foreach r,$(BENCH_RUNS),$(BENCH_BUILD)/poppy/$(r).result)
 
 SEED_RESULTS = $(foreach s,$(BENCH_SEEDS),$(foreach r,$(SEED_RUNS),$(BENCH_BUILD)/seeds/$(r).seed$(s).result))
 
-.PHONY: bench bench-cases bench-cases-check bench-verilator bench-poppy bench-seeds bench-random-bad \
+.PHONY: bench bench-cases bench-cases-check bench-verilator bench-four-state bench-seeds bench-random-bad \
   bench-xcheck bench-reset-random FORCE
 
-bench: bench-cases-check bench-verilator bench-poppy
+bench: bench-cases-check bench-verilator bench-four-state
 
 # Case files from the reference model
 bench-cases:
@@ -65,7 +65,7 @@ bench-cases-check:
 bench-verilator: $(VERILATOR_RESULTS)
 	$(call bench_count,$^)
 
-bench-poppy: $(POPPY_RESULTS)
+bench-four-state: $(POPPY_RESULTS)
 	$(call bench_count,$^)
 
 $(BENCH_BUILD)/files.f: FORCE
