@@ -25,7 +25,7 @@ check-units:
 # cases, the four-state check of the control outputs, and the
 # reset runs from random start states
 check-bench:
-	$(MAKE) -f tools/bench.mk bench-cases-check bench-verilator bench-poppy -j4
+	$(MAKE) -f tools/bench.mk bench-cases-check bench-verilator bench-four-state -j4
 	$(MAKE) -f tools/bench.mk bench-seeds bench-random-bad -j4
 	bash tools/xcheck.sh
 	bash tools/reset_random.sh
