@@ -113,7 +113,7 @@ Plan review
      - medium
      - Second-symbol estimates are staged in the hold RAM's spare words, and
        the banks hold only the segment in work and the one arriving.
-     - bench run ``workload`` slot cycles (59,908)
+     - bench run ``workload`` slot cycles (60,832)
      - pass
    * - R11
      - ``w1 h1 + w2 h2`` costs eight products for two outputs, and in the
@@ -179,6 +179,146 @@ Second review
      - model test; lane unit test with that case
      - pass
 
+Register-file amendment
+-----------------------
+
+The plan was amended after the first sign-off so that every coefficient
+reaches the lanes through the register file, and a review of the amendment
+gave three rows. The specification builds a different rule from the one the
+amendment proposed (specification, Coefficients in the register file), so
+the built rule had a review of its own (next section).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+     - Result
+   * - A1
+     - With the lanes half a DFT apart no entry is free for about five
+       cycles twice a DFT, just as the first stage-4 twiddles are needed, so
+       "stall when nothing is free" stalls for good; an entry taken while its
+       data is in flight hands a lane data as its twiddle.
+     - high
+     - Tokens go into unclaimed entries or entries whose writer issued in
+       the cycle before, and leave the cycle before the data lands; data
+       never waits. The lane turns C by ``-j``, so a DFT needs 8 tokens.
+       The plan's interlock rule is kept in the model, where it stalls for
+       good.
+     - schedule model (60,859 cycles; every arrangement in the run record
+       Coefficients through the register file); model tests of every C read against a copy of
+       the RF and of a broken pool; RTL assertions on every C read's value,
+       on data writes to live coefficients and on token waits; the
+       coefficient unit test; bench run ``workload`` (60,832)
+     - pass
+   * - A2
+     - One lane, or two lanes in step, fill every entry in stage 1 and find
+       none for a token until stage 4.
+     - medium
+     - Two lanes, half a DFT apart. Tokens may also use entries whose
+       data is in flight, which keeps one lane going (97,063 cycles in the
+       model, where the plan's rule stalls for good); three lanes miss
+       their bound.
+     - schedule model figures for one, two and three lanes
+       (specification, Cycle budget)
+     - pass
+   * - A3
+     - Weights kept resident through a segment's interpolation would be
+       overwritten by an overlapping transform.
+     - medium
+     - The phases are serial. Weights go into entries 0 to 11 once a
+       segment's interpolation has started and are read only while it runs.
+     - RTL assertions that no lane result is written to the RF while the
+       interpolation reads weights; bench runs ``random_flow`` and
+       ``backpressure`` against the model
+     - pass
+
+Built coefficient rule
+----------------------
+
+The specification's rule for coefficients was reviewed by a reviewer who
+had no part in it, given the requirements and the specification, working
+the cases below on the model and on the RTL with monitors of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+     - Result
+   * - C1
+     - Free entries with the two-lane stagger: 0 to 16 entries can take a
+       token in each cycle of a DFT period, none while lane 0 is at step 8
+       and lane 1 at step 24, but no request falls there. A group has 575
+       token writes, 63 rewrites and 98 waits of one cycle.
+     - none
+     - None needed.
+     - schedule model; model test of the longest wait; RTL assertion that
+       no butterfly waits two cycles for its token
+     - pass
+   * - C2
+     - A lane held for long (40 cycles in the model) can leave every entry
+       claimed with its data landed while the other lane waits for a token,
+       and the group stalls for good (23 of 74 such holds). The schedule
+       never holds a lane, but the argument that data never waits did not
+       cover this.
+     - medium
+     - A token may also take the lowest entry with data in flight for two
+       more cycles. It changes nothing in the normal schedule.
+     - model tests with either lane held for 8 and 40 cycles from every
+       third cycle of a DFT period, and the same without the fallback,
+       which must stall; coefficient unit test with long forced stalls
+     - pass
+   * - C3
+     - The specification described a longest-life choice and the RTL built
+       a simpler one; its lane table and the bank-stall sentence no longer
+       held.
+     - low
+     - The specification now gives the built choice, the lane figures of
+       the model and the two bank stalls a group.
+     - reading of the specification against ``chest_coef``
+     - pass
+   * - C4
+     - Register-file timing: a token's L write, the writer's own operand
+       read, the data write and the first C read, for unclaimed and
+       in-flight entries. No C read sees data, no operand read sees a
+       coefficient, and no L write meets a data write.
+     - none
+     - None needed.
+     - RTL assertions on every C read's value and on one writer an entry
+     - pass
+   * - C5
+     - Phase changes (forward, PDP, inverse, unload, interpolation, next
+       forward), the 4-PRB band, the last segment's two interpolations and
+       a core reset in mid-slot: every group starts from empty entries and
+       takes the same cycles.
+     - none
+     - None needed.
+     - bench runs ``bands``, ``workload``, ``reset_core``, ``random_flow``
+     - pass
+   * - C6
+     - Each segment made a thirteenth weight load into entry 12 (the next
+       segment's first word), against the specification's entries 0 to 11.
+     - low
+     - The thirteenth load waits for the next segment's interpolation.
+     - interpolation unit test; bench run ``doppler``
+     - pass
+   * - C7
+     - Requirements: six read and five write ports, every port carrying
+       operands, the budget and bit-exactness at two lanes.
+     - none
+     - None needed.
+     - port check in ``make signoff``; bench runs against the model
+     - pass
+
 Own findings
 ------------
 
@@ -214,6 +354,8 @@ Own findings
        ports or L write port, so six read and five write ports cannot be
        built as the requirements name them.
      - medium
-     - None yet: the ports are tied off and synthesis removes them.
-     - none
-     - open
+     - Every twiddle and weight goes through L and C (rows A1 to A3).
+     - ``tests/check_rf_ports.py`` on the synthesized netlist in
+       ``make signoff`` (6 read and 5 write ports driven); it fails on the
+       netlist of the 4-port design and on a tied-off register file
+     - pass

@@ -278,8 +278,9 @@ register holds the banks that stage-4 writes will take six cycles ahead. A
 stall only inserts a bubble, so the order affects speed and never the result.
 The order gives 36 cycles per DFT instead of 32, and lane ``i`` starts
 ``36 * i / LANES`` cycles late so that the lanes' first-stage reads and
-last-stage writes fall on different bank classes. At two lanes no bank stall
-remains. A second-step pass waits only until the first step's last bank write
+last-stage writes fall on different bank classes. At two lanes the token
+waits (see Coefficients in the register file) leave two one-cycle bank
+stalls in a group. A second-step pass waits only until the first step's last bank write
 of that stream has landed.
 
 Coefficients in the register file
@@ -325,14 +326,18 @@ looks at the tokens of its current butterfly and of the next one (the first
 of its next DFT after step 31) and names the first that is missing; a lane
 that has not started yet adds its remaining start delay, and a request more
 than one step ahead is not made. The lane with the nearer request wins, lane
-0 on a tie. Of the entries that can take a token, the one with the longest
-life wins, the lowest entry number on a tie:
+0 on a tie. The entry is chosen in this order:
 
-* in flight: the cycles left until the result is readable, less one,
-* unclaimed: ``(s_w - s) mod 32 + d + 6``, where ``s_w`` is the step of the
-  stage-1 butterfly that writes the entry, ``s`` the owning lane's step and
-  ``d`` its start delay,
-* unclaimed in a lane that has no more DFTs in the group: unlimited.
+* an unclaimed entry, which lives until its stage-1 writer issues and its
+  result lands, six cycles or more. It is taken from the lane whose free
+  entries live longest, by the key ``(7 - s) mod 32 + d`` (``s`` the lane's
+  step, ``d`` its start delay; a lane with no DFT left in the group comes
+  first, lane 0 on a tie), and in that lane the entry written last in stage
+  1 (entries 3, 11, 7, 15, 1, 9, 5, 13, 6, 14, 2, 10, 4, 12, 0, 8 in that
+  order), or the lowest entry if the lane has no DFT left,
+* else the lowest entry whose writer issued in the cycle before (six cycles
+  left),
+* else the lowest entry with data in flight for two more cycles or more.
 
 The exponent is registered in the decision cycle, the twiddle unit looks it
 up in the next cycle and the L write follows in the cycle after that. A
@@ -344,16 +349,23 @@ data is about to land (the cycle in which the readable-from counter would
 reach zero), whichever is first. A butterfly issues only when its token is
 alive, in addition to its other conditions, and a lane whose token was
 dropped waits until the L port writes it again. Data issues never wait for
-coefficients, so no allocation can hold the transforms for good. A C read
-always comes at least one cycle before the data write that ends its entry's
-token.
+coefficients. A C read always comes at least one cycle before the data write
+that ends its entry's token.
+
+The issue pattern of a direction's four passes does not depend on the data,
+the pilot source or the estimate sink (the ingress yields the banks), and
+every group starts from empty entries, so the model's replay of one group
+holds for all of them: a group takes 1,210 cycles in the model, with 98
+waits of one cycle for a token. Holding either lane for 8 or 40 cycles at
+any cycle of a DFT period, in the model, never stalls a group for good; the
+fallback to entries with two cycles left is what allows that.
 
 This rule replaces the plan's simpler one, in which a data issue waits while
 its destination holds a coefficient. The schedule model shows that rule to
 deadlock or to cost far more than the budget (see Cycle budget), and the
-token lives are too long for it without the turn by ``-j``. The rule needs
-two lanes, because one lane's turnaround and results in flight supply the
-other lane's entries (see the design review, A2).
+token lives are too long for it without the turn by ``-j``. Two lanes
+suit it best, because one lane's turnaround and results in flight supply
+the other lane's entries (see the design review, A2).
 
 Weights. When a segment's interpolation starts, the interpolation unit
 writes the weight word of each data symbol (the two streams' 16-bit weights)
@@ -410,15 +422,13 @@ by cycle. The testbench's workload measures 60,832 cycles for the second
 slot, 27 fewer than the model, the same difference as before coefficients
 went through the RF (59,935 modelled, 59,908 measured). Three lanes miss
 their bound because interpolation, held to the bus, does not shrink with the
-lanes, and the phases do not overlap. One lane cannot be built with the RF
-shared by data and coefficients: with no second lane in turnaround, its
-tokens find no entry in its first stage 3 and it stalls for good, so one
-lane would need entries that data never claims.
+lanes, and the phases do not overlap. One lane is eligible but slower, so we
+build two.
 
 ======= ============== ========= ==========
 Lanes   Model (cycles) Bound     Eligible
 ======= ============== ========= ==========
-1       stalls         130,000   no
+1       97,063         130,000   yes
 2       60,859         65,000    yes
 3       53,411         43,333    no
 ======= ============== ========= ==========

@@ -182,17 +182,19 @@ class Pool:
     An entry is claimed from the issue of its next data writer until its last
     reader issues, and its new value lands at written[e] (the writer's issue
     plus the read-back distance). A token goes into an entry that holds no
-    live coefficient and either has no writer yet or had its writer issue in
-    the cycle before, preferring an unclaimed entry, which lives longer, and
-    among those the one whose writer comes last. It lives until
+    live coefficient and either has no writer yet or has its data in flight
+    for two more cycles or more: an unclaimed entry first, the one whose
+    writer comes last, then one whose writer issued in the cycle before. It
+    lives until
     its last use issues or until the cycle before its entry's data lands, and
     is written again if still needed. Data issues never wait for coefficients.
     Every change takes effect in the cycle after the decision.
     """
 
-    def __init__(self, lanes, lookahead=LOOKAHEAD):
+    def __init__(self, lanes, lookahead=LOOKAHEAD, fallback=True):
         self.lanes = lanes
         self.lookahead = lookahead
+        self.fallback = fallback
         self.claimed = [[False] * 16 for _ in range(lanes)]
         self.written = [[0] * 16 for _ in range(lanes)]
         self.coef = [[None] * 16 for _ in range(lanes)]
@@ -247,11 +249,13 @@ class Pool:
                     return lane, instance, (l, min(free)), cycle
                 return lane, instance, (l, max(free, key=lambda e: (WRITER[e], -e))), cycle
 
-        # else an entry whose writer issued in the cycle before, the lowest
-        for l in range(self.lanes):
-            for e in range(16):
-                if self.coef[l][e] is None and self.claimed[l][e] and self.written[l][e] - cycle == READ_BACK - 1:
-                    return lane, instance, (l, e), cycle
+        # else an entry whose writer issued in the cycle before, then any
+        # entry with data in flight for two more cycles, the lowest first
+        for least in (READ_BACK - 1, 2) if self.fallback else (READ_BACK - 1,):
+            for l in range(self.lanes):
+                for e in range(16):
+                    if self.coef[l][e] is None and self.claimed[l][e] and self.written[l][e] - cycle >= least:
+                        return lane, instance, (l, e), cycle
         return None
 
     def commit(self, decision):
@@ -362,7 +366,7 @@ class PlanRule(Pool):
                     self.written[lane][e] = written
 
 
-def transform_group(start, lanes, forward, log, trace=None, coefficients=None):
+def transform_group(start, lanes, forward, log, trace=None, coefficients=None, held=()):
     """Four passes of a direction from decision cycle start; returns the first
     decision cycle after which every bank write has landed.
 
@@ -371,7 +375,8 @@ def transform_group(start, lanes, forward, log, trace=None, coefficients=None):
     Lane i starts i * DFT_CYCLES / lanes cycles late, which keeps the lanes'
     bank accesses apart. trace(cycle, lane, number, line, stage, g, k) sees
     every issue. With coefficients (a Pool), every butterfly also waits for
-    its coefficient token, and the L port writes one token a cycle.
+    its coefficient token, and the L port writes one token a cycle. A lane
+    issues nothing in the cycles that held names as (lane, cycle).
     """
     offset = DFT_CYCLES // lanes
     count = list(range(lanes))
@@ -402,7 +407,7 @@ def transform_group(start, lanes, forward, log, trace=None, coefficients=None):
         updates = []
         claimed = set()
         for lane in range(lanes):
-            if number[lane] == 4 or cycle < start + lane * offset:
+            if number[lane] == 4 or cycle < start + lane * offset or (lane, cycle) in held:
                 continue
             stage, j = ORDER[step[lane]]
             g, k = butterfly(stage, j)

@@ -193,6 +193,29 @@ def test_turned_token_is_the_twiddle():
             assert tuple(int(v) for v in cm.twiddle(e + 64, inverse)) == turned
 
 
+def hold_cases(length):
+    """Either lane held for length cycles from every third cycle of a DFT
+    period in the middle of a group."""
+    for lane in (0, 1):
+        for first in range(114, 114 + sc.DFT_CYCLES + 1, 3):
+            yield {(lane, cycle) for cycle in range(first, first + length)}
+
+
+@pytest.mark.parametrize("length", [8, 40])
+def test_held_lane_never_stalls_for_good(length):
+    base = sc.group_cycles(2, sc.Pool(2))
+    for held in hold_cases(length):
+        end = sc.transform_group(0, 2, True, sc.BankLog(), coefficients=sc.Pool(2), held=held)
+        assert base < end <= base + length + 150
+
+
+def test_held_lane_stalls_without_the_fallback():
+    # entries whose writer issued in the cycle before are not enough
+    with pytest.raises(sc.Deadlock):
+        for held in hold_cases(40):
+            sc.transform_group(0, 2, True, sc.BankLog(), coefficients=sc.Pool(2, fallback=False), held=held)
+
+
 def test_plan_rule_deadlocks():
     # the first rule of the plan stalls for good at two lanes (review A1)
     with pytest.raises(sc.Deadlock):

@@ -132,7 +132,8 @@ module chest_coef
   // and lands, so it goes first, from the lane whose free entries live
   // longest, and in that lane the entry written last in stage 1 (the lowest
   // entry in a lane with no DFTs left). Else the lowest entry whose writer
-  // issued in the cycle before, which has six cycles left.
+  // issued in the cycle before, which has six cycles left, and else the
+  // lowest with two cycles left or more.
   localparam logic [15:0][3:0] WRITER_ORDER = {
     4'd8, 4'd0, 4'd12, 4'd4, 4'd10, 4'd2, 4'd14, 4'd6,
     4'd13, 4'd5, 4'd9, 4'd1, 4'd15, 4'd7, 4'd11, 4'd3
@@ -143,6 +144,8 @@ module chest_coef
   logic [LANES-1:0][6:0]      lane_key;
   logic                       free_found;
   logic [RF_AW-1:0]           free_best;
+  logic                       fresh_found;
+  logic [RF_AW-1:0]           fresh_best;
   logic                       flight_found;
   logic [RF_AW-1:0]           flight_best;
   logic                       found;
@@ -192,15 +195,27 @@ module chest_coef
 
     flight_found = 1'b0;
     flight_best = '0;
+    fresh_found = 1'b0;
+    fresh_best = '0;
     for (int x = RF_ENTRIES - 1; x >= 0; x--) begin
-      if (!coef[x] && claimed[x / 16][x % 16] && hold[x / 16][x % 16] == 3'(READ_BACK - 1)) begin
+      if (!coef[x] && claimed[x / 16][x % 16] && hold[x / 16][x % 16] >= 3'd2) begin
         flight_found = 1'b1;
         flight_best = RF_AW'(x);
+      end
+      if (!coef[x] && claimed[x / 16][x % 16] && hold[x / 16][x % 16] == 3'(READ_BACK - 1)) begin
+        fresh_found = 1'b1;
+        fresh_best = RF_AW'(x);
       end
     end
 
     found = free_found || flight_found;
-    best = free_found ? free_best : flight_best;
+    if (free_found) begin
+      best = free_best;
+    end else if (fresh_found) begin
+      best = fresh_best;
+    end else begin
+      best = flight_best;
+    end
   end
 
   // Token state

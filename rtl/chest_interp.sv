@@ -272,9 +272,9 @@ module chest_interp
   assign store = wt_done && !discard && !slot_start;
   // A weight word goes into the register file once the segment's
   // interpolation has started, one entry a data symbol, and lane 0 reads the
-  // current one on its C port. The segment's last symbol takes no new word,
-  // since transforms may overwrite the entries before the next segment.
-  assign weight_load = busy && ops_more && nxt_valid && !nxt_loaded;
+  // current one on its C port. The next segment's first word waits for that
+  // segment, since transforms may overwrite the entries in between.
+  assign weight_load = busy && ops_more && nxt_valid && !nxt_loaded && load_count != 4'd12;
   assign weight_entry = load_count;
   assign weight_word = {nxt_w1, nxt_w0};
   assign consume = ops_more && nxt_valid && nxt_loaded && ((symbol_end && op_symbol != 4'd11) || !cur_ok);

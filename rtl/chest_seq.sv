@@ -208,6 +208,7 @@ module chest_seq
   logic [LANES-1:0]                operands_ready;
   logic [LANES-1:0]                banks_free;
   logic [LANES-1:0]                issue;
+  logic [LANES-1:0]                token_ready;
   logic [3:0]                      new_reserve;
 
   function automatic logic [2:0] reverse3(logic [2:0] v);
@@ -416,7 +417,6 @@ module chest_seq
 
   // Coefficients through the RF
 
-  logic [LANES-1:0]              token_ready;
   logic [LANES-1:0][RF_AW-1:0]   token_entry;
   logic                          load_en;
   logic [RF_AW-1:0]              load_entry;

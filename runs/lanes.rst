@@ -30,3 +30,26 @@ therefore both eligible and nearest the planned 50,000 cells.
 
 The testbench's workload measures 59,908 cycles for the second slot at two
 lanes, so ``slot_cycles * lanes`` is 119,816 against the locked 130,000.
+
+Coefficients in the register file
+---------------------------------
+
+Since every coefficient goes through the register file (run record
+Coefficients through the register file), data and coefficients share the
+``16 * LANES`` entries, and the model replays the coefficient tokens as well.
+
+======= ============== ========= ==========
+Lanes   Slot (cycles)  Bound     Eligible
+======= ============== ========= ==========
+1       97,063         130,000   yes
+2       60,859         65,000    yes
+3       53,411         43,333    no
+======= ============== ========= ==========
+
+With one lane every entry is claimed from stage 1 to stage 4, so its tokens
+live only in entries whose data is in flight, and it needs the fallback to
+entries with two cycles left; without that fallback it stalls for good in
+its first stage 3. The plan's first rule, with a data interlock, stalls for
+good even at two lanes. Two lanes stay the choice. The bench measures
+60,832 cycles at two lanes, so ``slot_cycles * lanes`` is 121,664 against
+the locked 130,000.
