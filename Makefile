@@ -22,11 +22,13 @@ check-units:
 	$(MAKE) -f tools/unit_core.mk
 
 # Both simulators, the random runs under three seeds and against spoiled
-# cases, the four-state check of the control outputs, and the
+# cases, the mutants that the sign-off's check lets through, each against
+# its assertion, the four-state check of the control outputs, and the
 # reset runs from random start states
 check-bench:
 	$(MAKE) -f tools/bench.mk bench-cases-check bench-verilator bench-four-state -j4
 	$(MAKE) -f tools/bench.mk bench-seeds bench-random-bad -j4
+	$(MAKE) -f tools/survivors.mk survivors
 	bash tools/xcheck.sh
 	bash tools/reset_random.sh
 
