@@ -53,11 +53,15 @@ Shapes of the chip next to an estimate pin must keep the kit's spacing from
 it: 0.024 um for minimum-width metal and 0.072 um for wide metal (0.025 um
 wide and over), such as an SRAM's obstruction or a strap. Our own flow
 obstructs the notch on every layer, because the block must not route there.
-That obstruction is a wide shape, so on M4 and M5 we start it 0.072 um
-beyond the notch edge that carries that layer's pins. Flush with the edge,
-the router's own check counted a short and an end-of-line fault at every
-estimate pin (262 markers in run ``signoff-2``), and with the gap it reports
-none. No shape of the block lies in the notch.
+That obstruction is a wide shape, so on M4 and M5 it keeps 0.072 um from
+each estimate pin on the edge that carries that layer's pins, and stays
+flush with the edge between the pins. Flush everywhere, the router's own
+check counted a short and an end-of-line fault at every estimate pin (262
+markers in run ``signoff-2``). Moved 0.072 um off the whole edge, it let the
+router run other wires along the edge closer than that to the notch, which
+the sign-off's routing check failed (nine spacing faults in a trial run).
+With the cut-outs around the pins both checks report none. No shape of the
+block lies in the notch.
 
 Keep-outs at the boundary
 -------------------------

@@ -116,11 +116,12 @@ foreach name $south_pins {
   set along [expr {$along + $step}]
 }
 
-# Notch obstruction off the pins. The floorplan obstructs the notch on every
-# layer flush with its edges, where the router's own check counted a short and
-# an end-of-line fault at every estimate pin. On each pin layer we start it
-# the layer's spacing to wide metal (72 nm) beyond the pins' edge, which
-# leaves no room for another shape in between.
+# Notch obstruction around the pins. The floorplan obstructs the notch on
+# every layer flush with its edges, where the router's own check counted a
+# short and an end-of-line fault at every estimate pin. On each pin layer the
+# obstruction now keeps the layer's spacing to wide metal (72 nm) from each
+# pin, and stays flush with the edge between the pins, so that no other wire
+# is routed closer to the notch than that spacing either.
 set notch_x [ord::microns_to_dbu $corner_x]
 set notch_y [ord::microns_to_dbu $corner_y]
 foreach {layer_name axis} {M4 x M5 y} {
@@ -139,13 +140,50 @@ foreach {layer_name axis} {M4 x M5 y} {
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
   set gap [$layer getSpacing [expr {min($x1 - $x0, $y1 - $y0)}] 0]
   odb::dbObstruction_destroy [lindex $found 0]
-  if {$axis eq "x"} {
-    incr x0 $gap
-  } else {
-    incr y0 $gap
+
+  # pins that end on this edge, as spans along it
+  set spans {}
+  foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach shape [$pin getBoxes] {
+        if {[[$shape getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {$axis eq "x" && [$shape xMax] == $notch_x} {
+          lappend spans [list [expr {[$shape yMin] - $gap}] [expr {[$shape yMax] + $gap}]]
+        } elseif {$axis eq "y" && [$shape yMax] == $notch_y} {
+          lappend spans [list [expr {[$shape xMin] - $gap}] [expr {[$shape xMax] + $gap}]]
+        }
+      }
+    }
   }
-  odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
-  puts [format "floorplan: notch obstruction on %s starts %.3f um off the pins" $layer_name [ord::dbu_to_microns $gap]]
+  if {[llength $spans] == 0} {
+    error "floorplan: no estimate pin ends on the notch edge on $layer_name"
+  }
+
+  # the notch beyond the spacing, and a strip along the edge between pins
+  if {$axis eq "x"} {
+    odb::dbObstruction_create $block $layer [expr {$x0 + $gap}] $y0 $x1 $y1
+    set from $y0
+    foreach span [lsort -integer -index 0 $spans] {
+      if {[lindex $span 0] > $from} {
+        odb::dbObstruction_create $block $layer $x0 $from [expr {$x0 + $gap}] [lindex $span 0]
+      }
+      set from [expr {max($from, [lindex $span 1])}]
+    }
+    odb::dbObstruction_create $block $layer $x0 $from [expr {$x0 + $gap}] $y1
+  } else {
+    odb::dbObstruction_create $block $layer $x0 [expr {$y0 + $gap}] $x1 $y1
+    set from $x0
+    foreach span [lsort -integer -index 0 $spans] {
+      if {[lindex $span 0] > $from} {
+        odb::dbObstruction_create $block $layer $from $y0 [lindex $span 0] [expr {$y0 + $gap}]
+      }
+      set from [expr {max($from, [lindex $span 1])}]
+    }
+    odb::dbObstruction_create $block $layer $from $y0 $x1 [expr {$y0 + $gap}]
+  }
+  puts [format "floorplan: notch obstruction on %s kept %.3f um off %d pins" $layer_name [ord::dbu_to_microns $gap] [llength $spans]]
 }
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude top:* -exclude right:*
