@@ -478,10 +478,26 @@ module chest_interp
   logic          final_beat;
 
   assign rd_next = (rd_ptr == PW'(DEPTH - 1)) ? '0 : rd_ptr + PW'(1);
-  assign head = result[rd_ptr];
-  assign next = result[rd_next];
-  assign head_tag = result_tag[rd_ptr];
-  assign next_tag = result_tag[rd_next];
+
+  // Each entry is decoded, so that a pointer past the last one reads zero and
+  // not x. The pointers never get there, but the equivalence check takes
+  // every value that they can hold.
+  always_comb begin
+    head = '0;
+    next = '0;
+    head_tag = '0;
+    next_tag = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (rd_ptr == PW'(i)) begin
+        head = result[i];
+        head_tag = result_tag[i];
+      end
+      if (rd_next == PW'(i)) begin
+        next = result[i];
+        next_tag = result_tag[i];
+      end
+    end
+  end
 
   assign ip_valid = (count != '0) && (head_tag.band_end || count >= PW'(2));
   assign ip_data[31:0] = head[31:0];
