@@ -30,13 +30,29 @@ done
 
 gatesyn ref --top chest $lib_args --remove-port scan_out --findings "$work/findings.txt" -o "$work/in/ref.v" "$@"
 
-# Where the RTL leaves a value open (x, undriven, full or parallel case), an x
-# of the reference may take any value that serves, as gatesyn help ref says
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/findings.txt"; then
-  golden_x=dont_care
-  echo "eqcheck job: golden_x dont_care, for these findings:"
-  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/findings.txt"
+# The check runs with golden_x free, so the netlist has to agree whatever an x
+# of the reference holds. A finding of an open value fails the job unless it
+# is listed here as the reference writer's own, with the reason.
+grep -E '^(x|z|undriven|full_case|parallel_case) ' "$work/findings.txt" > "$work/open_values.txt" || true
+open_values=0
+while IFS= read -r finding; do
+  case "$finding" in
+    "x Const in chest")
+      echo "eqcheck job: $finding, tool: where an if or case chain leaves a register unassigned, so that it" \
+        "keeps its value, the reference gives the pmux of the other arms an x default for no arm taken, and" \
+        "takes the register's own value in that case, while the RTL writes no x" ;;
+    "x Index in chest")
+      echo "eqcheck job: $finding, tool: the reference cuts u_seq.hold to the 15 entries that entry_a can name" \
+        "(every arm of its case has a bit at 0) and reads them by a shift that gives x at index 15, while" \
+        "the RTL array has 16 entries for its 4-bit index" ;;
+    *)
+      echo "eqcheck job: $finding, an open value of the RTL"
+      open_values=$((open_values + 1)) ;;
+  esac
+done < "$work/open_values.txt"
+if [ "$open_values" -ne 0 ]; then
+  echo "eqcheck job: FAIL, $open_values findings of open values that the RTL causes"
+  exit 1
 fi
 
 cat > "$work/job.yaml" <<JOB
@@ -47,7 +63,7 @@ verilog_design1_top: 'chest'
 verilog_design2_top: 'chest'
 liberty_files: [$lib_list]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: ['clk', 'hclk']
 control_rule: off
