@@ -76,6 +76,7 @@ module chest_core_tb;
   logic [LANES-1:0][31:0]          lane_in_a;
   logic [LANES-1:0][31:0]          lane_in_b;
   logic [LANES-1:0][31:0]          lane_in_c;
+  logic [LANES-1:0][1:0]           lane_in_turn;
   logic [LANES-1:0][31:0]          lane_in_a2;
   logic [LANES-1:0][31:0]          lane_in_b2;
   logic [LANES-1:0][TAG_W-1:0]     lane_in_tag;
@@ -84,9 +85,9 @@ module chest_core_tb;
   logic [LANES-1:0][31:0]          lane_out_y;
   logic [LANES-1:0][TAG_W-1:0]     lane_out_tag;
 
-  logic [LANES-1:0][7:0]           tw_exp;
-  logic [LANES-1:0]                tw_inverse;
-  logic [LANES-1:0][31:0]          tw_data;
+  logic [7:0]                      tw_exp;
+  logic                            tw_inverse;
+  logic [31:0]                     tw_data;
   logic                            wt_start;
   logic [3:0]                      wt_symbol;
   logic [1:0]                      wt_class;
@@ -118,7 +119,11 @@ module chest_core_tb;
   logic         ip_lane_valid;
   logic [31:0]  ip_lane_a;
   logic [31:0]  ip_lane_b;
-  logic [31:0]  ip_lane_c;
+  logic         ip_weight_load;
+  logic [3:0]   ip_weight_entry;
+  logic [31:0]  ip_weight_word;
+  logic         ip_weight_read;
+  logic [3:0]   ip_weight_read_entry;
   logic [31:0]  ip_lane_a2;
   logic [31:0]  ip_lane_b2;
   logic         ip_valid;
@@ -162,9 +167,10 @@ module chest_core_tb;
     .unl_rd_en, .unl_rd_pos, .pair_d0, .pair_d1,
     .rf_rd_en, .rf_rd_addr, .rf_rd_data, .rf_wr_en, .rf_wr_addr, .rf_wr_data,
     .tw_exp, .tw_inverse, .tw_data,
-    .lane_in_valid, .lane_in_interp, .lane_in_a, .lane_in_b, .lane_in_c, .lane_in_a2, .lane_in_b2, .lane_in_tag,
+    .lane_in_valid, .lane_in_interp, .lane_in_a, .lane_in_b, .lane_in_c, .lane_in_turn, .lane_in_a2, .lane_in_b2, .lane_in_tag,
     .lane_out_valid, .lane_out_x, .lane_out_y, .lane_out_tag,
-    .ip_lane_valid, .ip_lane_a, .ip_lane_b, .ip_lane_c, .ip_lane_a2, .ip_lane_b2,
+    .ip_lane_valid, .ip_lane_a, .ip_lane_b, .ip_lane_a2, .ip_lane_b2,
+    .ip_weight_load, .ip_weight_entry, .ip_weight_word, .ip_weight_read, .ip_weight_read_entry,
     .pdp_start, .pdp_done, .keep_mask, .exp0, .exp1,
     .unl_valid, .unl_d0, .unl_d1, .unl_last, .unl_ready,
     .unl_seg_sym, .unl_seg_index, .unl_seg_last, .unl_seg_pilots, .unl_seg_first,
@@ -185,6 +191,7 @@ module chest_core_tb;
       .in_a      (lane_in_a[lane]),
       .in_b      (lane_in_b[lane]),
       .in_c      (lane_in_c[lane]),
+      .in_turn   (lane_in_turn[lane]),
       .in_a2     (lane_in_a2[lane]),
       .in_b2     (lane_in_b2[lane]),
       .in_tag    (lane_in_tag[lane]),
@@ -210,10 +217,12 @@ module chest_core_tb;
     .unl_valid, .unl_d0, .unl_d1, .unl_last, .unl_ready,
     .unl_seg_sym, .unl_seg_index, .unl_seg_last, .unl_seg_pilots, .unl_seg_first,
     .ip_start, .ip_seg, .ip_done,
-    .lane_in_valid(ip_lane_valid), .lane_in_a(ip_lane_a), .lane_in_b(ip_lane_b), .lane_in_c(ip_lane_c),
+    .lane_in_valid(ip_lane_valid), .lane_in_a(ip_lane_a), .lane_in_b(ip_lane_b),
     .lane_in_a2(ip_lane_a2), .lane_in_b2(ip_lane_b2),
     .lane_out_valid(lane_out_valid[0]), .lane_out_x(lane_out_x[0]), .lane_out_y(lane_out_y[0]),
     .wt_start, .wt_symbol, .wt_class, .wt_weight, .wt_swap, .wt_done,
+    .weight_load(ip_weight_load), .weight_entry(ip_weight_entry), .weight_word(ip_weight_word),
+    .weight_read(ip_weight_read), .weight_read_entry(ip_weight_read_entry),
     .ip_valid, .ip_data, .ip_last, .ip_ready, .cls0, .cls1
   );
 

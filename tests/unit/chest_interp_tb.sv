@@ -1,4 +1,4 @@
-// Unit test of chest_interp with stand-ins for lane 0, the weight port, the sequencer and the egress
+// Unit test of chest_interp with stand-ins for lane 0, the register file, the weight port, the sequencer and the egress
 module chest_interp_tb;
   import chest_pkg::*;
   import chest_unit_pkg::*;
@@ -36,6 +36,11 @@ module chest_interp_tb;
   logic [15:0]  wt_weight = '0;
   logic         wt_swap = 1'b0;
   logic         wt_done = 1'b0;
+  logic         weight_load;
+  logic [3:0]   weight_entry;
+  logic [31:0]  weight_word;
+  logic         weight_read;
+  logic [3:0]   weight_read_entry;
   logic         ip_valid;
   logic [127:0] ip_data;
   logic         ip_last;
@@ -68,6 +73,59 @@ module chest_interp_tb;
     end
   end
 
+  // Register file: the L port writes, lane 0's C port reads a cycle after its
+  // address. Entries start each segment with junk, since transforms use them
+  // in between.
+  logic [31:0] rf_entry [RF_ENTRIES];
+  logic        rf_fresh [RF_ENTRIES];
+  logic        c_fresh = 1'b0;
+  int          load_count = 0;
+  int          load_errors = 0;
+  int          stale_reads = 0;
+  logic [31:0] load_expect [$];
+
+  always @(posedge clk) begin
+    if (ip_start) begin
+      for (int e = 0; e < RF_ENTRIES; e++) begin
+        rf_entry[e] <= $urandom();
+        rf_fresh[e] <= 1'b0;
+      end
+    end
+    if (weight_read) begin
+      if (weight_load && weight_entry == weight_read_entry) begin
+        lane_in_c <= weight_word;
+        c_fresh <= 1'b1;
+      end else begin
+        lane_in_c <= rf_entry[weight_read_entry];
+        c_fresh <= rf_fresh[weight_read_entry] && !ip_start;
+      end
+    end else begin
+      lane_in_c <= '0;
+      c_fresh <= 1'b0;
+    end
+    if (!rst && weight_load) begin
+      rf_entry[weight_entry] <= weight_word;
+      rf_fresh[weight_entry] <= 1'b1;
+      if (load_expect.size() == 0) begin
+        if (load_errors < 5) begin
+          $display("FAIL weight load %0d of a segment, beyond the twelve data symbols: entry %0d word %h", load_count + 1,
+                   weight_entry, weight_word);
+        end
+        load_errors++;
+      end else if (int'(weight_entry) != load_count || weight_word !== load_expect[0]) begin
+        if (load_errors < 5) begin
+          $display("FAIL weight load %0d: entry %0d word %h, expected entry %0d word %h", load_count + 1, weight_entry, weight_word,
+                   load_count, load_expect[0]);
+        end
+        load_errors++;
+      end
+      if (load_expect.size() != 0) begin
+        void'(load_expect.pop_front());
+      end
+      load_count++;
+    end
+  end
+
   // Lane 0: interpolation only, results six cycles after the operands
   logic        lane_v [LANE_LATENCY];
   logic [31:0] lane_x [LANE_LATENCY];
@@ -84,6 +142,9 @@ module chest_interp_tb;
     if (!rst && lane_in_valid) begin
       if ($isunknown({lane_in_a, lane_in_b, lane_in_c, lane_in_a2, lane_in_b2})) begin
         lane_errors++;
+      end
+      if (!c_fresh) begin
+        stale_reads++;
       end
       lane_x[0] <= interpolate(lane_in_a, lane_in_b, longint'($signed(lane_in_c[15:0])));
       lane_y[0] <= interpolate(lane_in_a2, lane_in_b2, longint'($signed(lane_in_c[31:16])));
@@ -286,6 +347,27 @@ module chest_interp_tb;
     end
   endtask
 
+  // Weight words of the twelve data symbols in order, as the weight port gives them
+  task automatic expect_loads();
+    int l0;
+    int l1;
+    l0 = int'(cfg_l0(cfg));
+    l1 = int'(cfg_l1(cfg));
+    load_expect.delete();
+    for (int d = 0; d < 14; d++) begin
+      logic [31:0] word;
+      if (!is_data(d, cfg)) begin
+        continue;
+      end
+      for (int st = 0; st < 2; st++) begin
+        longint a;
+        a = weight(d, classes[st], l0, l1);
+        word[16 * st +: 16] = 16'((a > 32767) ? 16384 - a : a);
+      end
+      load_expect.push_back(word);
+    end
+  endtask
+
   task automatic interpolate_segment(int s);
     int limit;
     int cycles;
@@ -300,6 +382,9 @@ module chest_interp_tb;
     end
     start_beats = beats;
     beat_errors = 0;
+    load_errors = 0;
+    load_count = 0;
+    expect_loads();
     ip_seg = 3'(s);
     ip_start = 1'b1;
     @(negedge clk);
@@ -318,6 +403,8 @@ module chest_interp_tb;
     end
     check(limit < 100000 && beat_errors == 0 && expect_beat.size() == 0 && beats - start_beats == 12 * plan.pilots[s],
           $sformatf("segment %0d: %0d beats, %0d wrong, %0d missing", s, beats - start_beats, beat_errors, expect_beat.size()));
+    check(load_errors == 0 && load_count == 12,
+          $sformatf("segment %0d: %0d weight loads, %0d wrong", s, load_count, load_errors));
     if (ready_pct == 100 && plan.pilots[s] >= 216 && cycles - 12 * plan.pilots[s] > longest_extra) begin
       longest_extra = cycles - 12 * plan.pilots[s];
     end
@@ -515,6 +602,7 @@ module chest_interp_tb;
 
     check(swaps > 0, "no swapped weight was used");
     check(lane_errors == 0, $sformatf("%0d lane operands unknown", lane_errors));
+    check(stale_reads == 0, $sformatf("%0d weight reads of an entry not loaded in the segment", stale_reads));
     check(refusal_errors == 0, $sformatf("%0d cycles with unl_ready high while interpolating", refusal_errors));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -1,5 +1,6 @@
-// Lane against the butterfly and interpolation formulas, exact integers
+// Lane against the butterfly and interpolation formulas, exact integers, C turned by -j or +j
 module chest_lane_tb;
+  import chest_pkg::*;
 
   localparam int TAG_W = 8;
   localparam int LATENCY = 6;
@@ -13,6 +14,7 @@ module chest_lane_tb;
   logic [31:0]      in_a;
   logic [31:0]      in_b;
   logic [31:0]      in_c;
+  logic [1:0]       in_turn;
   logic [31:0]      in_a2;
   logic [31:0]      in_b2;
   logic [TAG_W-1:0] in_tag;
@@ -30,6 +32,7 @@ module chest_lane_tb;
     .in_a      (in_a),
     .in_b      (in_b),
     .in_c      (in_c),
+    .in_turn   (in_turn),
     .in_a2     (in_a2),
     .in_b2     (in_b2),
     .in_tag    (in_tag),
@@ -100,11 +103,27 @@ module chest_lane_tb;
     return {random_part(), random_part()};
   endfunction
 
+  // Twiddle-range part for a turned C: -32768 has no negation in 16 bits
+  function automatic logic [15:0] coefficient_part();
+    logic [15:0] corner [9];
+    corner = '{16'h8001, 16'hc000, 16'hc001, 16'hffff, 16'h0000, 16'h0001, 16'h4000, 16'h7fff, 16'h2d41};
+    if ($urandom_range(0, 99) < 30) begin
+      return corner[$urandom_range(0, 8)];
+    end
+    return 16'($urandom_range(0, 65534) - 32767);
+  endfunction
+
+  function automatic logic [31:0] random_coefficient();
+    return {coefficient_part(), coefficient_part()};
+  endfunction
+
   // Apply one operation in this cycle and note what it must give
   task automatic issue(logic valid, logic interp, logic [31:0] a, logic [31:0] b, logic [31:0] c,
-                       logic [31:0] a2, logic [31:0] b2);
+                       logic [31:0] a2, logic [31:0] b2, logic [1:0] turn);
     longint pr;
     longint pi;
+    longint cr;
+    longint ci;
     longint w0;
     longint w1;
     int slot;
@@ -114,6 +133,7 @@ module chest_lane_tb;
     in_a = a;
     in_b = b;
     in_c = c;
+    in_turn = turn;
     in_a2 = a2;
     in_b2 = b2;
     in_tag = TAG_W'($urandom());
@@ -127,8 +147,23 @@ module chest_lane_tb;
       ring_y[slot] = pack(sat(rne(re(a2) * 16384 + w1 * (re(b2) - re(a2)), 14)),
                           sat(rne(im(a2) * 16384 + w1 * (im(b2) - im(a2)), 14)));
     end else begin
-      pr = re(b) * re(c) - im(b) * im(c);
-      pi = re(b) * im(c) + im(b) * re(c);
+      // -j C for turn 01, +j C for turn 10
+      case (turn)
+        2'b01: begin
+          cr = im(c);
+          ci = -re(c);
+        end
+        2'b10: begin
+          cr = -im(c);
+          ci = re(c);
+        end
+        default: begin
+          cr = re(c);
+          ci = im(c);
+        end
+      endcase
+      pr = re(b) * cr - im(b) * ci;
+      pi = re(b) * ci + im(b) * cr;
       ring_x[slot] = pack(sat(rne(re(a) * 16384 + pr, 15)), sat(rne(im(a) * 16384 + pi, 15)));
       ring_y[slot] = pack(sat(rne(re(a) * 16384 - pr, 15)), sat(rne(im(a) * 16384 - pi, 15)));
     end
@@ -155,10 +190,10 @@ module chest_lane_tb;
   endtask
 
   task automatic step(logic valid, logic interp, logic [31:0] a, logic [31:0] b, logic [31:0] c,
-                      logic [31:0] a2, logic [31:0] b2);
+                      logic [31:0] a2, logic [31:0] b2, logic [1:0] turn = 2'b00);
     @(negedge clk);
     check_output();
-    issue(valid, interp, a, b, c, a2, b2);
+    issue(valid, interp, a, b, c, a2, b2, turn);
     cycle++;
   endtask
 
@@ -169,6 +204,7 @@ module chest_lane_tb;
     in_a = '0;
     in_b = '0;
     in_c = '0;
+    in_turn = '0;
     in_a2 = '0;
     in_b2 = '0;
     in_tag = '0;
@@ -206,10 +242,34 @@ module chest_lane_tb;
     end
     step(1'b0, 1'b0, '0, '0, '0, '0, '0);
 
+    // Turned twiddles at full scale, and C parts at the ends of the range
+    for (int t = 1; t <= 2; t++) begin
+      step(1'b1, 1'b0, pack(32767, -32768), pack(32767, -32768), pack(16384, 0), '0, '0, 2'(t));
+      step(1'b1, 1'b0, pack(-32768, -32768), pack(-32768, -32768), pack(0, -16384), '0, '0, 2'(t));
+      step(1'b1, 1'b0, pack(-32768, 32767), pack(-32768, -32768), pack(-16384, 16384), '0, '0, 2'(t));
+      step(1'b1, 1'b0, pack(32767, 32767), pack(32767, 32767), pack(11585, -11585), '0, '0, 2'(t));
+      step(1'b1, 1'b0, pack(-32768, 32767), pack(32767, -32768), pack(32767, -32767), '0, '0, 2'(t));
+      step(1'b1, 1'b0, pack(0, 1), pack(3, 2), pack(16384, 16384), '0, '0, 2'(t));
+      step(1'b1, 1'b0, pack(1, -1), pack(-2, 2), pack(0, 16384), '0, '0, 2'(t));
+      step(1'b1, 1'b0, pack(1, 0), pack(0, 1), pack(0, -16384), '0, '0, 2'(t));
+    end
+    step(1'b0, 1'b0, '0, '0, '0, '0, '0);
+
+    // Every twiddle of the table, plain and turned, on full-scale operands
+    for (int e = 0; e < 256; e++) begin
+      for (int t = 0; t < 3; t++) begin
+        step(1'b1, 1'b0, random_complex(), pack(-32768, 32767), twiddle_word(8'(e), t == 2), '0, '0, 2'(t));
+      end
+    end
+
     // Random operations, both modes, random gaps
     for (int n = 0; n < RANDOM_OPS; n++) begin
-      step($urandom_range(0, 99) < 80, $urandom_range(0, 1) == 1, random_complex(), random_complex(),
-           random_complex(), random_complex(), random_complex());
+      logic interp;
+      logic [1:0] turn;
+      interp = $urandom_range(0, 1) == 1;
+      turn = interp ? 2'b00 : 2'($urandom_range(0, 2));
+      step($urandom_range(0, 99) < 80, interp, random_complex(), random_complex(),
+           (turn == 2'b00) ? random_complex() : random_coefficient(), random_complex(), random_complex(), turn);
     end
 
     // Drain

@@ -6,9 +6,9 @@ module chest_twiddle_tb;
 
   logic                   clk = 1'b0;
   logic                   rst;
-  logic [LANES-1:0][7:0]  tw_exp;
-  logic [LANES-1:0]       tw_inverse;
-  logic [LANES-1:0][31:0] tw_data;
+  logic [7:0]             tw_exp;
+  logic                   tw_inverse;
+  logic [31:0]            tw_data;
   cfg_t                   cfg;
   logic                   wt_start;
   logic [3:0]             wt_symbol;
@@ -80,29 +80,63 @@ module chest_twiddle_tb;
     return q;
   endfunction
 
+  // Every exponent in both directions, a new one each cycle, then some held
+  logic [31:0] table_word [2][256];
+
   task automatic check_twiddles();
-    logic [31:0] expected [LANES];
-    for (int n = 0; n <= 512; n++) begin
+    logic [31:0] expected;
+    for (int n = 0; n <= 640; n++) begin
+      int e;
+      logic inverse;
       @(negedge clk);
+      if (n > 0 && n <= 512) begin
+        table_word[tw_inverse][tw_exp] = tw_data;
+      end
       if (n > 0) begin
-        for (int l = 0; l < LANES; l++) begin
-          if (tw_data[l] === expected[l]) begin
-            passed++;
-          end else begin
-            failed++;
-            $error("lane %0d: W got %08h, expected %08h", l, tw_data[l], expected[l]);
-          end
+        if (tw_data === expected) begin
+          passed++;
+        end else begin
+          failed++;
+          $error("W(%0d) inverse %b: got %08h, expected %08h", tw_exp, tw_inverse, tw_data, expected);
         end
       end
-      for (int l = 0; l < LANES; l++) begin
-        int lane_e;
-        logic lane_inverse;
-        lane_e = (n / 2 + 97 * l) % 256;
-        lane_inverse = 1'((n + l) % 2);
-        tw_exp[l] = 8'(lane_e);
-        tw_inverse[l] = lane_inverse;
-        expected[l] = twiddle(lane_e, lane_inverse);
+      if (n < 512) begin
+        e = (n / 2 + 97 * (n % 2)) % 256;
+        inverse = 1'(n % 2);
+      end else begin
+        e = (n < 576) ? 64 * ((n / 16) % 4) : int'($urandom_range(0, 255));
+        inverse = 1'($urandom_range(0, 1));
       end
+      tw_exp = 8'(e);
+      tw_inverse = inverse;
+      expected = twiddle(e, inverse);
+    end
+  endtask
+
+  // W(e + 64) = -j W(e), and +j for the conjugates, on the unit's own words
+  task automatic check_quarter_turn();
+    int bad;
+    bad = 0;
+    for (int inverse = 0; inverse < 2; inverse++) begin
+      for (int e = 0; e < 256; e++) begin
+        logic [31:0] w;
+        logic [31:0] turned_word;
+        w = table_word[inverse][e];
+        if (inverse == 0) begin
+          turned_word = {16'(-$signed(w[15:0])), w[31:16]};
+        end else begin
+          turned_word = {w[15:0], 16'(-$signed(w[31:16]))};
+        end
+        if (table_word[inverse][(e + 64) % 256] !== turned_word) begin
+          bad++;
+        end
+      end
+    end
+    if (bad == 0) begin
+      passed++;
+    end else begin
+      failed++;
+      $error("W(e + 64) differs from W(e) turned in %0d of 512 words", bad);
     end
   endtask
 
@@ -165,6 +199,7 @@ module chest_twiddle_tb;
     end
 
     check_twiddles();
+    check_quarter_turn();
 
     for (int class_id = 0; class_id < 4; class_id++) begin
       for (int l0_sel = 0; l0_sel < 2; l0_sel++) begin
