@@ -20,6 +20,7 @@ check-units:
 	$(MAKE) -f tools/unit_stream.mk unit-stream
 	$(MAKE) -f tools/unit_fabric.mk -j2
 	$(MAKE) -f tools/unit_core.mk
+	$(MAKE) -f tools/unit_coef.mk unit-coef unit-coef-broken -j2
 
 # Both simulators, the random runs under three seeds and against spoiled
 # cases, the mutants that the sign-off's check lets through, each against

@@ -358,7 +358,12 @@ every group starts from empty entries, so the model's replay of one group
 holds for all of them: a group takes 1,210 cycles in the model, with 98
 waits of one cycle for a token. Holding either lane for 8 or 40 cycles at
 any cycle of a DFT period, in the model, never stalls a group for good; the
-fallback to entries with two cycles left is what allows that.
+fallback to entries with two cycles left is what allows that. Both lanes
+held together in the middle of stages 2 and 3 for five cycles or more can
+leave every entry claimed with its data landed and no token alive, and the
+group then stalls for good (the coefficient unit test's held run). In the
+built schedule no butterfly of stage 2 or 3 waits more than a cycle, so this
+stands as a limit of the rule and not as a fault of the block.
 
 This rule replaces the plan's simpler one, in which a data issue waits while
 its destination holds a coefficient. The schedule model shows that rule to
