@@ -32,8 +32,7 @@ read_extracted $out/routed.spef
 set hold_margin 10
 set setup [worst_slack -max -corner ss]
 set hold [tcl::mathfunc::min [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
-set limits [sta::max_slew_violation_count]
-incr limits [sta::max_capacitance_violation_count]
+set limits [limit_violations]
 puts [format "eco: setup %.2f ps, hold %.2f ps, %d slew and load violations" $setup $hold $limits]
 
 # Fillers out while cells are counted and repaired
@@ -58,7 +57,7 @@ if {$setup < 0 || $hold < $hold_margin || $limits > 0} {
 
   global_route -start_incremental
   if {$limits > 0} {
-    repair_design
+    scan_controls_free {repair_design}
   }
   if {$setup < 0} {
     repair_timing -setup -setup_margin 0
@@ -114,6 +113,11 @@ write_verilog $out/final.v
 
 read_extracted $out/final.spef
 report_stage_slack
+set limits [limit_violations]
+puts "eco: $limits slew and load violations left"
+if {$limits > 0} {
+  error "eco: $limits slew and load violations left"
+}
 drt::check_drc -output_file $out/final_drc.rpt
 
 # Copy of the netlist for the equivalence check, without the scan outputs,

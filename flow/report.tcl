@@ -175,3 +175,20 @@ proc check_supplies {} {
   }
   puts "check_supplies: $pins supply pins connected"
 }
+
+# The scan controls are held by case analysis in both modes, so the timer
+# computes no slew on their buffer trees, which sign-off still checks. Their
+# limits are counted and repaired with the controls free.
+proc scan_controls_free {script} {
+  set controls [get_ports {scan_en scan_mode}]
+  unset_case_analysis $controls
+  set result [uplevel 1 $script]
+  set_case_analysis 0 $controls
+  return $result
+}
+
+proc limit_violations {} {
+  scan_controls_free {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+  }
+}

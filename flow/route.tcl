@@ -40,7 +40,7 @@ set hold_margin 10
 estimate_parasitics -global_routing
 report_stage_slack
 global_route -start_incremental
-repair_design
+scan_controls_free {repair_design}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
