@@ -30,6 +30,9 @@ taps, 14,608 um2 with the macros, so
 
 The outline is frozen at ``B`` = 197 um, on which every layout so far was
 built. The floorplan check holds the placement to 52% within three points.
+With the register file's C read ports and L write port built, the placement
+holds 7,743 um2 of standard cells and taps, and the check reads 53.8% of
+``A``; the outline did not move.
 
 =============================== ===============
 Figure                          Value
