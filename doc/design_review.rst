@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later on the plan alone. Each row gives a
+The plan was reviewed against the requirements before design work, and again
+later on its own. Each row gives a
 case that broke the plan, how severe it was, what the design does about it,
 and the test or run that covers it. The result column says what that test
 gave on the commit that the README names.
@@ -105,7 +105,7 @@ Plan review
      - RF entries scale as ``16 * LANES``. A lane count is eligible only if
        the schedule model meets its bound.
      - schedule model figures for one, two and three lanes
-       (``runs/lanes.rst``): three lanes are not eligible
+       (run ``lanes``): three lanes are not eligible
      - pass
    * - R10
      - Interpolation one segment behind with ingress ahead needs three
@@ -221,7 +221,7 @@ the built rule had a review of its own (next section).
      - medium
      - Two lanes, half a DFT apart. Tokens may also use entries whose
        data is in flight, which keeps one lane going (97,063 cycles in the
-       model, where the plan's rule stalls for good); three lanes miss
+       model, run ``coef-1``, where the interlock rule stalls for good); three lanes miss
        their bound.
      - schedule model figures for one, two and three lanes
        (specification, Cycle budget)
@@ -240,9 +240,9 @@ the built rule had a review of its own (next section).
 Built coefficient rule
 ----------------------
 
-The specification's rule for coefficients was reviewed by a reviewer who
-had no part in it, given the requirements and the specification, working
-the cases below on the model and on the RTL with monitors of its own.
+The specification's rule for coefficients was reviewed separately against
+the requirements and the specification. The cases below were worked on the
+schedule model and on the RTL with monitors outside the design.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +267,7 @@ the cases below on the model and on the RTL with monitors of its own.
    * - C2
      - A lane held for long (40 cycles in the model) can leave every entry
        claimed with its data landed while the other lane waits for a token,
-       and the group stalls for good (23 of 74 such holds). The schedule
+       and the group stalls for good (23 of 74 such holds in run ``coef-1``). The schedule
        never holds a lane, but the argument that data never waits did not
        cover this.
      - medium
@@ -319,8 +319,8 @@ the cases below on the model and on the RTL with monitors of its own.
      - port check in ``make signoff``; bench runs against the model
      - pass
 
-Own findings
-------------
+Findings during design
+----------------------
 
 .. list-table::
    :header-rows: 1

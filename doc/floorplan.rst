@@ -32,7 +32,8 @@ The outline is frozen at ``B`` = 197 um, on which every layout so far was
 built. The floorplan check holds the placement to 52% within three points.
 With the register file's C read ports and L write port built, the placement
 holds 7,743 um2 of standard cells and taps, and the check reads 53.8% of
-``A``; the outline did not move.
+``A`` (run ``coef-1``'s layout rebuilt at commit ec4e8d8). The outline did
+not move.
 
 =============================== ===============
 Figure                          Value
@@ -88,7 +89,7 @@ pins.
 The first layouts held the knot's registers and clock gates in a placement
 region. A region keeps every other cell out, so the knot's own logic was
 pushed beyond the transpose banks and global routing overflowed over them
-(``runs/route-0.rst``). The region is gone, and the placer's target density
+(run ``route-0``). The region is gone, and the placer's target density
 of 0.65 caps the local density instead. The floorplan check measures the
 density inside the box.
 
@@ -149,7 +150,7 @@ straps every 25 um, points on the lattice between crossings) dropped 7.8% on
 placed cells and power, points on the crossings alone brought the old grid to
 2.0% and 2.1%, and the present straps, 1.9 um wide (the rules allow 2 um)
 every 12.5 um, to 1.4% on ``VDD``. The straps cover 30% of M8 and M9, which
-carry no signals. The record of the analysis is ``runs/ir-1.rst``.
+carry no signals. The analysis is recorded as run ``ir-1``.
 
 Scan
 ----

@@ -22,12 +22,12 @@ from the measured definition. Each arrangement is a class of the model, and
 Arrangement                         DFT group  Slot         Bound
 =================================== ========== ============ =========
 Twiddles from the twiddle unit      1,177      59,935       65,000
-Plan's rule (data interlock)        stalls     stalls       65,000
+Interlock rule                      stalls     stalls       65,000
 Shared pool, no turn                1,460      67,859       65,000
 Shared pool, C turned by -j (built) 1,210      60,859       65,000
 =================================== ========== ============ =========
 
-The plan's rule lets a data issue wait while its destination holds a live
+The interlock rule lets a data issue wait while its destination holds a live
 coefficient, puts a token only into an entry whose writer has not issued,
 the farthest writer first, and writes tokens up to six steps ahead. It
 stalls for good within the first DFTs of a group, in the way the review's

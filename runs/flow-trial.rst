@@ -76,7 +76,7 @@ At 185 um these units alone filled 59% of the L, and the PDP RAM's logic lay
 just east of the RAM's middle, against its west-facing pins. At 202 um the
 same netlist fills 49.4%, which leaves room for the sequencer and the
 transpose store at 52%, and the PDP logic settles west of its RAM. The whole
-block then set the outline at 197 um (``place-1.rst``).
+block then set the outline at 197 um (run ``place-1``).
 
 Not checked here: the sequencer and the transpose store, the timing of the
 real schedule, and anything after placement.

@@ -38,4 +38,4 @@ because what is left is mostly local: with 12.5 um straps the worst pins are
 the transpose banks at 13 mV on ``VSS``, where the cells around them read 7
 to 8 mV, so about 5 mV lies in the M5 straps that join each bank's M4
 supply pins. The replay is our own experiment and not a check; the figures
-of the new layout come from the sign-off run recorded in ``signoff-2.rst``.
+of the new layout come from run ``signoff-2``.

@@ -21,7 +21,7 @@ by the estimate bus, and with PDP and unload it takes about 26,700 cycles
 whatever the lanes do, so the third lane cannot pay for itself while the
 phases of a segment run one after another.
 
-Size. The first placement of the whole block at two lanes (``place-1.rst``)
+Size. The first placement of the whole block at two lanes (run ``place-1``)
 holds 47,336 cells and 3,990 taps. One lane would remove one lane (about
 5,900 cells in the lane's own trial synthesis) and half of the register file's
 entries and ports, which by our estimate leaves the block near 37,000 cells
@@ -49,7 +49,7 @@ Lanes   Slot (cycles)  Bound     Eligible
 With one lane every entry is claimed from stage 1 to stage 4, so its tokens
 live only in entries whose data is in flight, and it needs the fallback to
 entries with two cycles left; without that fallback it stalls for good in
-its first stage 3. The plan's first rule, with a data interlock, stalls for
+its first stage 3. The interlock rule stalls for
 good even at two lanes. Two lanes stay the choice. The bench measures
 60,832 cycles at two lanes, so ``slot_cycles * lanes`` is 121,664 against
 the locked 130,000.

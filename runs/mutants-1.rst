@@ -10,7 +10,7 @@ f2440f3, inside ``make check``), but five mutants survived::
     survivor 105 (control): rtl/chest_interp.sv:510: 'op_symbol == 4'd0' inverted
     survivor 108 (control): rtl/chest_interp.sv:190: u_interp.rd_more stuck at 1
 
-Each was applied by hand to a copy of the RTL and run through all eleven
+Each was applied to a copy of the RTL and run through all eleven
 bench runs.
 
 16 lets the commit receiver take the snapshot whenever its acknowledge is

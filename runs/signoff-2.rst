@@ -20,7 +20,7 @@ removed and the run repeated.
 What changed since ``signoff-1``
 --------------------------------
 
-The power grid's upper layers and the feed points (``runs/ir-1.rst``), a
+The power grid's upper layers and the feed points (run ``ir-1``), a
 4 um routing channel between the stacked transpose banks, the
 ``random_flow`` bench run, and the hand-off views. The RTL is the same.
 
@@ -74,6 +74,6 @@ workload's activity comes from a run without cell delays. The router's own
 check still reports 262 markers where the estimate pins end on the notch
 edge, against its blockage of the notch; sign-off's fresh run of the router's
 checker, LVS and the DRC deck find nothing there. Mutants 23, 96 and 108
-survive as before (``mutants-1.rst``). The register file's port count
+survive as before (run ``mutants-1``). The register file's port count
 (``rf_ports`` in ``signoff/pending``) is not a check of the command and
 stays open.
