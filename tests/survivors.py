@@ -58,6 +58,20 @@ MUTANTS = {
         ],
         "assertion": "hold[i][e] != 3'd0 |-> entry_claimed[i][e]",
     },
+    # The issue flag is never cleared at the segment's last symbol, so it
+    # stays set once the interpolation is done
+    96: {
+        "file": "chest_interp.sv",
+        "edits": [
+            (
+                "      end else if (symbol_end && op_symbol == 4'd11) begin\n"
+                "        ops_more <= 1'b0;\n",
+                "      end else if (symbol_end && op_symbol == 4'd11) begin\n"
+                "        ops_more <= 1'b1;\n",
+            ),
+        ],
+        "assertion": "!busy |-> !rd_more && !ops_more",
+    },
     # Every reader of rd_more sees 1, the read enable and the flop's own hold
     # path alike, so the flag is cleared for one cycle only
     108: {
