@@ -13,7 +13,7 @@ MAKEFLAGS += -j$(SURVIVORS_JOBS)
 # Numbers as the sign-off's mutant check draws them. Mutant 23 releases one
 # token of lane 0 early, which no bench run reaches; the coefficient unit
 # test covers it.
-SURVIVORS ?= 12 25 108
+SURVIVORS ?= 12 25 96 108
 SURVIVOR_RUNS ?= ahb bands
 
 # Enough failures to show the expected one, and a short log
