@@ -6,8 +6,9 @@ sits on the uplink spine with its notch filled by the equalizer's SRAM
 corner, and its estimates leave through the two notch edges towards the
 equalizer. This page gives what the chip's top level must provide and what
 it can rely on. Ports, registers and reset behaviour are in the interface
-document. Figures that depend on the layout come from run ``signoff-2`` and
-will change when the block is signed off again.
+document. Figures that depend on the layout come from run ``signoff-3``,
+the release's sign-off, except the clock trees' delays, which are from run
+``signoff-2``.
 
 Outline and pins
 ----------------
@@ -100,14 +101,14 @@ with its straps on these lines, and continue the block's straps. Signals of
 the block stay on M1 to M7, so M8 and M9 over the L carry nothing else.
 
 The static IR-drop limit is 3% per rail for the block and the chip's grid
-together, since their drops add. The block takes 1.34% on ``VDD`` and 1.89%
-on ``VSS`` (run ``signoff-2``), measured from feed points on M9 every 50 um
+together, since their drops add. The block takes 1.45% on ``VDD`` and 1.93%
+on ``VSS`` (run ``signoff-3``), measured from feed points on M9 every 50 um
 on each rail, where a strap of the rail on M9 crosses one on M8. The points
 are listed in the ``[power]`` table of the sign-off configuration. The
-chip's bumps and grid down to those points may therefore drop at most 1.66%
-on ``VDD`` and 1.11% on ``VSS``. The block's figures hold for bumps that
+chip's bumps and grid down to those points may therefore drop at most 1.55%
+on ``VDD`` and 1.07% on ``VSS``. The block's figures hold for bumps that
 land on those crossings, and bumps elsewhere change them. The block draws
-55.8 mW on the workload run (an estimate, run ``signoff-2``).
+57.2 mW on the workload run (an estimate, run ``signoff-3``).
 
 Clocks
 ------
@@ -158,13 +159,14 @@ off with a BUFx2 driving every input, a BUFx4 on each clock and 5 fF on
 every output. The hand-off views leave these drivers out, so the top's own
 drivers and loads take their place.
 
-Hold at the AHB inputs is the block's narrowest margin. Its worst hold path
-starts at ``ahb_hwdata[12]`` and had +5.7 ps at FF in run ``signoff-2``,
-with the input changing at the mean clock arrival. The models carry that
-requirement as hold arcs at the pins: up to 24.6 ps at FF and 31.4 ps at SS
-after an ideal ``hclk`` edge at the pin, at ``ahb_hwdata[12]``. The top
-must meet them with its own clock skew between the AHB master and the
-block.
+Hold at the AHB inputs is the margin that the top level shares. In run
+``signoff-3`` the block's worst hold path at FF (+12.3 ps) lies inside the
+block, and the flow keeps 10 ps of hold on every path, the AHB inputs
+included, with the input changing at the mean clock arrival. The models
+carry the inputs' requirement as hold arcs at the pins: up to 28.6 ps at FF
+(``ahb_hwdata[23]``) and 39.1 ps at SS (``ahb_hwdata[3]``) after an ideal
+``hclk`` edge at the pin. The top must meet them with its own clock skew
+between the AHB master and the block.
 
 The reset pins enter through synchronizers and have no hold requirement.
 Their wires inside the block are bounded to 889 ps. ``ahb_hreadyout`` also
@@ -238,9 +240,9 @@ the layout (the RTL drives ``scan_out`` low). The final netlist
 ``chest.v`` gives each chain's order.
 
 ======= ======== ==================================
-Chains  Clock    Flops per chain (run ``signoff-2``)
+Chains  Clock    Flops per chain (run ``signoff-3``)
 ======= ======== ==================================
-0 to 14 ``clk``  542 or 543
+0 to 14 ``clk``  556 or 557
 15      ``hclk`` 189
 ======= ======== ==================================
 
@@ -302,12 +304,12 @@ outputs tied low (``ahb_hrdata[29:26]``) have no arcs. The models carry no
 on-chip-variation derate, so the top must derate the block's arcs itself.
 
 ================================== ============ ============
-Figure (run ``signoff-2``)         SS           FF
+Figure (run ``signoff-3``)         SS           FF
 ================================== ============ ============
-Minimum period, ``clk``            857.5 ps     574.8 ps
-Minimum period, ``hclk``           942.1 ps     482.9 ps
-``clk`` to ``est_data[0]``, 5 fF   373.9 ps     197.7 ps
-Largest AHB input hold             31.4 ps      24.6 ps
+Minimum period, ``clk``            860.1 ps     577.1 ps
+Minimum period, ``hclk``           948.7 ps     500.0 ps
+``clk`` to ``est_data[0]``, 5 fF   413.3 ps     221.3 ps
+Largest AHB input hold             39.1 ps      28.6 ps
 ================================== ============ ============
 
 ``make check-handoff`` checks that every view exists with the cell or module
@@ -329,8 +331,8 @@ The power and drop figures rest on the SRAMs' stated powers (1.5 mW for a
 workload's activity comes from a run without cell delays. Both are
 estimates.
 
-In run ``signoff-2`` the DRC deck ran on 80 of the die's 400 windows, and
-59,645 markers in 14 rules that stock blocks also break were not judged.
+In run ``signoff-3`` the DRC deck ran on 80 of the die's 400 windows, and
+63,587 markers in 14 rules that stock blocks also break were not judged.
 The sign-off command does not read the hand-off views, and our own check
 above stands in for it there.
 

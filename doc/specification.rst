@@ -297,18 +297,18 @@ table, a stage-``t`` butterfly with ``k >= 2**(t-2)`` uses the twiddle of
 ``k - 2**(t-2)`` turned. A DFT then needs eight coefficients, which we call
 tokens:
 
-===== ======= ============== ================== ============
-Token Stage   ``k`` of token  Butterflies (steps) Last use
-===== ======= ============== ================== ============
-0     1       0              0 to 7             7
-1     2       0              8 to 15            15
-2     3       0              16, 17, 20, 21     21
-3     3       1              18, 19, 22, 23     23
-4     4       0              24, 25             25
-5     4       1              28, 29             29
-6     4       2              26, 27             27
-7     4       3              30, 31             31
-===== ======= ============== ================== ============
+===== ===== ============== =================== ========
+Token Stage ``k`` of token Butterflies (steps) Last use
+===== ===== ============== =================== ========
+0     1     0              0 to 7              7
+1     2     0              8 to 15             15
+2     3     0              16, 17, 20, 21      21
+3     3     1              18, 19, 22, 23      23
+4     4     0              24, 25              25
+5     4     1              28, 29              29
+6     4     2              26, 27              27
+7     4     3              30, 31              31
+===== ===== ============== =================== ========
 
 Steps count a lane's butterflies in issue order (stage ``t`` takes steps
 ``8(t-1)`` to ``8t - 1``). The token's exponent is the butterfly formula's
@@ -355,7 +355,7 @@ that ends its entry's token.
 The issue pattern of a direction's four passes does not depend on the data,
 the pilot source or the estimate sink (the ingress yields the banks), and
 every group starts from empty entries, so the model's replay of one group
-holds for all of them: a group takes 1,210 cycles in the model, with 98
+holds for all of them: a group takes 1,210 cycles in the model (run ``coef-1``), with 98
 waits of one cycle for a token. Holding either lane for 8 or 40 cycles at
 any cycle of a DFT period, in the model, never stalls a group for good; the
 fallback to entries with two cycles left is what allows that. Both lanes
@@ -365,7 +365,7 @@ group then stalls for good (the coefficient unit test's held run). In the
 built schedule no butterfly of stage 2 or 3 waits more than a cycle, so this
 stands as a limit of the rule and not as a fault of the block.
 
-This rule replaces the plan's simpler one, in which a data issue waits while
+This rule replaces a simpler interlock rule, in which a data issue waits while
 its destination holds a coefficient. The schedule model shows that rule to
 deadlock or to cost far more than the budget (see Cycle budget), and the
 token lives are too long for it without the turn by ``-j``. Two lanes
@@ -410,22 +410,23 @@ Interpolation is held to one beat a cycle by the estimate bus, 19,008 beats
 for the full band. The phases of a segment run one after another, and ingress
 of the next segment overlaps them.
 
-================================ ============ ============
-Work per slot, full band          Cycles       Note
-================================ ============ ============
-56 transforms                     28,672       ideal issue
-Transform pipeline and turnaround about 4,300  model
-Token waits                       924          model
-PDP, window and unload, 14 times  about 9,000  model
-Interpolation                     19,008       bus bound
-First segment's ingress           about 260
-Total                             60,859       bound 65,000
-================================ ============ ============
+================================= ============ ============
+Work per slot, full band           Cycles       Note
+================================= ============ ============
+56 transforms                      28,672       ideal issue
+Transform pipeline and turnaround  about 4,300  model
+Token waits                        924          model
+PDP, window and unload, 14 times   about 9,000  model
+Interpolation                      19,008       bus bound
+First segment's ingress            about 260
+Total                              60,859       bound 65,000
+================================= ============ ============
 
 The schedule model replays the issue logic and the coefficient tokens cycle
 by cycle. The testbench's workload measures 60,832 cycles for the second
 slot, 27 fewer than the model, the same difference as before coefficients
-went through the RF (59,935 modelled, 59,908 measured). Three lanes miss
+went through the RF (59,935 modelled, 59,908 measured). The model figures
+here are from run ``coef-1``. Three lanes miss
 their bound because interpolation, held to the bus, does not shrink with the
 lanes, and the phases do not overlap. One lane is eligible but slower, so we
 build two.
@@ -462,12 +463,14 @@ test enable.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 29f7787, the last change to
-``rtl/``. The layout runs since then (clock tree, routing, the drop analysis
-and the whole sign-off runs in ``runs/``) called for no RTL change: setup and
-hold close with margin at both corners, hold buffers take under 3% of the
-cell area and global routing ends without overflow. A later change to
-``rtl/`` needs a reason from a report, a review or a failing test, and its
-run record gives that reason. The review finding F3 (the register file's
-port count, see the design review) is the one open item that could be such
-a reason. The outline is frozen with the RTL (floorplan document, outline).
+The RTL was frozen first at commit 29f7787 and opened again for the review
+finding F3, the register file's port count. Every coefficient now goes
+through the register file (Coefficients in the register file), the
+interpolation's result FIFO reads zero past its last entry so that the
+equivalence check needs no freedom for unknown values, and assertions cover
+the state that the surviving mutants change. The RTL is frozen again as it
+stands at commit a531878, the last change to ``rtl/``, which the whole
+sign-off of run ``signoff-3`` passed. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and its run record gives
+that reason. The outline did not move and stays frozen (floorplan document,
+outline).

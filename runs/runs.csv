@@ -24,3 +24,5 @@ ci-fb4eaf9,2026-12-23,fb4eaf9,place,28.4,0.0,,,,46090,14615
 signoff-1,2026-12-23,fb4eaf9,signoff,31.4,0.0,7.0,,0,48962,7461
 signoff-2a,2026-12-23,31e2836,signoff,36.0,0.0,5.7,0,0,49148,7476
 signoff-2,2026-12-23,b42b81e,signoff,36.0,0.0,5.7,0,0,49148,7476
+coef-1,2026-12-23,617baf8,eco,17.6,0.0,10.1,0,0,51788,7921
+signoff-3,2026-12-23,ec4e8d8,signoff,41.9,0.0,12.3,0,0,54268,8137
