@@ -67,6 +67,20 @@ random-start reset runs (tools)  the reset runs from random start states
 scan shift (tools)               a pattern through all sixteen chains of the
                                  placed and the final netlist, and two
                                  broken copies that must fail
+coefficient unit test (tools)    both lanes played with forced stalls against
+                                 a shadow of the RF and the allocation rules;
+                                 nine broken copies of ``chest_coef`` must
+                                 fail; the held run with both lanes held is
+                                 a listed miss, outside ``make check``
+surviving mutants (tools)        mutants 12, 25, 96 and 108 of the sign-off's
+                                 draw applied to a copy of the RTL, each of
+                                 which must fail its own assertion
+``make check-rf-ports``          six read and five write ports driven in the
+                                 synthesized netlist, and a tied-off
+                                 register file that must fail
+schedule model tests             every C read against a copy of the RF,
+                                 held lanes, a broken pool and the interlock
+                                 rule that must stall
 ================================ ==========================================
 
 ``make check`` runs all of these except the final netlist's scan shift,
