@@ -15,11 +15,8 @@ Partial blockage over the knot
 
 The knot's region first had a placement blockage of 65% maximum density. The
 global placement honoured it, but the legalizer then placed none of the
-register file's clock gates and a few repair buffers::
-
-    [INFO DPL-0034] Detailed placement failed on the following 41 instances:
-    [INFO DPL-0035]  u_rf.g_entry\[3\].u_gate.u_cell
-    [ERROR DPL-0036] Detailed placement failed.
+register file's clock gates and a few repair buffers: detailed placement
+failed on 41 instances, the first of them ``u_rf.g_entry[3].u_gate.u_cell``.
 
 With the blockage removed it placed all. The knot's density is now held by the
 placer's target density of 0.65, and ``tests/check_floorplan.py`` measures it
