@@ -9,77 +9,88 @@ estimate for every subcarrier of the twelve data symbols of each slot. It is
 one flat hardened block on ASAP7 at 1.125 GHz, with seven SRAM macros, in an
 L-shaped outline whose notch holds the equalizer's SRAMs.
 
-![Routed block](runs/signoff-2-routed.png)
+![Routed block](runs/signoff-3-routed.png)
 
-The picture is the routed block of run `signoff-2` on M6 and M7: the two
+The picture is the routed block of run `signoff-3` on M6 and M7: the two
 hold RAMs at the far ends of the arms, the four transpose banks flanking the
-register file and lanes in the elbow, the PDP RAM north of them, and the
-notch at the northeast. `runs/signoff-2-congestion.png` is its global route.
+lanes in the elbow with the register file east of the east banks, the PDP
+RAM north of them, and the notch at the northeast. `runs/signoff-3-congestion.png`
+is its global route and `runs/signoff-3-routed_corner.png` the inner corner
+with the estimate pins.
 
 ## Status
 
-The block **signs off**: `make signoff` on a clean checkout of commit
-b42b81e (run `signoff-2`, `runs/signoff-2.rst`) rebuilt the layout to GDS
-and the hand-off views, passed every check of our own, and ended with
-SIGNOFF PASS in both modes (28 checks passed, six with nothing to judge).
-The RTL and the outline are frozen (specification, RTL freeze; floorplan,
-outline). One deviation from the requirements stays open: the register file
-has four read and four write ports in gates, not six and five (below).
+Release **1.0** is commit ec4e8d8, tagged `v1.0` (run `release-1.0`). The
+block **signs off**: `make signoff` on a clean checkout of that commit (run
+`signoff-3`) rebuilt the layout to GDS and the hand-off views, passed every
+check of our own, and ended with SIGNOFF PASS in both modes (28 checks
+passed, six with nothing to judge). The register file has the six read and
+five write ports that the requirements name, every one carrying operands:
+every twiddle and interpolation weight goes through its L write port and
+the lanes' C read ports (specification, Coefficients in the register file).
+The RTL is frozen again at commit a531878 and the outline did not move
+(specification, RTL freeze; floorplan, outline).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Slot cycles x lanes, full band | at most 130,000 | 59,908 x 2 = 119,816 | `signoff-2` |
-| Lane count | 1 to 3 | 2 | `runs/lanes.rst` |
-| Core clock setup at SS, 889 ps, OCV, extracted | slack >= 0 | +36.0 ps | `signoff-2` |
-| Hold at SS and FF, extracted | slack >= 0 | +5.7 ps (FF) | `signoff-2` |
-| Shift mode setup and hold | slack >= 0 | +529.6 ps, +5.7 ps | `signoff-2` |
-| Slew, capacitance, fanout, port buffers | pass | pass | `signoff-2` |
-| Clock tree, port-register skew | pass | 16.0 ps of 44.5 at `clk` | `signoff-2` |
-| Routing: opens, shorts, rules | pass | pass, no global-route overflow | `signoff-2` |
-| Static IR drop per rail | at most 3% | 1.34% VDD, 1.89% VSS (estimate) | `signoff-2` |
-| Utilization over the L core | 52% at the start | 51.7% after placement, 52.8% final | `signoff-2`, own check |
-| SLVT share of cells | at most 32% | 4.6% | `signoff-2`, own check |
-| Hold buffers | under 8% of cell area | 2.56% | `signoff-2`, own check |
-| Scan chains | 16, balanced, one clock each | 542 to 543 flops on `clk`, 189 on `hclk` | `signoff-2`, own check |
-| Placed cells | about 50,000 (estimate) | 49,148 and 3,973 taps | `signoff-2` |
-| Coverage, lines and branches | at least 90% | 99.8%, 99.6% | `signoff-2` |
-| Mutants, all and control | at least 85%, 70% | 96.7%, 90.0% | `signoff-2` |
-| Final netlist against RTL and synthesis | equivalent | equivalent | `signoff-2` |
-| DRC, LVS, gate-level simulation | pass | pass | `signoff-2` |
-| Power on the workload | reported | 55.8 mW (estimate) | `signoff-2` |
-| Bounding box, `die_area_um2` | fixed at freeze | 197 x 197 um, 38,809 um2 | `signoff-2` |
+| Slot cycles x lanes, full band | at most 130,000 | 60,832 x 2 = 121,664 | `signoff-3` |
+| Lane count | 1 to 3 | 2 | run `lanes` |
+| Register file ports in gates | 6 read, 5 write | 6 read, 5 write, all driven | `signoff-3`, own check |
+| Core clock setup at SS, 889 ps, OCV, extracted | slack >= 0 | +41.9 ps | `signoff-3` |
+| Hold at SS and FF, extracted | slack >= 0 | +12.3 ps (FF), +28.5 ps (SS) | `signoff-3` |
+| Shift mode setup and hold | slack >= 0 | +557.3 ps, +12.3 ps | `signoff-3` |
+| Slew, capacitance, fanout, port buffers | pass | pass | `signoff-3` |
+| Clock tree, port-register skew | pass | 14.7 ps of 44.5 at `clk` | `signoff-3` |
+| Routing: opens, shorts, rules | pass | pass, no global-route overflow | `signoff-3` |
+| Static IR drop per rail | at most 3% | 1.45% VDD, 1.93% VSS (estimate) | `signoff-3` |
+| Utilization over the L core | 52% at the start | 53.8% after placement, 55.2% final | `coef-1`, `signoff-3`, own check |
+| SLVT share of cells | at most 32% | 4.4% | `signoff-3`, own check |
+| Hold buffers | under 8% of cell area | 2.83% | `signoff-3`, own check |
+| Scan chains | 16, balanced, one clock each | 556 to 557 flops on `clk`, 189 on `hclk` | `signoff-3`, own check |
+| Placed cells | about 50,000 (estimate) | 54,268 and 3,973 taps | `signoff-3` |
+| Coverage, lines and branches | at least 90% | 99.8%, 99.7% | `signoff-3` |
+| Mutants, all and control | at least 85%, 70% | 90.0%, 90.0% | `signoff-3` |
+| Final netlist against RTL and synthesis | equivalent | equivalent | `signoff-3` |
+| DRC, LVS, gate-level simulation | pass | pass | `signoff-3` |
+| Power on the workload | reported | 57.2 mW (estimate) | `signoff-3` |
+| Bounding box, `die_area_um2` | at most 38,809 um2 | 197 x 197 um, 38,809 um2 | `signoff-3` |
 
 Run names refer to records in `runs/`, and `runs/runs.csv` holds the table
 of runs. The outline's figures are in the floorplan document: the L die is
-29,107 um2 and its core 28,260 um2.
+29,107 um2 and its core 28,260 um2. The schedule model gives 60,859 cycles
+for the slot at two lanes (run `coef-1`).
 
 What is closed: the specification and interface, the reference model and its
-accuracy check, the full RTL at two lanes, the testbench (twelve runs in both
-simulators, random runs under three seeds, spoiled cases that must fail),
-unit tests, the four-state and random-start reset runs, constraints for both
-modes, synthesis, the L-shaped floorplan, the power grid up to M9, scan
-insertion and stitching, placement, the clock tree with early SRAM clock
-taps, routing, the ECO stage, the GDS merge, the hand-off views, the
-equivalence checks, our own checks of the final layout, and the whole
-sign-off.
+accuracy check, the schedule model with the coefficient tokens, the full RTL
+at two lanes with all register-file ports in use, the testbench (twelve runs
+in both simulators, random runs under three seeds, spoiled cases that must
+fail), unit tests (the coefficient entries among them, with broken copies
+that must fail), the four-state and random-start reset runs, the surviving
+mutants against their assertions, constraints for both modes, synthesis, the
+L-shaped floorplan, the power grid up to M9, scan insertion and stitching,
+placement, the clock tree with early SRAM clock taps, routing with no
+marker of the router's own check, the ECO stage, the GDS merge, the hand-off
+views with the L outline on an overlap layer, the equivalence checks with no
+freedom for unknown values of the RTL, our own checks of the final layout,
+the whole sign-off and release 1.0.
 
 What is open:
 
-- The register file's C read ports and L write port are tied off, because
-  the schedule takes twiddles and weights from the twiddle unit and
-  first-stage operands straight from the banks. With all 32 entries holding
-  the two interleaved 16-point transforms, no entry is free for a
-  coefficient, so the gates hold four read and four write ports, not the six
-  and five that the requirements name (`rf_ports` in `signoff/pending`,
-  design review F3). This needs a decision on the requirements.
-- Three mutants survive; each is argued to change no port
-  (`runs/mutants-1.rst`).
-- The router's own check reports 262 markers where the estimate pins end on
-  the notch edge, against its blockage of the notch. Sign-off's run of the
-  router's checker, LVS and the DRC deck find nothing there.
-- The equivalence check in the flow leaves unknown values of the RTL free
-  (`tools/logs/equivalence-trial.rst`); sign-off's own equivalence check
-  proves every register and output.
+- Both lanes held together in stages 2 and 3 for five cycles or more stall
+  a transform group for good under the coefficient rule (the coefficient
+  unit test's held run, `make -f tools/unit_coef.mk unit-coef-held`, fails
+  and is kept out of `make check`). The built schedule never holds a lane
+  that long, and a one-lane hold of 8 or 40 cycles completes (specification,
+  Coefficients in the register file).
+- Five mutants survive the sign-off's own check, which runs without
+  assertions. Four are caught by assertions in our own mutant check and one
+  (23) only by the coefficient unit test, since no bench run reaches it (run
+  `signoff-3`).
+- The equivalence job accepts two findings of open values that the
+  reference writer makes itself (tools README, Equivalence).
+- The register file's registers sit east of the east transpose banks rather
+  than in the elbow; the operand cycle keeps +86 ps on the final layout (run
+  `coef-1`).
 - The DRC deck ran on 80 of 400 windows, and markers in 14 rules that stock
   blocks also break were not judged. Power and drop rest on the SRAMs'
   stated powers and leave out glitches.
@@ -91,18 +102,21 @@ The test command, which CI runs, is
 
     make check
 
-It runs the model's tests and accuracy check, the unit tests, the testbench
+It runs the model's tests and accuracy check, the unit tests (the
+coefficient entries with their broken copies among them), the testbench
 under both simulators with the seeded and spoiled random runs, the
-four-state and random-start reset runs, the sign-off's lock, design, bench,
-coverage and mutant checks, and the flow through global placement with the
-floorplan check, the equivalence check and the early sign-off run, and the
-scan shift through every chain. It takes about 20 minutes on 15 cores.
+surviving mutants against their assertions, the four-state and random-start
+reset runs, the sign-off's lock, design, bench, coverage and mutant checks,
+the flow through global placement with the floorplan check, the equivalence
+check and the early sign-off run, the register file's port count in the
+synthesized netlist and on a tied-off copy, and the scan shift through every
+chain. It took 30 minutes on 15 cores on a clean clone of commit be96323.
 
 `make signoff` rebuilds everything from an empty build to GDS and the
 hand-off views, runs our own checks and then the whole sign-off. Run
-`signoff-2` took 35 minutes, most of it in the sign-off command; the flow's
-stages alone took about 12 minutes on 8 threads when their inputs were new. `make handoff` builds the views for
-chip integration under `build/chest/handoff/` (integration notes).
+`signoff-3` took 43 minutes, most of it in the sign-off command; the flow's
+stages alone took about 10 minutes on 8 threads. `make handoff` builds the
+views for chip integration under `build/chest/handoff/` (integration notes).
 
 The flow's stages are `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make eco` and `make gds` (`make final` runs the
