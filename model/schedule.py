@@ -220,8 +220,8 @@ class Pool:
             return 1 << 20
         return (7 - step[lane]) % 32 + delay[lane]
 
-    def allocate(self, cycle, step, number, dft, delay):
-        """The L port's decision of this cycle."""
+    def request(self, step, dft, delay):
+        """(lane, instance) of the most urgent missing token, lane 0 on a tie."""
         want = None
         for lane in range(self.lanes):
             position = dft[lane] * 32 + step[lane]
@@ -235,9 +235,14 @@ class Pool:
                 if urgency <= self.lookahead and (want is None or urgency < want[0]):
                     want = (urgency, lane, instance)
                 break
+        return None if want is None else want[1:]
+
+    def allocate(self, cycle, step, number, dft, delay):
+        """The L port's decision of this cycle."""
+        want = self.request(step, dft, delay)
         if want is None:
             return None
-        _, lane, instance = want
+        lane, instance = want
 
         # an unclaimed entry, in the lane whose free entries live longest,
         # written last in stage 1 (lowest entry first in an idle lane)
@@ -315,22 +320,10 @@ class PlanRule(Pool):
         super().__init__(lanes, lookahead)
 
     def allocate(self, cycle, step, number, dft, delay):
-        decision = None
-        for lane in range(self.lanes):
-            position = dft[lane] * 32 + step[lane]
-            for s in range(position, position + self.lookahead + 1):
-                instance = (s // 32, token_of(s % 32))
-                if instance[0] >= len(self.plan[lane]):
-                    break
-                if instance in self.tokens[lane]:
-                    continue
-                urgency = s - position + delay[lane]
-                if urgency <= self.lookahead and (decision is None or urgency < decision[0]):
-                    decision = (urgency, lane, instance)
-                break
-        if decision is None:
+        want = self.request(step, dft, delay)
+        if want is None:
             return None
-        _, lane, instance = decision
+        lane, instance = want
         best = None
         for l in range(self.lanes):
             for e in range(16):
