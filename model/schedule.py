@@ -291,17 +291,27 @@ class Pool:
             updates.append(("claim", lane, e, stage < 4, cycle + READ_BACK))
 
     def apply(self, cycle, updates):
+        self.record(updates)
+        self.drop_landed(cycle)
+
+    def record(self, updates, interlock=False):
+        """Tokens released by their last use, then the claims of the issues.
+        With interlock, a claim of an entry that holds a coefficient is a fault."""
         for update in updates:
             if update[0] == "done":
                 _, lane, instance = update
                 (l, e), _ = self.tokens[lane].pop(instance)
                 self.coef[l][e] = None
-            else:
+        for update in updates:
+            if update[0] == "claim":
                 _, lane, e, value, written = update
                 self.claimed[lane][e] = value
                 if value:
+                    assert not interlock or self.coef[lane][e] is None, "data write on a live coefficient"
                     self.written[lane][e] = written
-        # a token goes the cycle before its entry's new data lands
+
+    def drop_landed(self, cycle):
+        """A token goes the cycle before its entry's new data lands."""
         for l in range(self.lanes):
             for e in range(16):
                 owner = self.coef[l][e]
@@ -345,18 +355,7 @@ class PlanRule(Pool):
         return stage == 4 or all(self.coef[lane][e] is None or self.coef[lane][e] == own for e in dest)
 
     def apply(self, cycle, updates):
-        for update in updates:
-            if update[0] == "done":
-                _, lane, instance = update
-                (l, e), _ = self.tokens[lane].pop(instance)
-                self.coef[l][e] = None
-        for update in updates:
-            if update[0] == "claim":
-                _, lane, e, value, written = update
-                self.claimed[lane][e] = value
-                if value:
-                    assert self.coef[lane][e] is None, "data write on a live coefficient"
-                    self.written[lane][e] = written
+        self.record(updates, interlock=True)
 
 
 def transform_group(start, lanes, forward, log, trace=None, coefficients=None, held=()):

@@ -225,17 +225,8 @@ def test_plan_rule_deadlocks():
 def test_shadow_check_sees_a_broken_pool():
     # a pool that keeps tokens past their entry's data must be caught
     class Broken(sc.Pool):
-        def apply(self, cycle, updates):
-            for update in updates:
-                if update[0] == "done":
-                    _, lane, instance = update
-                    (l, e), _ = self.tokens[lane].pop(instance)
-                    self.coef[l][e] = None
-                else:
-                    _, lane, e, value, written = update
-                    self.claimed[lane][e] = value
-                    if value:
-                        self.written[lane][e] = written
+        def drop_landed(self, cycle):
+            pass
 
     original = sc.Pool
     sc.Pool = Broken
