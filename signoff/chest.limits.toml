@@ -100,3 +100,9 @@ max = 130000
 [[goal]]
 figure = "die_area_um2"
 max = 38809
+
+# Power on the sustained workload, release 1.1: at most 50 mW at the
+# sign-off's power corner, from 57.2 mW at release 1.0
+[[goal]]
+figure = "power_mw"
+max = 50.0
