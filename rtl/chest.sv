@@ -271,6 +271,7 @@ module chest
   chest_pdp u_pdp (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .cfg          (cfg),
     .pdp_start    (pdp_start),
     .pdp_rd_valid (pdp_rd_valid),
@@ -315,6 +316,7 @@ module chest
   chest_interp u_interp (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .cfg            (cfg),
     .slot_start     (slot_start),
     .unl_valid      (unl_valid),
@@ -369,7 +371,7 @@ module chest
   logic [7:0]               unl_rd_pos;
 
   chest_tpose u_tpose (
-    .clk, .rst, .work_half,
+    .clk, .rst, .scan_en, .work_half,
     .xf_rd_en, .xf_rd_addr, .xf_rd_data, .xf_wr_en, .xf_wr_addr, .xf_wr_data,
     .pdp_rd_valid, .pdp_rd_k, .unl_rd_en, .unl_rd_pos, .pair_d0(pdp_x0), .pair_d1(pdp_x1),
     .ing_valid, .ing_half, .ing_pos, .ing_d0, .ing_d1, .ing_ready

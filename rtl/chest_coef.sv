@@ -2,10 +2,12 @@
 // their twiddle on the lane's C port from an RF entry that the L port wrote,
 // one token a group of butterflies that share a twiddle (eight a DFT, with
 // the -j turn in the lane). The L port writes the token of a lane's current
-// or next butterfly into the free or in-flight entry with the longest life,
-// and a token goes when its last butterfly issues or one cycle before its
-// entry's new data lands, to be written again if a butterfly still needs it.
-// Data never waits for a coefficient.
+// or next butterfly into an unclaimed entry if there is one, else into the
+// lowest entry whose data writer has just issued, else into the lowest with
+// data in flight for two more cycles or more. A token goes when its last
+// butterfly issues or one cycle before its entry's new data lands, to be
+// written again if a butterfly still needs it. Data never waits for a
+// coefficient.
 module chest_coef
   import chest_pkg::*;
 (

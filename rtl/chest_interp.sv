@@ -10,6 +10,7 @@ module chest_interp
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  cfg_t         cfg,
   input  logic         slot_start,
 
@@ -229,6 +230,7 @@ module chest_interp
 
   chest_sram #(.BITS(256)) u_hold0 (
     .clk,
+    .test_en(scan_en),
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),
@@ -238,6 +240,7 @@ module chest_interp
 
   chest_sram #(.BITS(256)) u_hold1 (
     .clk,
+    .test_en(scan_en),
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),
@@ -557,13 +560,20 @@ module chest_interp
 
   assign tap = regular && op_symbol == 4'd0;
 
+  // The differences and levels take the hold RAM words only in tap cycles,
+  // the only ones whose sums use them
   always_ff @(posedge clk) begin
     tap_q <= tap;
+  end
+
+  always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      diff[s][0] <= {late[s][15], late[s][15:0]} - {early[s][15], early[s][15:0]};
-      diff[s][1] <= {late[s][31], late[s][31:16]} - {early[s][31], early[s][31:16]};
-      level[s] <= flip({early[s][15], early[s][15:0]}) + flip({early[s][31], early[s][31:16]}) + flip({late[s][15], late[s][15:0]}) + flip({late[s][31], late[s][31:16]})
-                  + {17'd0, early[s][15]} + {17'd0, early[s][31]} + {17'd0, late[s][15]} + {17'd0, late[s][31]};
+      if (tap) begin
+        diff[s][0] <= {late[s][15], late[s][15:0]} - {early[s][15], early[s][15:0]};
+        diff[s][1] <= {late[s][31], late[s][31:16]} - {early[s][31], early[s][31:16]};
+        level[s] <= flip({early[s][15], early[s][15:0]}) + flip({early[s][31], early[s][31:16]}) + flip({late[s][15], late[s][15:0]}) + flip({late[s][31], late[s][31:16]})
+                    + {17'd0, early[s][15]} + {17'd0, early[s][31]} + {17'd0, late[s][15]} + {17'd0, late[s][31]};
+      end
     end
   end
 

@@ -8,6 +8,7 @@ module chest_pdp
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  cfg_t         cfg,
 
   input  logic         pdp_start,
@@ -165,11 +166,23 @@ module chest_pdp
     end
   end
 
+  // The data registers below take their inputs only in the cycles whose
+  // valid stage uses them, so that the bank data of the transforms does not
+  // clock them and keep the squarers switching. Each value is read only under
+  // its own valid, so nothing of the result changes.
   always_ff @(posedge clk) begin
-    data_k <= pdp_rd_k;
-    capture_k <= data_k;
-    square_k <= capture_k;
-    power_k <= square_k;
+    if (pdp_rd_valid) begin
+      data_k <= pdp_rd_k;
+    end
+    if (data_valid_a || data_valid_c) begin
+      capture_k <= data_k;
+    end
+    if (capture_valid_a || capture_valid_c) begin
+      square_k <= capture_k;
+    end
+    if (square_valid_a) begin
+      power_k <= square_k;
+    end
   end
 
   // Tap capture, both passes
@@ -179,9 +192,13 @@ module chest_pdp
   logic [31:0] ram_rdata;
 
   always_ff @(posedge clk) begin
-    tap0 <= pdp_x0;
-    tap1 <= pdp_x1;
-    stored_power <= ram_rdata;
+    if (data_valid_a || data_valid_c) begin
+      tap0 <= pdp_x0;
+      tap1 <= pdp_x1;
+    end
+    if (data_valid_c) begin
+      stored_power <= ram_rdata;
+    end
   end
 
   // Pass A: squares
@@ -199,10 +216,12 @@ module chest_pdp
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      square[i] <= part[i] * part[i];
+    if (capture_valid_a) begin
+      for (int i = 0; i < 4; i++) begin
+        square[i] <= part[i] * part[i];
+      end
+      odd_three <= odd_count == 3'd3;
     end
-    odd_three <= odd_count == 3'd3;
   end
 
   // Pass A: tap power
@@ -216,7 +235,9 @@ module chest_pdp
   end
 
   always_ff @(posedge clk) begin
-    power <= power_sum[32:1];
+    if (square_valid_a) begin
+      power <= power_sum[32:1];
+    end
   end
 
   // Pass A: noise floor and threshold
@@ -232,9 +253,13 @@ module chest_pdp
     end
   end
 
+  // Floor and threshold follow the sum while the unit works, from its start
+  // cycle on, and hold while it is idle
   always_ff @(posedge clk) begin
-    noise_floor <= noise_sum[38:7] + {31'd0, noise_sum[6] & ((|noise_sum[5:0]) | noise_sum[7])};
-    threshold <= 40'(cfg.thresh) * 40'(noise_floor);
+    if (pdp_start || state != PDP_IDLE) begin
+      noise_floor <= noise_sum[38:7] + {31'd0, noise_sum[6] & ((|noise_sum[5:0]) | noise_sum[7])};
+      threshold <= 40'(cfg.thresh) * 40'(noise_floor);
+    end
   end
 
   // Power RAM
@@ -253,12 +278,13 @@ module chest_pdp
   end
 
   chest_sram #(.BITS(32)) u_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (power),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (power),
+    .rdata   (ram_rdata)
   );
 
   // Pass C: keep decision and largest parts
@@ -267,18 +293,26 @@ module chest_pdp
   logic [15:0] part_max1;
 
   always_ff @(posedge clk) begin
-    keep <= {4'd0, stored_power, 4'd0} > threshold;
-    part_max0 <= larger_magnitude(tap0);
-    part_max1 <= larger_magnitude(tap1);
+    if (capture_valid_c) begin
+      keep <= {4'd0, stored_power, 4'd0} > threshold;
+      part_max0 <= larger_magnitude(tap0);
+      part_max1 <= larger_magnitude(tap1);
+    end
+  end
+
+  // One enable for every bit of the mask, so that the mask sits behind one
+  // clock gate. The enable holds the start cycle, in which the mask clears.
+  always_ff @(posedge clk) begin
+    if (pdp_start || (square_valid_c && keep)) begin
+      keep_mask <= pdp_start ? '0 : keep_mask | (256'd1 << square_k);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (pdp_start) begin
-      keep_mask <= '0;
       largest0 <= '0;
       largest1 <= '0;
     end else if (square_valid_c && keep) begin
-      keep_mask[square_k] <= 1'b1;
       if (part_max0 > largest0) begin
         largest0 <= part_max0;
       end

@@ -9,6 +9,7 @@ module chest_tpose
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
   input  logic                       work_half,
 
   // Butterfly operands and results, address {stream, row, col}
@@ -133,39 +134,43 @@ module chest_tpose
   end
 
   chest_sram #(.BITS(32)) u_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata[0]),
-    .rdata (bank_rdata[0])
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (bank_ce[0]),
+    .we      (bank_we[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (bank_wdata[0]),
+    .rdata   (bank_rdata[0])
   );
 
   chest_sram #(.BITS(32)) u_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata[1]),
-    .rdata (bank_rdata[1])
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (bank_ce[1]),
+    .we      (bank_we[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (bank_wdata[1]),
+    .rdata   (bank_rdata[1])
   );
 
   chest_sram #(.BITS(32)) u_bank2 (
-    .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wdata (bank_wdata[2]),
-    .rdata (bank_rdata[2])
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (bank_ce[2]),
+    .we      (bank_we[2]),
+    .addr    (bank_addr[2]),
+    .wdata   (bank_wdata[2]),
+    .rdata   (bank_rdata[2])
   );
 
   chest_sram #(.BITS(32)) u_bank3 (
-    .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[3]),
-    .wdata (bank_wdata[3]),
-    .rdata (bank_rdata[3])
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (bank_ce[3]),
+    .we      (bank_we[3]),
+    .addr    (bank_addr[3]),
+    .wdata   (bank_wdata[3]),
+    .rdata   (bank_rdata[3])
   );
 
   // Read data returns to its port

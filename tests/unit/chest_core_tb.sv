@@ -153,7 +153,7 @@ module chest_core_tb;
   );
 
   chest_tpose u_tpose (
-    .clk, .rst, .work_half,
+    .clk, .rst, .scan_en, .work_half,
     .xf_rd_en, .xf_rd_addr, .xf_rd_data, .xf_wr_en, .xf_wr_addr, .xf_wr_data,
     .pdp_rd_valid, .pdp_rd_k, .unl_rd_en, .unl_rd_pos, .pair_d0, .pair_d1,
     .ing_valid, .ing_half, .ing_pos, .ing_d0, .ing_d1, .ing_ready
@@ -208,12 +208,12 @@ module chest_core_tb;
   );
 
   chest_pdp u_pdp (
-    .clk, .rst, .cfg, .pdp_start, .pdp_rd_valid, .pdp_rd_k,
+    .clk, .rst, .scan_en, .cfg, .pdp_start, .pdp_rd_valid, .pdp_rd_k,
     .pdp_x0(pair_d0), .pdp_x1(pair_d1), .pdp_done, .keep_mask, .exp0, .exp1
   );
 
   chest_interp u_interp (
-    .clk, .rst, .cfg, .slot_start,
+    .clk, .rst, .scan_en, .cfg, .slot_start,
     .unl_valid, .unl_d0, .unl_d1, .unl_last, .unl_ready,
     .unl_seg_sym, .unl_seg_index, .unl_seg_last, .unl_seg_pilots, .unl_seg_first,
     .ip_start, .ip_seg, .ip_done,

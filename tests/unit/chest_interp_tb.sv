@@ -5,6 +5,7 @@ module chest_interp_tb;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         scan_en = 1'b0;
   cfg_t         cfg = '0;
   cfg_t         cfg_next = '0;
   logic         slot_start = 1'b0;

@@ -20,6 +20,7 @@ module chest_pdp_tb;
   chest_pdp dut (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (1'b0),
     .cfg          (cfg),
     .pdp_start    (pdp_start),
     .pdp_rd_valid (pdp_rd_valid),

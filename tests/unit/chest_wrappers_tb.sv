@@ -38,23 +38,39 @@ module chest_wrappers_tb;
   logic [31:0]  narrow_rdata;
   logic [255:0] wide_rdata;
 
+  logic         sram_test_en = 1'b0;
+
   chest_sram #(.BITS(32)) u_narrow (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata[31:0]),
-    .rdata (narrow_rdata)
+    .clk     (clk),
+    .test_en (sram_test_en),
+    .ce      (ce),
+    .we      (we),
+    .addr    (addr),
+    .wdata   (wdata[31:0]),
+    .rdata   (narrow_rdata)
   );
 
   chest_sram #(.BITS(256)) u_wide (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata),
-    .rdata (wide_rdata)
+    .clk     (clk),
+    .test_en (sram_test_en),
+    .ce      (ce),
+    .we      (we),
+    .addr    (addr),
+    .wdata   (wdata),
+    .rdata   (wide_rdata)
   );
+
+  // Edges that reach each macro
+  int narrow_edges = 0;
+  int wide_edges = 0;
+
+  always @(posedge u_narrow.mem_clk) begin
+    narrow_edges++;
+  end
+
+  always @(posedge u_wide.mem_clk) begin
+    wide_edges++;
+  end
 
   logic [255:0] memory [256];
   bit           written [256];
@@ -119,19 +135,54 @@ module chest_wrappers_tb;
       endcase
     end
 
-    // Output after a write and after a cycle with ce low
+    // Output after a write, and held through idle cycles, since the gate
+    // keeps the macro's clock off while ce is low
     cycle(1'b1, 1'b1, 8'd5, '1);
     memory[5] = '1;
     cycle(1'b0, 1'b0, 8'd5, '0);
     if (four_state) begin
       check(narrow_rdata === 32'hx && wide_rdata === 256'hx, "sram: output not unknown after a write");
     end
-    cycle(1'b1, 1'b0, 8'd5, '0);
-    if (four_state) begin
-      check(narrow_rdata === 32'hx && wide_rdata === 256'hx, "sram: output not unknown after a cycle with ce low");
+    cycle(1'b1, 1'b0, 8'd6, '0);
+    cycle(1'b0, 1'b1, 8'd5, '0);
+    check(narrow_rdata == memory[6][31:0] && wide_rdata == memory[6], "sram: read data not valid the cycle after the read");
+    repeat (3) begin
+      cycle(1'b0, 1'b1, 8'(random_word()), '0);
+      check(narrow_rdata == memory[6][31:0] && wide_rdata == memory[6], "sram: output not held through idle cycles");
     end
+    cycle(1'b1, 1'b0, 8'd5, '0);
     cycle(1'b0, 1'b0, 8'd0, '0);
     check(narrow_rdata == 32'hFFFF_FFFF && wide_rdata == '1, "sram: read after the output was unknown");
+  endtask
+
+  // Clock edges at the macros: one for each access, none in idle cycles, and
+  // every one with the test enable high. The first access after a run of idle
+  // cycles and back-to-back accesses are both in the pattern.
+  task automatic test_sram_gate();
+    int narrow_start;
+    int wide_start;
+    int accesses;
+    logic next_ce;
+    cycle(1'b0, 1'b0, 8'd0, '0);
+    narrow_start = narrow_edges;
+    wide_start = wide_edges;
+    accesses = 0;
+    for (int n = 0; n < 600; n++) begin
+      next_ce = (n % 50 < 20) ? 1'b0 : random_word() % 3 != 0;
+      cycle(next_ce, random_word() % 2 == 1, 8'(random_word()), {8{random_word()}});
+      accesses += int'(next_ce);
+    end
+    cycle(1'b0, 1'b0, 8'd0, '0);
+    check(narrow_edges - narrow_start == accesses && wide_edges - wide_start == accesses,
+      $sformatf("sram gate: %0d and %0d macro edges for %0d accesses", narrow_edges - narrow_start, wide_edges - wide_start, accesses));
+
+    sram_test_en = 1'b1;
+    narrow_start = narrow_edges;
+    repeat (20) begin
+      cycle(1'b0, 1'b0, 8'd0, '0);
+    end
+    check(narrow_edges - narrow_start == 20, $sformatf("sram gate: %0d macro edges in 20 cycles with the test enable high", narrow_edges - narrow_start));
+    sram_test_en = 1'b0;
   endtask
 
   // Synchronizers
@@ -259,6 +310,7 @@ module chest_wrappers_tb;
     four_state = x_probe === 1'bx;
     $display("four-state: %0d", four_state);
     test_sram();
+    test_sram_gate();
     test_sync();
     test_rst_sync();
     test_icg();

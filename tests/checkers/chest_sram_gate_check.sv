@@ -1,0 +1,24 @@
+// Every SRAM access finds its clock gate open, seen at the gated clock itself
+module chest_sram_gate_check (
+  input logic clk,
+  input logic mem_clk,
+  input logic ce
+);
+
+  // Toggles at every edge that reaches the macro
+  logic edge_toggle = 1'b0;
+
+  always @(posedge mem_clk) begin
+    edge_toggle <= !edge_toggle;
+  end
+
+  assert property (@(posedge clk) $past(ce) === 1'b1 |-> edge_toggle != $past(edge_toggle))
+    else $error("%m: an SRAM access found its clock gate shut");
+
+endmodule
+
+bind chest_sram chest_sram_gate_check u_gate_check (
+  .clk     (clk),
+  .mem_clk (mem_clk),
+  .ce      (ce)
+);
