@@ -23,7 +23,8 @@ KIT_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 RAM_MODELS = tests/models/fakeram7_256x32.sv tests/models/fakeram7_256x256.sv
 RTL_FILES = rtl/chest_pkg.sv $(filter-out rtl/chest_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_FILES = tb/chest_tb_pkg.sv tb/chest_pil_src.sv tb/chest_est_sink.sv tb/chest_ahb_bfm.sv tb/chest_tb.sv
-BENCH_FILES = $(RTL_FILES) $(RAM_MODELS) $(KIT_SEQ_MODEL) $(TB_FILES)
+CHECKER_FILES = tests/checkers/chest_sram_gate_check.sv
+BENCH_FILES = $(RTL_FILES) $(RAM_MODELS) $(KIT_SEQ_MODEL) $(CHECKER_FILES) $(TB_FILES)
 
 BENCH_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique -j $(BENCH_JOBS)
@@ -127,6 +128,30 @@ $(BENCH_BUILD)/bad/%.result: $(BENCH_VERILATOR_BIN) FORCE
 	reason=$$(grep -m 1 -E '$(BAD_REASON_$*)' $(@D)/$*.log); \
 	if grep -q '^FAIL' $(@D)/$*.judged && [ -n "$$reason" ]; then verdict=PASS; else verdict=FAIL; fi; \
 	printf '%s %-22s caught: %s\n' "$$verdict" "random_flow $*" "$${reason:-no such failure}" | tee $@
+
+# Access counts of every SRAM on the workload run, for the power analysis.
+# The run must still pass; its ACTIVITY lines go to sram_activity.txt.
+ACTIVITY_BIN = $(BENCH_BUILD)/activity/Vchest_tb
+ACTIVITY_FILES = tests/power/chest_sram_activity.sv
+
+.PHONY: bench-activity
+bench-activity: $(BENCH_BUILD)/activity/sram_activity.txt
+
+$(ACTIVITY_BIN): $(BENCH_BUILD)/files.f $(BENCH_FILES) $(ACTIVITY_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module chest_tb -Mdir $(@D)/obj -o ../Vchest_tb \
+	  -f $(BENCH_BUILD)/files.f $(ACTIVITY_FILES) > $(@D)/build.log 2>&1 || (tail -n 30 $(@D)/build.log; exit 1)
+
+$(BENCH_BUILD)/activity/sram_activity.txt: $(ACTIVITY_BIN)
+	@start=$$(date +%s.%N); \
+	$(ACTIVITY_BIN) +test=workload +seed=1 +period_ns=$(BENCH_PERIOD) > $(@D)/workload.raw 2>&1; rc=$$?; \
+	seconds=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN {print e - s}'); \
+	grep -v '^ACTIVITY' $(@D)/workload.raw > $(@D)/workload.log; \
+	$(call bench_judge,$(@D)/workload.log,workload activity,$(@D)/workload.result)
+	@grep -q '^PASS' $(@D)/workload.result
+	grep '^ACTIVITY' $(@D)/workload.raw > $@
+	@test $$(wc -l < $@) -eq 7
+	@cat $@
 
 # Four-state check of the control outputs, and the reset runs from random start states
 bench-xcheck: $(BENCH_BUILD)/files.f

@@ -8,7 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 UNIT_ARITH_BUILD ?= build/arith/unit
 UNIT_ARITH_JOBS ?= 2
 
-# Kit cell models: the clock gate wrapper holds ICGx1_ASAP7_75t_R
+# Kit cell models: the clock gate wrapper holds ICGx1_ASAP7_75t_R, and every
+# SRAM wrapper one of those
 KIT_SEQ_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RAM_MODELS = tests/models/fakeram7_256x32.sv tests/models/fakeram7_256x256.sv
 
@@ -17,7 +18,7 @@ ARITH_TESTS = chest_rf chest_lane chest_twiddle chest_pdp
 chest_rf_FILES = rtl/chest_pkg.sv rtl/chest_icg.sv $(KIT_SEQ_MODEL) rtl/chest_rf.sv tests/unit/chest_rf_tb.sv
 chest_lane_FILES = rtl/chest_pkg.sv rtl/chest_icg.sv $(KIT_SEQ_MODEL) rtl/chest_lane.sv tests/unit/chest_lane_tb.sv
 chest_twiddle_FILES = rtl/chest_pkg.sv rtl/chest_twiddle.sv tests/unit/chest_twiddle_tb.sv
-chest_pdp_FILES = rtl/chest_pkg.sv rtl/chest_sram.sv $(RAM_MODELS) rtl/chest_pdp.sv tests/unit/chest_pdp_tb.sv
+chest_pdp_FILES = rtl/chest_pkg.sv rtl/chest_icg.sv $(KIT_SEQ_MODEL) rtl/chest_sram.sv $(RAM_MODELS) tests/checkers/chest_sram_gate_check.sv rtl/chest_pdp.sv tests/unit/chest_pdp_tb.sv
 
 VERILATOR_FLAGS = --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique -j $(UNIT_ARITH_JOBS)

@@ -17,7 +17,7 @@ full_CORE_ARGS = +run=tests/cases/unit/core_full
 CORE_FILES = rtl/chest_pkg.sv rtl/chest_sram.sv rtl/chest_icg.sv rtl/chest_gold.sv rtl/chest_ingress.sv \
   rtl/chest_tpose.sv rtl/chest_coef.sv rtl/chest_seq.sv rtl/chest_rf.sv rtl/chest_lane.sv rtl/chest_twiddle.sv rtl/chest_pdp.sv \
   rtl/chest_interp.sv rtl/chest_egress.sv tests/models/fakeram7_256x32.sv tests/models/fakeram7_256x256.sv \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/unit/chest_core_tb.sv
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/checkers/chest_sram_gate_check.sv tests/unit/chest_core_tb.sv
 
 # Verilator stops at a failed assertion, and registers start random
 CORE_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \

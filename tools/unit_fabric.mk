@@ -14,7 +14,7 @@ FABRIC_FILES = rtl/chest_pkg.sv rtl/chest_sync.sv rtl/chest_rst_sync.sv rtl/ches
   rtl/chest_toggle_receive.sv rtl/chest_cdc.sv rtl/chest_ahb.sv tests/unit/chest_fabric_tb.sv
 WRAPPER_FILES = rtl/chest_sync.sv rtl/chest_rst_sync.sv rtl/chest_icg.sv rtl/chest_sram.sv \
   tests/models/fakeram7_256x32.sv tests/models/fakeram7_256x256.sv \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/unit/chest_wrappers_tb.sv
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/checkers/chest_sram_gate_check.sv tests/unit/chest_wrappers_tb.sv
 
 # Runs of the fabric testbench, named clk_ps.hclk_ps.seed.start: the core clock at its
 # period and slightly detuned, once with the clocks swapped, and from random start states
@@ -29,7 +29,7 @@ FABRIC_VERILATOR_FLAGS = --binary --timing --assert -Wno-fatal -Wno-lint -Wno-st
 FABRIC_POPPY_RESULTS = $(foreach r,$(FABRIC_POPPY_RUNS),$(UNIT_FABRIC_BUILD)/fabric.poppy.$(r).result) \
   $(UNIT_FABRIC_BUILD)/wrappers.poppy.result
 FABRIC_VERILATOR_RESULTS = $(foreach r,$(FABRIC_VERILATOR_RUNS),$(UNIT_FABRIC_BUILD)/fabric.verilator.$(r).result) \
-  $(UNIT_FABRIC_BUILD)/wrappers.verilator.result
+  $(UNIT_FABRIC_BUILD)/wrappers.verilator.result $(UNIT_FABRIC_BUILD)/wrappers.gate_late.result
 
 # Passes only on exit 0 with a closing count of at least one pass and no failure
 define fabric_verdict
@@ -92,5 +92,26 @@ $(UNIT_FABRIC_BUILD)/wrappers.verilator.result: fabric-always
 	$(@D)/wrappers.obj/Vchest_wrappers_tb +verilator+seed+1 +verilator+rand+reset+2 +verilator+error+limit+1000000 \
 	  >> $(@D)/wrappers.verilator.log 2>&1; rc=$$?; \
 	$(call fabric_verdict,$(@D)/wrappers.verilator.log,wrappers verilator,$@)
+
+# A copy of the SRAM wrapper whose gate opens one edge after the access must
+# fail the gate check
+GATE_LATE_FILES = $(subst rtl/chest_sram.sv,$(UNIT_FABRIC_BUILD)/gate_late/chest_sram.sv,$(WRAPPER_FILES))
+
+$(UNIT_FABRIC_BUILD)/wrappers.gate_late.result: fabric-always
+	@mkdir -p $(@D)/gate_late
+	@sed -e 's/^  logic mem_clk;/  logic mem_clk;\n  logic ce_late;\n\n  always_ff @(posedge clk) ce_late <= ce;/' \
+	  -e 's/\.en      (ce),/.en      (ce_late),/' rtl/chest_sram.sv > $(@D)/gate_late/chest_sram.sv
+	@! cmp -s rtl/chest_sram.sv $(@D)/gate_late/chest_sram.sv && grep -q '(ce_late)' $(@D)/gate_late/chest_sram.sv
+	@rm -rf $(@D)/gate_late/obj
+	@$(VERILATOR) $(FABRIC_VERILATOR_FLAGS) --top-module chest_wrappers_tb -Mdir $(@D)/gate_late/obj $(GATE_LATE_FILES) \
+	  > $(@D)/wrappers.gate_late.log 2>&1 && \
+	$(@D)/gate_late/obj/Vchest_wrappers_tb +verilator+seed+1 +verilator+rand+reset+2 \
+	  >> $(@D)/wrappers.gate_late.log 2>&1; rc=$$?; \
+	if [ "$$rc" != 0 ] && grep -q 'an SRAM access found its clock gate shut' $(@D)/wrappers.gate_late.log; then \
+	  verdict=PASS; \
+	else \
+	  verdict=FAIL; \
+	fi; \
+	echo "$$verdict wrappers with the gate one edge late (must fail the gate check: exit $$rc)" | tee $@
 
 fabric-always:

@@ -8,11 +8,15 @@ UNIT_STREAM_BUILD ?= build/unit/stream
 UNIT_STREAM_JOBS ?= 2
 
 STREAM_TESTS = chest_gold chest_ingress chest_interp chest_egress
+FLOW_HOME ?= /opt/orfs/flow
 STREAM_RAM_MODELS = tests/models/fakeram7_256x32.sv tests/models/fakeram7_256x256.sv
+
+# Each SRAM wrapper holds a clock gate on the kit's ICG cell
+STREAM_GATE_FILES = rtl/chest_icg.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/checkers/chest_sram_gate_check.sv
 
 chest_gold_STREAM_FILES = rtl/chest_pkg.sv rtl/chest_gold.sv tests/unit/chest_unit_pkg.sv tests/unit/chest_gold_tb.sv
 chest_ingress_STREAM_FILES = rtl/chest_pkg.sv rtl/chest_gold.sv rtl/chest_ingress.sv tests/unit/chest_unit_pkg.sv tests/unit/chest_ingress_tb.sv
-chest_interp_STREAM_FILES = rtl/chest_pkg.sv rtl/chest_sram.sv $(STREAM_RAM_MODELS) rtl/chest_interp.sv tests/unit/chest_unit_pkg.sv tests/unit/chest_interp_tb.sv
+chest_interp_STREAM_FILES = rtl/chest_pkg.sv $(STREAM_GATE_FILES) rtl/chest_sram.sv $(STREAM_RAM_MODELS) rtl/chest_interp.sv tests/unit/chest_unit_pkg.sv tests/unit/chest_interp_tb.sv
 chest_egress_STREAM_FILES = rtl/chest_egress.sv tests/unit/chest_egress_tb.sv
 
 # Verilator stops at the first $error or failed assertion, and registers start random
