@@ -62,7 +62,7 @@ signoff:
 	rm -rf $(OUT) build/scan build/scan-final
 	$(MAKE) final handoff
 	$(MAKE) -k check-feed-points check-feed-points-bad check-targets check-targets-bad check-handoff check-handoff-bad \
-	  check-rf-ports check-rf-ports-bad check-scan check-scan-final check-four-state signoff-run
+	  check-rf-ports check-rf-ports-bad check-scan check-scan-final check-four-state check-clock-lead-bad signoff-run
 
 .PHONY: signoff-run check-four-state
 signoff-run:

@@ -20,8 +20,9 @@ set_wire_rc -clock -layer M5
 buffer_ports -inputs -outputs
 detailed_placement
 
-# SRAM clock pins off the tree while it is built, so that the builder does not
-# balance them against the flops as a macro tree of their own
+# SRAM clock gates beside their macros and off the tree while it is built, so
+# that the builder neither balances them against the flops nor hangs the
+# macros on a tree of their own
 set sram_clock_pins [detach_sram_clocks]
 
 # Skew bound below sign-off's 30 ps between port registers and the mean,
@@ -37,9 +38,9 @@ clock_tree_synthesis \
   -apply_ndr none \
   {*}[clock_tree_skew_args $clock_max_skew]
 
-# Each SRAM gets a clock buffer of its own, fed where the tree brings its pin
-# about 40 ps ahead of the flops that launch its inputs, which covers most of
-# the macro's 50 ps input hold
+# Each SRAM's gate gets a clock buffer of its own, fed where the tree brings
+# the macro's pin, through buffer and gate, about 40 ps ahead of the flops
+# that launch its inputs, which covers most of the macro's 50 ps input hold
 set sram_clock_lead 40
 estimate_parasitics -placement
 attach_sram_clocks $sram_clock_pins $sram_clock_lead
@@ -65,7 +66,7 @@ check_placement
 
 estimate_parasitics -placement
 report_clock_tree $out/clock_tree.txt
-report_sram_clocks $out/clock_taps.txt
+report_sram_pins $out/sram_pins.txt
 report_cell_mix $out/cts_cells.txt
 report_hold_buffers
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/cts_paths.txt
@@ -74,3 +75,8 @@ report_stage_slack
 
 write_db $out/cts.odb
 write_def $out/cts.def
+
+# A lead under 30 ps would leave the SRAM input hold to delay cells. The
+# stage fails after writing its database, so that the taps can be read.
+set sram_min_lead 30
+report_sram_clocks $out/clock_taps.txt $sram_min_lead

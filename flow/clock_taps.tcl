@@ -1,15 +1,52 @@
 # SRAM clock taps on the register tree, and the clock and stage reports
 
-# Macro clock pins, taken off their nets: {iterm net} for each
+# The clock gate that drives a macro's clock pin
+proc sram_clock_gate {macro} {
+  foreach iterm [[[$macro findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+      if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "sram_clock_gate: [$macro getName] is clocked by [$gate getName], not by a clock gate"
+      }
+      return $gate
+    }
+  }
+  error "sram_clock_gate: nothing drives the clock pin of [$macro getName]"
+}
+
+# Location just outside the macro's pin edge, level with its clock pin, at
+# a gap in um from the edge, for a cell of the given master
+proc beside_clock_pin {macro master gap} {
+  set pin_box [[$macro findITerm clk] getBBox]
+  set macro_box [$macro getBBox]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gap [ord::microns_to_dbu $gap]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  list $x $y
+}
+
+# Each SRAM's clock gate is sized to drive the macro's clock pin, moved
+# beside that pin and taken off the tree: {macro gate_clock_iterm net} for
+# each. The synthesized ICGx1 takes 190 ps and 390 ps of slew on the 25 fF
+# pin at SS, an ICGx4 in LVT about 55 ps.
 proc detach_sram_clocks {} {
   set detached {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm clk]
-    lappend detached [list $iterm [$iterm getNet]]
+  set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set gate [sram_clock_gate $macro]
+    $gate swapMaster $strong
+    $gate setLocation {*}[beside_clock_pin $macro $strong 3.0]
+    $gate setPlacementStatus PLACED
+    set iterm [$gate findITerm CLK]
+    lappend detached [list $macro $iterm [$iterm getNet]]
     $iterm disconnect
   }
-  puts "detach_sram_clocks: [llength $detached] macro clock pins off the tree"
+  puts "detach_sram_clocks: [llength $detached] SRAM clock gates off the tree"
   return $detached
 }
 
@@ -73,35 +110,28 @@ proc launching_clock_pins {inst_name} {
   return $clock_pins
 }
 
-# Gives each detached SRAM clock pin a buffer of its own beside the pin, and
-# feeds that buffer from the ungated tree net that brings the pin closest to
-# its lead ahead of the mean arrival at the flops that launch its inputs.
+# Gives each detached SRAM clock gate a buffer of its own beside the gate,
+# and feeds that buffer from the ungated tree net that brings the macro's
+# clock pin, through buffer and gate, closest to its lead ahead of the mean
+# arrival at the flops that launch the macro's inputs.
 # A shared leaf was tried first: three SRAMs and their wires on one leaf gave
 # that leaf 270 ps of slew.
 proc attach_sram_clocks {detached lead} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set count 0
-  foreach pair $detached {
-    lassign $pair iterm root_net
-    set macro [$iterm getInst]
+  foreach entry $detached {
+    lassign $entry macro iterm root_net
     set name [$macro getName]
 
-    # Target arrival
+    # Target arrival at the macro's pin
     set launch [launching_clock_pins $name]
     set mean [mean_arrival $launch]
     set target [expr {$mean - $lead}]
 
-    # Buffer just outside the pin's edge of the macro
-    set pin_box [$iterm getBBox]
-    set macro_box [$macro getBBox]
-    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set gap [ord::microns_to_dbu 3.0]
-    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
-      set bx [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
-    } else {
-      set bx [expr {[$macro_box xMax] + $gap}]
-    }
+    # Buffer outside the gate, on the far side from the macro
+    set gate_width [ord::dbu_to_microns [[[$iterm getInst] getMaster] getWidth]]
+    lassign [beside_clock_pin $macro $master [expr {4.0 + $gate_width}]] bx py
     set buffer [odb::dbInst_create $block $master clkbuf_sram_$count]
     $buffer setLocation $bx $py
     $buffer setPlacementStatus PLACED
@@ -153,7 +183,6 @@ proc attach_sram_clocks {detached lead} {
     }
     lassign $best tree_net at distance
     $input connect $tree_net
-    lappend ::sram_taps [list $name [$tree_net getName] [llength $launch] $mean $at $distance]
     puts [format "attach_sram_clocks: %s from %s, %d launching flops at %.1f ps, pin at %.1f ps, tap %.0f um away" \
       $name [$tree_net getName] [llength $launch] $mean $at $distance]
   }
@@ -186,19 +215,57 @@ proc report_clock_tree {file} {
   puts [exec cat $file]
 }
 
-# Each SRAM's clock arrival against the flops that launch its inputs
-proc report_sram_clocks {file} {
+# Each SRAM's clock arrival against the flops that launch its inputs, and
+# the clock stage's failure when a lead is under the given bound
+proc report_sram_clocks {file min_lead} {
   set stream [open $file w]
   puts $stream [format "%-34s %10s %10s %8s %8s" macro clock_ps launch_ps lead_ps flops]
-  foreach tap $::sram_taps {
-    set name [lindex $tap 0]
+  set short {}
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set name [$macro getName]
     set at [rise_arrival $name/clk]
     set launch [launching_clock_pins $name]
     set mean [mean_arrival $launch]
-    puts $stream [format "%-34s %10.1f %10.1f %8.1f %8d" $name $at $mean [expr {$mean - $at}] [llength $launch]]
+    set lead [expr {$mean - $at}]
+    puts $stream [format "%-34s %10.1f %10.1f %8.1f %8d" $name $at $mean $lead [llength $launch]]
+    if {$lead < $min_lead} {
+      lappend short [format "%s %.1f ps" $name $lead]
+    }
   }
   close $stream
   puts [exec cat $file]
+  if {[llength $short]} {
+    error "report_sram_clocks: SRAM clock leads under $min_lead ps: [join $short {, }]"
+  }
+}
+
+# Worst setup and hold at the SRAMs' inputs and at their clock gates'
+# enables, at each corner
+proc report_sram_pins {file} {
+  set inputs {}
+  set enables {}
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "clk"} {
+        lappend inputs $pin
+      }
+    }
+    lappend enables [get_pins [[sram_clock_gate $macro] getName]/ENA]
+  }
+  set stream [open $file w]
+  foreach corner {ss ff} {
+    foreach delay {max min} {
+      foreach {label pins} [list "SRAM inputs" $inputs "SRAM clock gate enables" $enables] {
+        with_output_to_variable text {
+          report_checks -to $pins -path_delay $delay -corner $corner -group_path_count 3 -format end
+        }
+        puts $stream "$label, $delay delay, corner $corner\n$text"
+      }
+    }
+  }
+  close $stream
 }
 
 # Area of the hold repair's buffers against all standard cells

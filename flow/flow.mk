@@ -113,6 +113,12 @@ picture-route: eco
 picture-congestion: route
 	python3 flow/congestion_map.py $(OUT)/route.guide $(OUT)/congestion_repaired.rpt $(OUT)/groute.def $(OUT)/congestion.png 600
 
+# The clock stage's lead check on the built tree with one SRAM gate put back
+# to the synthesized ICGx1 must fail
+.PHONY: check-clock-lead-bad
+check-clock-lead-bad: cts
+	env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) BAD_MACRO=u_tpose.u_bank0.g_macro.u_mem $(PNR_RUN) flow/clock_lead_bad.tcl
+
 # Worst paths of the knot's operand cycle, at placement and on the final layout
 .PHONY: knot-paths
 knot-paths: place eco
