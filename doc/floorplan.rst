@@ -62,7 +62,7 @@ Instance                           Orient Place
 ================================== ====== =====================================================
 ``u_tpose.u_bank0``, ``u_bank1``   MY     column west of the knot, 4 um off it, bank0 on top
 ``u_tpose.u_bank2``, ``u_bank3``   R0     column east of the knot, 4 um off it, bank2 on top
-``u_pdp.u_ram``                    R0     north of the knot's east end, pins towards the PDP unit
+``u_pdp.u_ram``                    MY     north of the knot's east end, pins towards the PDP unit
 ``u_interp.u_hold1``               MY     far end of the north arm, pins towards the notch
 ``u_interp.u_hold0``               R0     far end of the east arm, pins towards the notch
 ================================== ====== =====================================================
@@ -151,6 +151,27 @@ placed cells and power, points on the crossings alone brought the old grid to
 2.0% and 2.1%, and the present straps, 1.9 um wide (the rules allow 2 um)
 every 12.5 um, to 1.4% on ``VDD``. The straps cover 30% of M8 and M9, which
 carry no signals. The analysis is recorded as run ``ir-1``.
+
+Clock tree
+----------
+
+The tree builder balances the flops of each clock, with a skew bound of
+25 ps. The SRAMs are left out of that balance, because their inputs need
+about 50 ps of hold at every corner and about 740 inputs padded by delay
+cells alone would take most of the hold-buffer budget. Each macro's clock
+gate (``chest_sram``) is sized to an ICGx4 in LVT, since the synthesized
+ICGx1 takes 190 ps on the macro's 25 fF clock pin at SS, and it is placed
+beside that pin with a BUFx12 of its own next to it. The buffer is fed from
+the tree net that brings the macro's pin, through buffer and gate, closest
+to 40 ps ahead of the mean arrival at the flops that launch the macro's
+inputs, so skew covers most of the hold. The clock stage reports each
+lead and fails when one is under 30 ps.
+
+The PDP RAM faces east. With its clock on the register tree, the floorplan
+check's mean over the macro's nets had counted every flop of the block and
+passed with the pins west; once the macro's clock came from its own gate,
+the check showed the PDP's registers gathered east of the macro, between it
+and the east banks whose data they take (run ``signoff-4``).
 
 Scan
 ----

@@ -66,9 +66,10 @@ place_macro -macro_name [macro_named u_tpose.u_bank1*] -location [list $west_ban
 place_macro -macro_name [macro_named u_tpose.u_bank2*] -location [list $east_bank_x $upper_bank_y] -orientation R0
 place_macro -macro_name [macro_named u_tpose.u_bank3*] -location [list $east_bank_x $floor_y] -orientation R0
 
-# PDP RAM: north of the knot's east end, pins facing the PDP unit to its west
+# PDP RAM: north of the knot's east end, pins facing east, where the PDP's
+# registers gather between it and the east banks whose data they take
 lassign [macro_size [macro_named u_pdp.*]] pdp_w pdp_h
-place_macro -macro_name [macro_named u_pdp.*] -location [list [expr {$knot_x1 - $pdp_w}] [expr {$knot_y1 + $away}]] -orientation R0
+place_macro -macro_name [macro_named u_pdp.*] -location [list [expr {$knot_x1 - $pdp_w}] [expr {$knot_y1 + $away}]] -orientation MY
 
 # Hold RAMs at the far ends of the arms, pins facing the interpolation logic
 # between them and the notch
