@@ -23,12 +23,14 @@ check-units:
 	$(MAKE) -f tools/unit_coef.mk unit-coef unit-coef-broken -j2
 
 # Both simulators, the random runs under three seeds and against spoiled
-# cases, the mutants that the sign-off's check lets through, each against
+# cases, every run with SRAM read data spoiled outside the cycle after a
+# read, the mutants that the sign-off's check lets through, each against
 # its assertion, the four-state check of the control outputs, and the
 # reset runs from random start states
 check-bench:
 	$(MAKE) -f tools/bench.mk bench-cases-check bench-verilator bench-four-state -j4
 	$(MAKE) -f tools/bench.mk bench-seeds bench-random-bad -j4
+	$(MAKE) -f tools/bench.mk bench-poison -j4
 	$(MAKE) -f tools/survivors.mk survivors
 	bash tools/xcheck.sh
 	bash tools/reset_random.sh

@@ -173,6 +173,12 @@ module chest_wrappers_tb;
       accesses += int'(next_ce);
     end
     cycle(1'b0, 1'b0, 8'd0, '0);
+
+    // A bad input for the gate check: an unknown chip enable
+    if ($test$plusargs("unknown_enable")) begin
+      cycle(1'bx, 1'b0, 8'd0, '0);
+      cycle(1'b0, 1'b0, 8'd0, '0);
+    end
     check(narrow_edges - narrow_start == accesses && wide_edges - wide_start == accesses,
       $sformatf("sram gate: %0d and %0d macro edges for %0d accesses", narrow_edges - narrow_start, wide_edges - wide_start, accesses));
 
