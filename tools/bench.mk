@@ -153,6 +153,47 @@ $(BENCH_BUILD)/activity/sram_activity.txt: $(ACTIVITY_BIN)
 	@test $$(wc -l < $@) -eq 7
 	@cat $@
 
+# Every run again with SRAM wrappers whose read data are random words in every
+# cycle but the one after a read, which the gated macros no longer show, and
+# a PDP copy that takes its stored power a cycle late, which must fail
+POISON_BUILD = $(BENCH_BUILD)/poison
+POISON_FILES = $(subst rtl/chest_sram.sv,$(POISON_BUILD)/chest_sram.sv,$(BENCH_FILES))
+POISON_BAD_FILES = $(subst rtl/chest_pdp.sv,$(POISON_BUILD)/bad/chest_pdp.sv,$(POISON_FILES))
+POISON_RESULTS = $(foreach r,$(BENCH_RUNS),$(POISON_BUILD)/$(r).result)
+
+.PHONY: bench-poison
+bench-poison: $(POISON_RESULTS) $(POISON_BUILD)/bad.result
+	$(call bench_count,$^)
+
+$(POISON_BUILD)/chest_sram.sv: rtl/chest_sram.sv tests/checkers/chest_sram_poison.svi
+	@mkdir -p $(@D)
+	sed -e '/^  logic mem_clk;/r tests/checkers/chest_sram_poison.svi' -e 's/(rdata)/(mem_rdata)/' $< > $@
+	@test $$(grep -c '(mem_rdata)' $@) -eq 2
+
+$(POISON_BUILD)/bad/chest_pdp.sv: rtl/chest_pdp.sv
+	@mkdir -p $(@D)
+	sed -e 's/^    if (data_valid_c) begin/    if (capture_valid_c) begin/' $< > $@
+	@! cmp -s $< $@
+
+$(POISON_BUILD)/Vchest_tb: $(POISON_FILES)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module chest_tb -Mdir $(@D)/obj -o ../Vchest_tb \
+	  $(POISON_FILES) > $(@D)/build.log 2>&1 || (tail -n 30 $(@D)/build.log; exit 1)
+
+$(POISON_BUILD)/bad/Vchest_tb: $(POISON_BAD_FILES)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module chest_tb -Mdir $(@D)/obj -o ../Vchest_tb \
+	  $(POISON_BAD_FILES) > $(@D)/build.log 2>&1 || (tail -n 30 $(@D)/build.log; exit 1)
+
+$(POISON_BUILD)/%.result: $(POISON_BUILD)/Vchest_tb FORCE
+	@start=$$(date +%s.%N); \
+	$(POISON_BUILD)/Vchest_tb +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(@D)/$*.log 2>&1; rc=$$?; \
+	seconds=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN {print e - s}'); \
+	$(call bench_judge,$(@D)/$*.log,$* poisoned,$@)
+
+$(POISON_BUILD)/bad.result: $(POISON_BUILD)/bad/Vchest_tb FORCE
+	@$(POISON_BUILD)/bad/Vchest_tb +test=workload +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(@D)/bad.log 2>&1; rc=$$?; \
+	if [ "$$rc" != 0 ] || ! grep -q '^BENCH PASS' $(@D)/bad.log; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict workload with the PDP's stored power a cycle late (must fail: exit $$rc, $$(grep -m 1 -o 'BENCH FAIL.*' $(@D)/bad.log | cut -c1-80))" | tee $@
+
 # Four-state check of the control outputs, and the reset runs from random start states
 bench-xcheck: $(BENCH_BUILD)/files.f
 	BENCH_BUILD=$(BENCH_BUILD) tools/xcheck.sh

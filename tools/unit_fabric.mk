@@ -27,7 +27,7 @@ FABRIC_VERILATOR_FLAGS = --binary --timing --assert -Wno-fatal -Wno-lint -Wno-st
   --x-assign unique --x-initial unique --timescale $(FABRIC_TIMESCALE) -j $(UNIT_FABRIC_JOBS)
 
 FABRIC_POPPY_RESULTS = $(foreach r,$(FABRIC_POPPY_RUNS),$(UNIT_FABRIC_BUILD)/fabric.poppy.$(r).result) \
-  $(UNIT_FABRIC_BUILD)/wrappers.poppy.result
+  $(UNIT_FABRIC_BUILD)/wrappers.poppy.result $(UNIT_FABRIC_BUILD)/wrappers.unknown_enable.result
 FABRIC_VERILATOR_RESULTS = $(foreach r,$(FABRIC_VERILATOR_RUNS),$(UNIT_FABRIC_BUILD)/fabric.verilator.$(r).result) \
   $(UNIT_FABRIC_BUILD)/wrappers.verilator.result $(UNIT_FABRIC_BUILD)/wrappers.gate_late.result
 
@@ -113,5 +113,18 @@ $(UNIT_FABRIC_BUILD)/wrappers.gate_late.result: fabric-always
 	  verdict=FAIL; \
 	fi; \
 	echo "$$verdict wrappers with the gate one edge late (must fail the gate check: exit $$rc)" | tee $@
+
+# The wrapper test with one unknown chip enable must fail the gate check, in
+# the four-state simulator
+$(UNIT_FABRIC_BUILD)/wrappers.unknown_enable.result: fabric-always
+	@mkdir -p $(@D)
+	@$(POPPY) sim $(WRAPPER_FILES) --top chest_wrappers_tb --timescale $(FABRIC_TIMESCALE) --seed 1 +unknown_enable \
+	  > $(@D)/wrappers.unknown_enable.log 2>&1; rc=$$?; \
+	if [ "$$rc" != 0 ] && grep -q 'an SRAM chip enable is unknown' $(@D)/wrappers.unknown_enable.log; then \
+	  verdict=PASS; \
+	else \
+	  verdict=FAIL; \
+	fi; \
+	echo "$$verdict wrappers with an unknown chip enable (must fail the gate check: exit $$rc)" | tee $@
 
 fabric-always:
