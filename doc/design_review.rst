@@ -319,6 +319,134 @@ schedule model and on the RTL with monitors outside the design.
      - port check in ``make signoff``; bench runs against the model
      - pass
 
+Power-recovery amendment
+------------------------
+
+The plan was amended after release 1.0 with clock gates in front of the
+SRAM clocks and more register gating, and the amendment was reviewed
+against the requirements, the specification, the SRAM wrapper and units,
+the clock-tap script and the release 1.0 run records, with the kit's SS
+Liberty for delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+     - Result
+   * - P1
+     - With the gate inside the wrapper the tap script detached the macro
+       pin, the tree builder balanced the gate's clock pin with the flops
+       and the macro pin came out with no lead, so about 740 SRAM inputs
+       would need about 50 ps of hold from delay cells and the hold-RAM
+       reads would lose as much setup.
+     - high
+     - The tap search starts from the gate's clock pin. The flow sizes the
+       gate to an ICGx4 in LVT, places it and the tap buffer beside the
+       macro's clock pin, and feeds the buffer where the macro pin, through
+       buffer and gate, comes closest to 40 ps ahead of its launching
+       flops. The clock stage fails on a lead under 30 ps.
+     - clock-stage lead report (``clock_taps.txt``), which failed once on
+       the synthesized ICGx1 (190 ps on the macro pin, every lead negative,
+       run ``signoff-4``) and fails in ``make check-clock-lead-bad``; SRAM
+       input hold and setup at the clock stage (``sram_pins.txt``);
+       hold-buffer share in the final run
+     - pass
+   * - P2
+     - The gate's clock pin arrives a gate and a buffer before the macro pin
+       and the gate's enable setup is 40 to 65 ps, so the enable has less
+       time than the chip enable had. A register in the wrapper would open
+       the gate one edge late and lose every hold-RAM write; registering
+       every macro input would make reads two cycles long.
+     - high
+     - The chip enable itself opens the gate and is timed at the gate's
+       clock pin; at the clock stage its worst setup at SS was +87 ps, so
+       no unit needs an early enable.
+     - gate check bound into every bench and unit run with an SRAM
+       (``tests/checkers``), which fails on a wrapper whose gate opens one
+       edge late (wrapper unit test's broken copy); the locked testbench
+       bit-exact; setup at every gate enable in the sign-off run
+     - pass
+   * - P3
+     - Holding the SRAM gates shut in ``shift`` would fail the floorplan
+       check's rule that every gate's test enable comes from ``scan_en``,
+       and would gain nothing.
+     - medium
+     - Every SRAM gate takes ``scan_en`` on its test enable, and the macros
+       are clocked in ``shift``.
+     - floorplan check in CI; wrapper unit test (every cycle clocked with
+       the test enable high); shift-mode timing in the sign-off run
+     - pass
+   * - P4
+     - Gating lane 0 through interpolation stops the lane that carries
+       every interpolation operation. Gating the PDP registers on "state is
+       not idle" alone carries the previous segment's noise sum into the
+       next, since the sum, keep mask and largest parts clear in the start
+       cycle while the state is still idle.
+     - medium
+     - No lane is phase-gated. The PDP's data registers load under their
+       own valid stage, the floor and threshold from the start cycle on,
+       and the keep mask under one enable that holds the start cycle.
+     - the locked testbench bit-exact in every run, the workload among
+       them; PDP unit test; the power check's classes before and after
+       (run ``signoff-4``)
+     - pass
+
+Built power recovery
+--------------------
+
+The built design goes beyond the amendment in its details (the chip enable
+itself opens each SRAM gate, the flow sizes the gate, the held read outputs,
+the choice of gated registers), so it was reviewed once more against the
+requirements, the amendment, the specification and the RTL by a reviewer
+who had no part in it. The concrete cases were worked through the RTL cycle
+by cycle and each was run: the first access after each reset, back-to-back
+accesses and an access after idle cycles, every phase change from ingress
+to the slot's end, long back-pressure on the estimate stream with hold-RAM
+reads in flight, scan shift and capture, and the four-state run. All of
+them held. Every SRAM output was also spoiled outside the cycle after its
+read, and all twelve bench runs still passed bit for bit, so no unit uses a
+held output. A PDP copy without the start cycle in the keep mask's enable
+fails the PDP unit test; one without it in the floor's enable passes, so
+that term is harmless. The two rows below are gaps in the checks, not
+faults of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+     - Result
+   * - Q1
+     - The gate check looks only at cycles whose chip enable is 1, so an
+       unknown enable, which makes the gated clock unknown and spoils every
+       word of the model, passed unseen.
+     - low
+     - The gate check also requires the chip enable to stay known once it
+       has been known.
+     - gate check in every run; the wrapper test with one unknown chip
+       enable in the four-state simulator must fail it
+     - pass
+   * - Q2
+     - The SRAM model makes its output unknown after a clock edge with the
+       chip enable low, so that no user can lean on a held output. The
+       gates remove those edges, so a unit that read data two cycles late
+       would pass every run.
+     - low
+     - Every bench run is repeated with wrappers whose read data are random
+       words in every cycle but the one after a read.
+     - ``bench-poison`` (tools) in ``make check``, with a PDP copy that
+       takes its stored power a cycle late, which must fail
+     - pass
+
 Findings during design
 ----------------------
 

@@ -399,6 +399,22 @@ All are single-port with one cycle of read latency. Each sits behind a wrapper
 (``chest_sram``). The kit's simulation model ORs a write into the old word, so
 simulation uses a corrected model of our own.
 
+The wrapper clocks its macro through a clock gate of its own, which the chip
+enable opens for exactly the edge at which the macro samples it. A macro is
+therefore clocked only in its access cycles and keeps its read output
+between them. With ``scan_en`` high the gate is open in every cycle, as
+every other clock gate is. Since release 1.0 clocked every macro in every
+cycle, each of them took 3.0 mW of clock-pin power on the workload whether
+it was accessed or not (run ``power-1``). A user still reads an output only
+in the cycle after its read, so the held value is never used.
+
+Registers that follow the bank or hold-RAM data (the PDP's tap, square,
+power, stored-power and largest-part registers and its tap numbers, and
+the interpolation's Doppler differences and levels) load only in the cycles
+whose valid stage uses them. The PDP's noise floor and threshold load from
+its start cycle until it is idle again, and its keep mask takes one enable
+for all its bits, its start cycle included, in which the mask clears.
+
 Cycle budget
 ------------
 
@@ -458,7 +474,8 @@ Test
 Every flop is on a scan chain. There are sixteen chains: fifteen on ``clk``
 and one on ``hclk``. In mode ``shift`` both clocks run at 100 MHz from their
 pins, ``scan_en`` selects the scan path and opens every clock gate through its
-test enable.
+test enable, the SRAMs' gates included, so every macro is clocked in
+``shift``. No test relies on SRAM contents across a shift.
 
 RTL freeze
 ----------
@@ -474,3 +491,13 @@ sign-off of run ``signoff-3`` passed. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and its run record gives
 that reason. The outline did not move and stays frozen (floorplan document,
 outline).
+
+Release 1.1 opened the RTL once more, for power. The sign-off's power check
+of release 1.0 put 21.2 mW of its 57.2 mW into the SRAMs' clock pins, which
+toggled in every cycle although the banks are accessed in a third of the
+workload's cycles and the PDP and hold RAMs in under a tenth (run
+``power-1``). The SRAM wrappers got their clock gates, the PDP and Doppler
+registers their enables (Memories, above), and the coefficient unit's
+header comment was brought in line with its rule; outputs, slot cycles and
+the testbench did not change. The RTL is frozen again at the commit that
+release 1.1 names.

@@ -195,6 +195,16 @@ A stream whose largest kept part is -32768 has no exponent in 0 to 8 that
 meets the specification's rule. It gets 0, so its taps enter the inverse
 transform unshifted.
 
+SRAM wrappers
+-------------
+
+``chest_sram`` (parameter ``BITS``, 32 or 256) has ``clk``, ``test_en``,
+``ce``, ``we``, ``addr[7:0]``, ``wdata`` and ``rdata``. Its clock gate passes
+the edge at which ``ce`` is high, or every edge with ``test_en`` high, to
+the macro, so ``rdata`` changes only in the cycle after an access. The
+transpose banks, the PDP unit and the interpolation unit each take
+``scan_en`` and give it to their wrappers' ``test_en``.
+
 Interpolation to egress
 -----------------------
 

@@ -81,8 +81,24 @@ surviving mutants (tools)        mutants 12, 25, 96 and 108 of the sign-off's
 schedule model tests             every C read against a copy of the RF,
                                  held lanes, a broken pool and the interlock
                                  rule that must stall
+SRAM gate check (tools)          bound into every bench and unit run with
+                                 an SRAM: each access finds its macro's
+                                 clock edge, seen at the gated clock, and
+                                 the chip enable stays known; the wrapper
+                                 test on a copy whose gate opens one edge
+                                 late, and with one unknown enable, must
+                                 fail it
+``bench-poison`` (tools)         every run with SRAM read data replaced by
+                                 random words outside the cycle after a
+                                 read; a PDP copy that takes its stored
+                                 power a cycle late must fail
+``make check-clock-lead-bad``    the clock stage's lead check on the built
+                                 tree with one SRAM gate put back to the
+                                 synthesized ICGx1, which must fail
+``bench-activity`` (tools)       each SRAM's reads and writes in the
+                                 workload run, for the power analysis
 ================================ ==========================================
 
-``make check`` runs all of these except the final netlist's scan shift,
-which ``make signoff`` adds. Coverage and mutants are the sign-off command's
+``make check`` runs all of these except the final netlist's scan shift and
+the clock lead check, which ``make signoff`` adds, and the activity count. Coverage and mutants are the sign-off command's
 checks, and run in ``make check`` too.
