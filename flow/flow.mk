@@ -119,6 +119,16 @@ picture-congestion: route
 check-clock-lead-bad: cts
 	env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) BAD_MACRO=u_tpose.u_bank0.g_macro.u_mem $(PNR_RUN) flow/clock_lead_bad.tcl
 
+# Clock insertion delays on the final layout at each corner from an ideal
+# edge at the pin (no port driver, as for the hand-off views), for the
+# integration notes
+.PHONY: clock-insertion
+clock-insertion: eco
+	env SDC_HANDOFF=1 FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) INSERTION_CORNER=ss INSERTION_REPORT=$(OUT)/clock_insertion_ss.txt \
+	  $(PNR_RUN) flow/clock_insertion.tcl
+	env SDC_HANDOFF=1 FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) INSERTION_CORNER=ff INSERTION_REPORT=$(OUT)/clock_insertion_ff.txt \
+	  $(PNR_RUN) flow/clock_insertion.tcl
+
 # Worst paths of the knot's operand cycle, at placement and on the final layout
 .PHONY: knot-paths
 knot-paths: place eco
