@@ -6,9 +6,8 @@ sits on the uplink spine with its notch filled by the equalizer's SRAM
 corner, and its estimates leave through the two notch edges towards the
 equalizer. This page gives what the chip's top level must provide and what
 it can rely on. Ports, registers and reset behaviour are in the interface
-document. Figures that depend on the layout come from run ``signoff-3``,
-the release's sign-off, except the clock trees' delays, which are from run
-``signoff-2``.
+document. Figures that depend on the layout come from run ``signoff-4``,
+the sign-off of release 1.1.
 
 Outline and pins
 ----------------
@@ -101,14 +100,15 @@ with its straps on these lines, and continue the block's straps. Signals of
 the block stay on M1 to M7, so M8 and M9 over the L carry nothing else.
 
 The static IR-drop limit is 3% per rail for the block and the chip's grid
-together, since their drops add. The block takes 1.45% on ``VDD`` and 1.93%
-on ``VSS`` (run ``signoff-3``), measured from feed points on M9 every 50 um
+together, since their drops add. The block takes 0.85% on ``VDD`` and 1.21%
+on ``VSS`` (run ``signoff-4``), measured from feed points on M9 every 50 um
 on each rail, where a strap of the rail on M9 crosses one on M8. The points
 are listed in the ``[power]`` table of the sign-off configuration. The
-chip's bumps and grid down to those points may therefore drop at most 1.55%
-on ``VDD`` and 1.07% on ``VSS``. The block's figures hold for bumps that
+chip's bumps and grid down to those points may therefore drop at most 2.15%
+on ``VDD`` and 1.79% on ``VSS``. The block's figures hold for bumps that
 land on those crossings, and bumps elsewhere change them. The block draws
-57.2 mW on the workload run (an estimate, run ``signoff-3``).
+38.6 mW on the workload run (an estimate, run ``signoff-4``), 5.7 mW of it
+in the SRAM cells themselves and 17.5 mW in their stated powers. Each SRAM is clocked only in the cycles in which it is accessed.
 
 Clocks
 ------
@@ -122,15 +122,20 @@ Clock        Mode ``func``            Mode shift   Notes
 
 Both clocks enter on the south edge. No clock leaves the block, and no
 clock is generated inside it. The clock trees take the following from an
-ideal edge at the pin to the earliest and the latest sink (run
-``signoff-2``):
+ideal edge at the pin, with no driver, to the earliest and the latest sink
+on the final layout of run ``signoff-4`` (``make clock-insertion``):
 
-========= ================= =================
-Clock     SS                FF
-========= ================= =================
-``clk``   158 to 280 ps     91 to 157 ps
-``hclk``  61 to 86 ps       37 to 49 ps
-========= ================= =================
+========================= ================= =================
+Sinks                     SS                FF
+========================= ================= =================
+``clk``, flops            215 to 253 ps     130 to 150 ps
+``clk``, SRAM clock pins  164 to 213 ps     103 to 124 ps
+``hclk``, flops           112 to 119 ps     67 to 72 ps
+========================= ================= =================
+
+Each SRAM's clock pin comes after a clock gate of its own and is tapped
+early on purpose, about 40 ps ahead of the flops that launch its inputs
+(floorplan document, Clock tree).
 
 Port timing
 -----------
@@ -160,12 +165,13 @@ every output. The hand-off views leave these drivers out, so the top's own
 drivers and loads take their place.
 
 Hold at the AHB inputs is the margin that the top level shares. In run
-``signoff-3`` the block's worst hold path at FF (+12.3 ps) lies inside the
+``signoff-4`` the block's worst hold path at FF (+9.9 ps) lies inside the
 block, and the flow keeps 10 ps of hold on every path, the AHB inputs
 included, with the input changing at the mean clock arrival. The models
-carry the inputs' requirement as hold arcs at the pins: up to 28.6 ps at FF
-(``ahb_hwdata[23]``) and 39.1 ps at SS (``ahb_hwdata[3]``) after an ideal
-``hclk`` edge at the pin. The top must meet them with its own clock skew
+carry the inputs' requirement as hold arcs at the pins: up to 42.2 ps at FF
+(``ahb_hwdata[16]``) and 63.0 ps at SS (``ahb_hwdata[1]``) after an ideal
+``hclk`` edge at the pin. They grew from 28.6 and 39.1 ps in release 1.0,
+because the ``hclk`` tree got one more level of buffers. The top must meet them with its own clock skew
 between the AHB master and the block.
 
 The reset pins enter through synchronizers and have no hold requirement.
@@ -240,7 +246,7 @@ the layout (the RTL drives ``scan_out`` low). The final netlist
 ``chest.v`` gives each chain's order.
 
 ======= ======== ==================================
-Chains  Clock    Flops per chain (run ``signoff-3``)
+Chains  Clock    Flops per chain (run ``signoff-4``)
 ======= ======== ==================================
 0 to 14 ``clk``  556 or 557
 15      ``hclk`` 189
@@ -304,12 +310,12 @@ outputs tied low (``ahb_hrdata[29:26]``) have no arcs. The models carry no
 on-chip-variation derate, so the top must derate the block's arcs itself.
 
 ================================== ============ ============
-Figure (run ``signoff-3``)         SS           FF
+Figure (run ``signoff-4``)         SS           FF
 ================================== ============ ============
-Minimum period, ``clk``            860.1 ps     577.1 ps
-Minimum period, ``hclk``           948.7 ps     500.0 ps
-``clk`` to ``est_data[0]``, 5 fF   413.3 ps     221.3 ps
-Largest AHB input hold             39.1 ps      28.6 ps
+Minimum period, ``clk``            875.1 ps     579.4 ps
+Minimum period, ``hclk``           760.9 ps     400.9 ps
+``clk`` to ``est_data[0]``, 5 fF   380.1 ps     203.2 ps
+Largest AHB input hold             63.0 ps      42.2 ps
 ================================== ============ ============
 
 ``make check-handoff`` checks that every view exists with the cell or module
@@ -331,8 +337,8 @@ The power and drop figures rest on the SRAMs' stated powers (1.5 mW for a
 workload's activity comes from a run without cell delays. Both are
 estimates.
 
-In run ``signoff-3`` the DRC deck ran on 80 of the die's 400 windows, and
-63,587 markers in 14 rules that stock blocks also break were not judged.
+In run ``signoff-4`` the DRC deck ran on 80 of the die's 400 windows, and
+62,273 markers in 15 rules that stock blocks also break were not judged.
 The sign-off command does not read the hand-off views, and our own check
 above stands in for it there.
 

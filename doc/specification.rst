@@ -414,6 +414,8 @@ the interpolation's Doppler differences and levels) load only in the cycles
 whose valid stage uses them. The PDP's noise floor and threshold load from
 its start cycle until it is idle again, and its keep mask takes one enable
 for all its bits, its start cycle included, in which the mask clears.
+Synthesis turns that enable back into one a bit, so the mask itself gets
+no gate (run ``signoff-4``).
 
 Cycle budget
 ------------
@@ -499,5 +501,5 @@ workload's cycles and the PDP and hold RAMs in under a tenth (run
 ``power-1``). The SRAM wrappers got their clock gates, the PDP and Doppler
 registers their enables (Memories, above), and the coefficient unit's
 header comment was brought in line with its rule; outputs, slot cycles and
-the testbench did not change. The RTL is frozen again at the commit that
-release 1.1 names.
+the testbench did not change. The RTL is frozen again as it stands at
+commit 5478a6e, which the whole sign-off of run ``signoff-4`` passed.

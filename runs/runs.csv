@@ -26,3 +26,7 @@ signoff-2a,2026-12-23,31e2836,signoff,36.0,0.0,5.7,0,0,49148,7476
 signoff-2,2026-12-23,b42b81e,signoff,36.0,0.0,5.7,0,0,49148,7476
 coef-1,2026-12-23,617baf8,eco,17.6,0.0,10.1,0,0,51788,7921
 signoff-3,2026-12-23,ec4e8d8,signoff,41.9,0.0,12.3,0,0,54268,8137
+power-1,2026-12-23,ca678cb,eco,29.1,0.0,12.5,0,,54268,8137
+gates-1,2026-12-23,uncommitted,cts,,,,,,,
+gates-2,2026-12-23,uncommitted,signoff-partial,31.3,0.0,12.4,2,,53921,8090
+signoff-4,2026-12-23,899f3b1,signoff,26.2,0.0,9.9,1,0,52752,8012
