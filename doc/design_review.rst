@@ -352,7 +352,7 @@ Liberty for delays.
        flops. The clock stage fails on a lead under 30 ps.
      - clock-stage lead report (``clock_taps.txt``), which failed once on
        the synthesized ICGx1 (190 ps on the macro pin, every lead negative,
-       run ``signoff-4``) and fails in ``make check-clock-lead-bad``; SRAM
+       run ``gates-1``) and fails in ``make check-clock-lead-bad``; SRAM
        input hold and setup at the clock stage (``sram_pins.txt``);
        hold-buffer share in the final run
      - pass
@@ -393,7 +393,7 @@ Liberty for delays.
        and the keep mask under one enable that holds the start cycle.
      - the locked testbench bit-exact in every run, the workload among
        them; PDP unit test; the power check's classes before and after
-       (run ``signoff-4``)
+       (runs ``power-1`` and ``signoff-4``)
      - pass
 
 Built power recovery
