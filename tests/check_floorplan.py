@@ -71,9 +71,11 @@ def main():
         if orient not in ("N", "FN"):
             bad_orient.append(f"{macro} {orient}")
             continue
+        # The clock pin is left out: on a shared clock net every flop of the
+        # block would count
         xs = []
         for net, members in design["nets"].items():
-            if any(comp == macro for comp, _ in members):
+            if any(comp == macro and pin != "clk" for comp, pin in members):
                 xs.extend((boxes[c][0] + boxes[c][2]) / 2 for c, _ in members if c in boxes and c not in macros)
         middle = (boxes[macro][0] + boxes[macro][2]) / 2
         side = -1 if orient == "N" else 1
