@@ -167,11 +167,12 @@ to 40 ps ahead of the mean arrival at the flops that launch the macro's
 inputs, so skew covers most of the hold. The clock stage reports each
 lead and fails when one is under 30 ps.
 
-The PDP RAM faces east. With its clock on the register tree, the floorplan
-check's mean over the macro's nets had counted every flop of the block and
-passed with the pins west; once the macro's clock came from its own gate,
-the check showed the PDP's registers gathered east of the macro, between it
-and the east banks whose data they take (run ``signoff-4``).
+The PDP RAM faces east. Its registers gather east of it, between the macro
+and the east banks whose data they take: with the pins west, the mean of
+the logic on the macro's data nets lay 4 um east of its middle once its
+clock came from its own gate, and only 0.8 um west of it before (run
+``signoff-4``). The floorplan check leaves the macros' clock pins out of
+that mean, since a shared clock net would bring in every flop.
 
 Scan
 ----

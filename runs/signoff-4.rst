@@ -131,9 +131,12 @@ stage of 54e0c3c) ran the flow to GDS with the PDP RAM in R0, and ``signoff run 
 power,slack,clocks,electrical,corners,parasitics`` passed with 38.65 mW,
 +31.3 ps setup and +12.4 ps hold at FF. The floorplan check failed on it:
 the logic on the PDP RAM's nets lay east of the macro (mean x 83.3 um,
-middle 79.3 um) while its pins faced west. Release 1.0 had passed the same
-check only because the macro's clock net, with every flop of the block on
-it, counted in the mean. With the RAM in MY the check passes (89.3 um),
+middle 79.3 um) while its pins faced west. In release 1.0 the macro's clock
+net, with every flop of the block on it, had dominated that mean; without
+it, the logic there sat at 78.5 um, just west of the middle, so the PDP's
+registers were already split around the macro. The check now leaves the
+clock pin out, and a bad copy with the RAM mirrored back must fail it. With
+the RAM in MY the check passes (89.3 um),
 placement setup rose from +24.8 to +30.3 ps and the hold buffers fell from
 2.42% to 1.44% of the cell area.
 
