@@ -42,6 +42,16 @@ define fabric_verdict
   echo "$$verdict $(2) ($${count:-no count}, exit $$rc)" | tee $(3)
 endef
 
+# A broken run passes only when it exits non-zero with the expected message
+define fabric_must_fail
+  if [ "$$rc" != 0 ] && grep -q '$(2)' $(1); then \
+    verdict=PASS; \
+  else \
+    verdict=FAIL; \
+  fi; \
+  echo "$$verdict $(3) (must fail the gate check: exit $$rc)" | tee $(4)
+endef
+
 define fabric_total
 	@cat $(1) | awk '/^PASS/ {p++} /^FAIL/ {f++} END {printf "%d passed, %d failed\n", p, f; exit (f > 0 || p == 0)}'
 endef
@@ -107,12 +117,7 @@ $(UNIT_FABRIC_BUILD)/wrappers.gate_late.result: fabric-always
 	  > $(@D)/wrappers.gate_late.log 2>&1 && \
 	$(@D)/gate_late/obj/Vchest_wrappers_tb +verilator+seed+1 +verilator+rand+reset+2 \
 	  >> $(@D)/wrappers.gate_late.log 2>&1; rc=$$?; \
-	if [ "$$rc" != 0 ] && grep -q 'an SRAM access found its clock gate shut' $(@D)/wrappers.gate_late.log; then \
-	  verdict=PASS; \
-	else \
-	  verdict=FAIL; \
-	fi; \
-	echo "$$verdict wrappers with the gate one edge late (must fail the gate check: exit $$rc)" | tee $@
+	$(call fabric_must_fail,$(@D)/wrappers.gate_late.log,an SRAM access found its clock gate shut,wrappers with the gate one edge late,$@)
 
 # The wrapper test with one unknown chip enable must fail the gate check, in
 # the four-state simulator
@@ -120,11 +125,6 @@ $(UNIT_FABRIC_BUILD)/wrappers.unknown_enable.result: fabric-always
 	@mkdir -p $(@D)
 	@$(POPPY) sim $(WRAPPER_FILES) --top chest_wrappers_tb --timescale $(FABRIC_TIMESCALE) --seed 1 +unknown_enable \
 	  > $(@D)/wrappers.unknown_enable.log 2>&1; rc=$$?; \
-	if [ "$$rc" != 0 ] && grep -q 'an SRAM chip enable is unknown' $(@D)/wrappers.unknown_enable.log; then \
-	  verdict=PASS; \
-	else \
-	  verdict=FAIL; \
-	fi; \
-	echo "$$verdict wrappers with an unknown chip enable (must fail the gate check: exit $$rc)" | tee $@
+	$(call fabric_must_fail,$(@D)/wrappers.unknown_enable.log,an SRAM chip enable is unknown,wrappers with an unknown chip enable,$@)
 
 fabric-always:
