@@ -1,0 +1,2 @@
+# Noise report ECO: the block limits and goals, unchanged
+include = "signoff/chest.limits.toml"
