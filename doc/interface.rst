@@ -131,9 +131,13 @@ Offset      Name            Access Reset
 ``0x018``   ``DMRS``        RW     ``0x0000_0400``
 ``0x01C``   ``PDP``         RW     ``0x0020_0820``
 ``0x020``   ``DOPPLER``     RW     ``0x0000_0204``
+``0x024``   ``NOISE``       RO     ``0x0000_0000``
 =========== =============== ====== ===========================================
 
-Fields not listed read 0 and ignore writes.
+Fields not listed read 0 and ignore writes. A write to ``NOISE`` gets a
+zero-wait OKAY and changes nothing. The map ends at ``0x024``, so
+``0x028`` and every address above it get the ERROR response. Release 1.1 has
+no ``NOISE``, and ``0x024`` is unmapped there.
 
 ``CTRL``
 
@@ -162,9 +166,12 @@ Bits       Field             Meaning
 1          ``LAST_ERR``      a ``pil_last`` mismatch was seen (W1C)
 5:4        ``CLASS0``        Doppler class of stream 0 for the next slot
 7:6        ``CLASS1``        Doppler class of stream 1 for the next slot
+11:8       ``PASSES``        PDP passes summed in ``NOISE``
 23:16      ``SLOT_COUNT``    slots finished since the core reset, modulo 256
 31         ``CORE_RESET``    the core is in reset, as seen on ``hclk``
 ========== ================= ================================================
+
+In release 1.1, ``STATUS`` bits 11:8 read 0.
 
 ``BAND``
 
@@ -217,6 +224,15 @@ Bits     Field            Meaning
 11:8     ``SHIFT_MED``    class 1 test shift
 ======== ================ ===============================================
 
+``NOISE``
+
+======== ================ ===============================================
+Bits     Field            Meaning
+======== ================ ===============================================
+31:0     ``NOISE``        sum of the noise floors of the last finished
+                          slot, rounded by three bits
+======== ================ ===============================================
+
 ``ahb_irq`` is ``STATUS.SLOT_DONE`` and ``CTRL.IRQ_EN``, from a register.
 
 Configuration and commit
@@ -241,6 +257,36 @@ A write of ``COMMIT.GO`` while a commit is pending or in flight leaves one
 commit pending, which starts when the current one is acknowledged and takes
 the registers as they are then.
 
+Noise of a slot
+---------------
+
+The PDP unit finds a noise floor ``F`` once per pass, a pass being one
+segment of one DMRS symbol (specification, Power-delay profile and window). A
+slot therefore has two passes per segment: 14 at 264 PRBs, 6 at 100, 4 at 44
+and 2 at 4. When a slot is done, ``NOISE`` gets ``rne(sum of F, 3)`` over all
+of its passes and ``STATUS.PASSES`` the number of passes. The slot's mean
+floor is ``8 * NOISE / PASSES``. ``NOISE`` fits 32 bits at every band without
+saturation (specification, Slot noise).
+
+Software must divide by ``PASSES`` and not work the count out from ``BAND``,
+because ``BAND`` reads back what was last written, which may already be the
+next slot's band. For example, slot ``n`` runs at 264 PRBs and a 44-PRB
+commit lands in its middle. After slot ``n`` is done ``BAND`` implies 4
+passes, while ``NOISE`` holds 14 floors and ``PASSES`` reads 14.
+
+``NOISE`` and ``PASSES`` come over in the status transfer together with
+``SLOT_COUNT``, and the three load at the same ``hclk`` edge under the same
+enable. All three describe the slot that ``SLOT_COUNT`` counted last, and
+``SLOT_DONE`` is set at that edge, so an interrupt handler finds the finished
+slot's noise already in place. Another slot can finish while software reads,
+so it should read ``STATUS``, then ``NOISE``, then ``STATUS`` again. When both
+reads show the same ``SLOT_COUNT``, ``NOISE`` belongs to that slot. Until the
+first slot after a core reset is done, ``NOISE`` and ``PASSES`` read 0.
+
+A status transfer also starts for a ``pil_last`` mismatch alone. If it starts
+before a slot is done, it carries the previous slot's ``NOISE`` and ``PASSES``
+with the previous slot's count, so the three still agree.
+
 Resets
 ------
 
@@ -258,17 +304,21 @@ Core reset alone (``rst_n``)
   From edge E+1 on ``clk``, ``pil_ready`` and ``est_valid`` are low. All slot
   processing stops and every pilot taken and estimate not yet delivered is
   dropped. Both configuration copies are cleared (``ENABLE`` 0), so no slot
-  starts until software commits again. The Doppler classes return to 2 and
-  ``SLOT_COUNT`` to 0. On ``hclk``, ``STATUS.CORE_RESET`` reads 1 while the
-  reset is seen there, a commit in flight is abandoned, and a commit that is
-  pending, or is written while the core reset is seen, stays pending and starts
-  when it is no longer seen. The registers keep their values.
+  starts until software commits again. The noise sum of the slot in progress
+  is dropped. The Doppler classes return to 2, and ``SLOT_COUNT``, ``NOISE``
+  and ``STATUS.PASSES`` to 0. On ``hclk`` these fields hold their reset values
+  and ``STATUS.CORE_RESET`` reads 1 while the reset is seen there. A commit in
+  flight is abandoned, and a commit that is pending, or is written while the
+  core reset is seen, stays pending and starts when it is no longer seen. The
+  other registers keep their values.
 
 Fabric reset alone (``hrst_n``)
   The registers, the pending commit and the status return to their reset
-  values. The core's end of both handshakes is held clear, so a commit or
-  status transfer in flight is dropped, and the core never sees a commit from
-  it. The core keeps running with the configuration copies it holds.
+  values, ``NOISE`` and ``PASSES`` included. The core's end of both
+  handshakes is held clear, so a commit or status transfer in flight is
+  dropped, and the core never sees a commit from it. The core keeps running
+  with the configuration copies it holds, and its slot count and published
+  noise are kept, so the next status transfer brings them back.
 
 Both resets
   Everything returns to its reset state.
@@ -283,9 +333,9 @@ The fabric reset and AHB
 Where requests meet
 -------------------
 
-==================================================== ======================================================
+==================================================== =======================================================
 Case                                                 Outcome
-==================================================== ======================================================
+==================================================== =======================================================
 ``STATUS`` W1C write and a new slot-done at one edge the flag is set
 Two commits before the next slot start               the second replaces the first in the *next* copy
 ``COMMIT.GO`` written while a commit is in flight    one commit is pending and follows
@@ -293,4 +343,10 @@ Commit written while the core reset is seen          held pending, sent after
 Beat on ``pil_data`` and core reset                  beats taken up to edge E+1 are dropped
 ``pil_last`` disagreeing with the beat count         the count wins, ``STATUS.LAST_ERR`` is set
 Register write at the snapshot edge                  not in the snapshot
-==================================================== ======================================================
+Read of ``NOISE`` ending at the edge it loads        the old value, as for ``SLOT_COUNT``
+Error-only status transfer before a slot's done      the previous slot's ``NOISE`` and ``PASSES``, with
+                                                     the previous slot's count
+Band change committed in mid-slot                    ``NOISE`` and ``PASSES`` follow the running slot's
+                                                     own band, not ``BAND``
+Write to ``NOISE``                                   zero-wait OKAY, no change
+==================================================== =======================================================

@@ -149,6 +149,26 @@ With ``X0[k]`` and ``X1[k]`` the forward taps of the two streams:
 
 Kept taps enter the inverse transform shifted left by ``e_s``.
 
+Slot noise
+----------
+
+We call the PDP work on one segment of one DMRS symbol a pass, so a slot has
+twice as many passes as segments (14 for the full band). The floors of a
+slot's passes are summed for the ``NOISE`` register, and ``STATUS.PASSES``
+gives their number:
+
+``NOISE = rne(sum of F over the slot's passes, 3)``
+
+Neither exists in release 1.1.
+
+The register needs no saturation at any band. A part's magnitude is at most
+``2**15``, so ``|X0[k]|**2`` and ``|X1[k]|**2`` are at most ``2**31`` each,
+and ``p[k]``, half their sum, is at most ``2**31`` too. ``F`` is the rounded
+mean of 128 powers and has the same bound. A slot has at most 14 passes (seven
+segments at the full band), whose floors sum to at most ``14 * 2**31``, below
+``2**35``. The accumulator is therefore 35 bits wide, and ``NOISE`` is at most
+``14 * 2**28`` = 3,758,096,384 (``0xE000_0000``), which fits 32 bits.
+
 Unload
 ------
 
@@ -233,7 +253,8 @@ Microarchitecture
 Unit              Job
 ================= ================================================================
 ``chest_ahb``     AHB-Lite slave, registers, commit and status, interrupt (``hclk``)
-``chest_cdc``     commit snapshot into ``clk``, status back, reset crossings
+``chest_cdc``     commit snapshot into ``clk``, status and slot noise back, reset
+                  crossings
 ``chest_ingress`` pilot stream, descrambling, mirror extension, bank writes
 ``chest_gold``    Gold sequence, two bits a pilot
 ``chest_tpose``   four 256x32 transpose banks, bank map, arbitration
@@ -242,7 +263,8 @@ Unit              Job
 ``chest_lane``    complex multiply, butterfly, interpolation (``LANES`` copies)
 ``chest_seq``     slot and segment phases, transform schedule
 ``chest_twiddle`` quarter-wave twiddle table, weight computation
-``chest_pdp``     tap power, noise floor, window mask, block exponents
+``chest_pdp``     tap power, noise floor, window mask, block exponents, noise sum
+                  of a slot
 ``chest_interp``  two 256x256 hold RAMs, interpolation operands, odd means, Doppler
 ``chest_egress``  estimate stream with a two-entry skid buffer
 ================= ================================================================
@@ -417,6 +439,32 @@ for all its bits, its start cycle included, in which the mask clears.
 Synthesis turns that enable back into one a bit, so the mask itself gets
 no gate (run ``signoff-4``).
 
+Noise accumulator and published register
+----------------------------------------
+
+Two stages carry the floors to the status path.
+
+The accumulator sits beside the PDP unit's noise floor. At each pass's
+``pdp_done`` it adds ``F`` to its total and one to its pass count. A one-bit
+restart flag, set by the core reset and by ``slot_done`` and cleared by
+every ``pdp_done``, makes the first pass after a published total load ``F``
+and a count of 1 in place of adding. After a slot's last pass the total and
+count hold until the next slot's first pass.
+
+The published register sits in the crossing beside ``slot_count``. At
+``slot_done``, the edge at which ``slot_count`` counts the slot, it takes
+``rne(total, 3)`` and the pass count. The slot's last pass has long ended
+by then, because ``slot_done`` follows the last estimate beat.
+
+This relies on slots never overlapping. The ingress raises ``pil_ready`` for
+a new slot only when the sequencer is slot-idle, and ``slot_idle`` rises with
+``slot_done``, so the next slot's first pass comes after the total was
+published. An assertion in the PDP unit checks it: a ``pdp_start`` for
+segment 0 of the first DMRS symbol must find the restart flag set.
+
+The core reset clears the total, the pass count and the published register,
+and sets the restart flag. The fabric reset leaves all three alone.
+
 Cycle budget
 ------------
 
@@ -470,6 +518,18 @@ the resets cross by two-flop synchronizers. Each reset is synchronized in its
 own domain and then acts synchronously, since the kit's scan flops have no
 asynchronous reset. ``scan_mode`` holds the synchronized resets inactive.
 
+The status word is 50 bits: the done and error flags, the two Doppler
+classes, ``slot_count``, the published noise (32 bits) and the pass count (4
+bits). Release 1.1's word has 14 bits, without the noise and the pass count.
+The word is sampled when a transfer starts. For a slot's done that is at
+least a cycle after ``slot_done``, when the published register has loaded. A
+transfer for a ``pil_last`` error alone that starts before a slot is done
+carries the previous slot's noise and pass count with that slot's count. On
+``hclk`` the fabric copies of ``NOISE`` and ``PASSES`` load at the same edge
+and under the same enable as ``SLOT_COUNT``. They return to 0 with
+``SLOT_COUNT`` whenever the core reset is seen on ``hclk``, and on a fabric
+reset.
+
 Test
 ----
 
@@ -503,3 +563,9 @@ registers their enables (Memories, above), and the coefficient unit's
 header comment was brought in line with its rule; outputs, slot cycles and
 the testbench did not change. The RTL is frozen again as it stands at
 commit 5478a6e, which the whole sign-off of run ``signoff-4`` passed.
+
+Release 1.2 adds the ``NOISE`` register (Slot noise, above) as a functional
+ECO on release 1.1's routed layout. Release 1.1's RTL, testbench and scripts
+stay in the repository unchanged. The change is kept as a patch
+(``eco/noise/``) that the build applies to a copy of the RTL. No port, clock,
+mode or memory changes.

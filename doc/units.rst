@@ -18,17 +18,19 @@ pending configuration has ``enable`` set and ``slot_idle`` is high, and pulses
 pending configuration the one in force. The egress pulses ``slot_done`` when
 the slot's last estimate beat is taken; ``slot_idle`` rises with it.
 
-=================== ============= =========== =====================================
-Signal              From          To          Meaning
-=================== ============= =========== =====================================
-``cfg_pending``     cdc           ingress     configuration the next slot will use
-``cfg``             cdc           all         configuration in force
-``slot_start``      ingress       cdc, seq    first beat of a slot accepted
-``slot_done``       egress        cdc, seq    last estimate beat taken
-``slot_idle``       seq           ingress     no slot in progress
-``last_err``        ingress       cdc         ``pil_last`` mismatch (pulse)
-``cls0``, ``cls1``  interp        cdc         Doppler classes for the next slot
-=================== ============= =========== =====================================
+=================== ============= ============= =====================================
+Signal              From          To            Meaning
+=================== ============= ============= =====================================
+``cfg_pending``     cdc           ingress       configuration the next slot will use
+``cfg``             cdc           all           configuration in force
+``slot_start``      ingress       cdc, seq      first beat of a slot accepted
+``slot_done``       egress        cdc, seq, pdp last estimate beat taken
+``slot_idle``       seq           ingress       no slot in progress
+``last_err``        ingress       cdc           ``pil_last`` mismatch (pulse)
+``cls0``, ``cls1``  interp        cdc           Doppler classes for the next slot
+``noise_total``     pdp           cdc           sum of the slot's noise floors
+``noise_passes``    pdp           cdc           passes in ``noise_total``
+=================== ============= ============= =====================================
 
 Ingress to transpose banks
 --------------------------
@@ -194,6 +196,61 @@ most. A ``pdp_start`` while the unit runs starts it over.
 A stream whose largest kept part is -32768 has no exponent in 0 to 8 that
 meets the specification's rule. It gets 0, so its taps enter the inverse
 transform unshifted.
+
+The unit also sums the noise floors of a slot (specification, Noise
+accumulator and published register), and ``noise_total`` and
+``noise_passes`` go to ``chest_cdc``.
+
+=================== ====== ==================================================
+Register            Width  Loads
+=================== ====== ==================================================
+``noise_restart``   1      set by ``rst`` or ``slot_done``, cleared at
+                           ``pdp_done``
+``noise_total``     35     at ``pdp_done``: ``F``, or ``F`` added when the
+                           restart flag is clear; 0 on ``rst``
+``noise_passes``    4      at ``pdp_done``: 1, or one more when the restart
+                           flag is clear; 0 on ``rst``
+=================== ====== ==================================================
+
+The top level derives the unit's ``pass_first`` input from the sequencer's
+segment record. It is high when the record names segment 0 of the first DMRS
+symbol (``unl_seg_sym`` 0, ``unl_seg_index`` 0), and it feeds only the
+assertion that a slot's first ``pdp_start`` finds ``noise_restart`` set.
+
+Status crossing
+---------------
+
+``chest_cdc`` publishes the slot's noise beside ``slot_count``, and both load
+at ``slot_done``. ``chest_ahb`` keeps fabric copies that load with
+``SLOT_COUNT`` when a status transfer is taken.
+
+=================== ====== ========= ==========================================
+Register            Width  Unit      Loads
+=================== ====== ========= ==========================================
+``noise``           32     cdc       ``rne(noise_total, 3)`` at ``slot_done``,
+                                     0 on ``rst``
+``passes``          4      cdc       ``noise_passes`` at ``slot_done``, 0 on
+                                     ``rst``
+``noise``           32     ahb       ``status_noise`` at ``status_take``
+``passes``          4      ahb       ``status_passes`` at ``status_take``
+=================== ====== ========= ==========================================
+
+The fabric copies clear while the fabric reset or the core reset is seen on
+``hclk``. The status word is sampled when a transfer starts and has 50 bits:
+
+=========== ================ ==========================================
+Bits        Field            Meaning
+=========== ================ ==========================================
+``[7:0]``   ``slot_count``   slots done since the core reset
+``[9:8]``   ``cls1``         Doppler class of stream 1
+``[11:10]`` ``cls0``         Doppler class of stream 0
+``[12]``    ``err_pending``  a ``pil_last`` mismatch is pending
+``[13]``    ``done_pending`` a slot's done is pending
+``[45:14]`` ``noise``        published noise
+``[49:46]`` ``passes``       published pass count
+=========== ================ ==========================================
+
+Release 1.1's status word is bits 13 to 0 of this one.
 
 SRAM wrappers
 -------------
