@@ -76,7 +76,6 @@ report_stage_slack
 write_db $out/cts.odb
 write_def $out/cts.def
 
-# A lead under 30 ps would leave the SRAM input hold to delay cells. The
-# stage fails after writing its database, so that the taps can be read.
-set sram_min_lead 30
+# The stage fails on a short lead after writing its database, so that the
+# taps can be read.
 report_sram_clocks $out/clock_taps.txt $sram_min_lead

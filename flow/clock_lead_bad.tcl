@@ -20,7 +20,7 @@ set gate [sram_clock_gate [[ord::get_db_block] findInst $::env(BAD_MACRO)]]
 $gate swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_R]
 estimate_parasitics -placement
 
-if {[catch {report_sram_clocks $out/clock_taps_bad.txt 30} message]} {
+if {[catch {report_sram_clocks $out/clock_taps_bad.txt $sram_min_lead} message]} {
   if {[string first $::env(BAD_MACRO) $message] < 0} {
     error "clock lead check failed, but not on $::env(BAD_MACRO): $message"
   }

@@ -1,5 +1,9 @@
 # SRAM clock taps on the register tree, and the clock and stage reports
 
+# Least lead of an SRAM's clock over the flops that launch its inputs, in ps.
+# A shorter lead would leave the SRAM input hold to delay cells.
+set sram_min_lead 30
+
 # The clock gate that drives a macro's clock pin
 proc sram_clock_gate {macro} {
   foreach iterm [[[$macro findITerm clk] getNet] getITerms] {
