@@ -2,6 +2,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/noise.mk
 include tests/targets.mk
 
 SIGNOFF_JOBS ?= 4
@@ -9,7 +10,7 @@ SIGNOFF_JOBS ?= 4
 .PHONY: check check-model check-units check-bench check-function check-scan
 
 # The README's test command, and what CI runs
-check: check-model check-units check-bench check-function ci-flow check-rf-ports check-rf-ports-bad check-scan
+check: check-model check-units check-bench check-function ci-flow check-rf-ports check-rf-ports-bad check-scan check-noise
 
 check-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -38,6 +39,15 @@ check-bench:
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
+# The noise report ECO level: the patched testbench in both simulators, the
+# sign-off's function checks, its early check on the synthesized netlist
+# (CI does not route), the register file's ports and the four-state runs
+.PHONY: check-noise check-noise-function
+check-noise: check-noise-bench check-noise-function noise-early check-noise-rf-ports check-noise-four-state
+
+check-noise-function: noise-src
+	signoff run $(NOISE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/noise-function
+
 # Shift through every chain of the placed netlist, and the bad copies that
 # must fail
 check-scan: place
@@ -57,14 +67,16 @@ check-feed-points-bad: feed-points
 	sed -E '/^sources.VDD/s/\["M9", ([0-9.]+),/["M9", 1\1,/' $(SIGNOFF_CONFIG) > $(OUT)/feed_points_bad.toml
 	! python3 flow/feed_points.py --compare $(OUT)/feed_points_bad.toml $(OUT)/feed_points.toml
 
-# Everything from a clean build: the layout to GDS, the hand-off views, the
-# sign-off command and our own checks of what it does not measure
+# Everything from a clean build: release 1.1's layout to GDS, the noise
+# report ECO on it, the hand-off views of both, the sign-off command on both
+# levels and our own checks of what it does not measure
 .PHONY: signoff check-scan-final check-feed-points check-feed-points-bad
 signoff:
-	rm -rf $(OUT) build/scan build/scan-final
-	$(MAKE) final handoff
+	rm -rf $(OUT) $(NOISE_OUT) build/scan build/scan-final build/scan-noise build/bench-noise
+	$(MAKE) final handoff noise-final
 	$(MAKE) -k check-feed-points check-feed-points-bad check-targets check-targets-bad check-handoff check-handoff-bad \
-	  check-rf-ports check-rf-ports-bad check-scan check-scan-final check-four-state check-clock-lead-bad signoff-run
+	  check-rf-ports check-rf-ports-bad check-scan check-scan-final check-four-state check-clock-lead-bad signoff-run \
+	  noise-checks check-noise-bench noise-signoff-run
 
 .PHONY: signoff-run check-four-state
 signoff-run:

@@ -13,6 +13,8 @@
 # top's own drivers take their place.
 
 HANDOFF := $(OUT)/handoff
+HANDOFF_LAYOUT ?= eco
+HANDOFF_GDS ?= gds
 HANDOFF_TCL := flow/handoff.tcl flow/setup.tcl flow/outline.tcl flow/report.tcl
 
 .PHONY: handoff handoff-gds handoff-lef handoff-ss handoff-ff handoff-netlist handoff-spef handoff-sdc
@@ -20,14 +22,14 @@ HANDOFF_TCL := flow/handoff.tcl flow/setup.tcl flow/outline.tcl flow/report.tcl
 
 handoff: handoff-gds handoff-lef handoff-ss handoff-ff handoff-netlist handoff-spef handoff-sdc
 
-handoff-gds: gds
+handoff-gds: $(HANDOFF_GDS)
 	@mkdir -p $(HANDOFF)
 	@$(STAGE) --stamp $(OUT)/handoff_gds.sha \
 	  --outputs $(HANDOFF)/$(DESIGN).gds \
 	  --inputs $(OUT)/final.gds -- \
 	  cp $(OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
 
-handoff-lef: eco
+handoff-lef: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF)
 	@$(STAGE) --stamp $(OUT)/handoff_lef.sha --log $(OUT)/handoff_lef.log \
 	  --outputs $(HANDOFF)/$(DESIGN).lef \
@@ -44,7 +46,7 @@ handoff-lef-read: handoff-lef
 	  env FLOW_OUT=$(OUT) HANDOFF_VIEW=lef_read HANDOFF_FILE=$(HANDOFF)/$(DESIGN).lef \
 	  HANDOFF_REPORT=$(OUT)/handoff_lef_read.txt $(PNR_RUN) flow/handoff.tcl
 
-handoff-ss: eco
+handoff-ss: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF)
 	@$(STAGE) --stamp $(OUT)/handoff_ss.sha --log $(OUT)/handoff_ss.log \
 	  --outputs $(HANDOFF)/$(DESIGN)_ss.lib \
@@ -52,7 +54,7 @@ handoff-ss: eco
 	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) HANDOFF_VIEW=ss HANDOFF_FILE=$(HANDOFF)/$(DESIGN)_ss.lib \
 	  $(PNR_RUN) flow/handoff.tcl
 
-handoff-ff: eco
+handoff-ff: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF)
 	@$(STAGE) --stamp $(OUT)/handoff_ff.sha --log $(OUT)/handoff_ff.log \
 	  --outputs $(HANDOFF)/$(DESIGN)_ff.lib \
@@ -60,7 +62,7 @@ handoff-ff: eco
 	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) HANDOFF_VIEW=ff HANDOFF_FILE=$(HANDOFF)/$(DESIGN)_ff.lib \
 	  $(PNR_RUN) flow/handoff.tcl
 
-handoff-netlist: eco
+handoff-netlist: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF)
 	@$(STAGE) --stamp $(OUT)/handoff_netlist.sha --log $(OUT)/handoff_netlist.log \
 	  --outputs $(HANDOFF)/$(DESIGN).v \
@@ -69,14 +71,14 @@ handoff-netlist: eco
 	  $(PNR_RUN) flow/handoff.tcl
 
 # The ECO stage's extraction of the final layout, as it is
-handoff-spef: eco
+handoff-spef: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF)
 	@$(STAGE) --stamp $(OUT)/handoff_spef.sha \
 	  --outputs $(HANDOFF)/$(DESIGN).spef \
 	  --inputs $(OUT)/final.spef -- \
 	  cp $(OUT)/final.spef $(HANDOFF)/$(DESIGN).spef
 
-handoff-sdc: eco
+handoff-sdc: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF)
 	@$(STAGE) --stamp $(OUT)/handoff_sdc.sha --log $(OUT)/handoff_sdc.log \
 	  --outputs $(HANDOFF)/$(DESIGN).sdc \
