@@ -579,6 +579,15 @@ global_connect
 check_placement
 check_supplies
 
+# Cells that the base does not have, fill aside
+set stream [open $out/eco_added.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $base_places [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+    puts $stream [$inst getName]
+  }
+}
+close $stream
+
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v

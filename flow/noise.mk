@@ -10,7 +10,7 @@ NOISE_RTL = $(NOISE_SRC)/rtl/chest_pkg.sv $(filter-out $(NOISE_SRC)/rtl/chest_pk
 NOISE_CONFIG := signoff/chest_noise.toml
 NOISE_PATCH := eco/noise/noise.patch
 
-.PHONY: noise-src noise-synth noise-eco noise-gds noise-final noise-early noise-picture
+.PHONY: noise-src noise-synth noise-eco noise-gds noise-final noise-early noise-equivalence noise-picture
 
 # The patched copy, made anew whenever the RTL, the testbench or the patch changes
 noise-src:
@@ -44,7 +44,13 @@ noise-gds: noise-eco
 	  --inputs $(NOISE_OUT)/final.def flow/gds.sh flow/setup.tcl -- \
 	  bash flow/gds.sh $(NOISE_OUT)/final.def $(NOISE_OUT)/final.gds
 
-noise-final: noise-eco noise-gds
+# The ECO's final netlist proved equal to the patched RTL
+noise-equivalence: noise-eco
+	@$(STAGE) --stamp $(NOISE_OUT)/equivalence.sha --log $(NOISE_OUT)/equivalence.log \
+	  --inputs $(NOISE_OUT)/final_eq.v $(NOISE_OUT)/synth/hints $(NOISE_OUT)/src/rtl $(EQUIV_FILES) flow/setup.tcl -- \
+	  sh -c 'env THREADS=$(THREADS) $(EQUIV_RUN) $(NOISE_OUT)/final_eq.v $(NOISE_OUT)/synth/hints $(NOISE_OUT)/equivalence $(NOISE_RTL)'
+
+noise-final: noise-eco noise-gds noise-equivalence noise-picture
 
 noise-early: noise-synth
 	signoff run $(NOISE_CONFIG) --early $(NOISE_OUT)/synth/synth.v
@@ -95,3 +101,10 @@ noise-checks: check-noise-handoff check-noise-targets check-noise-feed-points ch
 
 noise-signoff-run:
 	signoff run $(NOISE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The ECO's layout with its new cells marked
+noise-picture: noise-eco
+	@$(STAGE) --stamp $(NOISE_OUT)/picture.sha --log $(NOISE_OUT)/picture.log \
+	  --outputs $(NOISE_OUT)/eco.png \
+	  --inputs $(NOISE_OUT)/final.def $(NOISE_OUT)/eco_added.txt flow/picture_eco.py flow/congestion_map.py -- \
+	  python3 flow/picture_eco.py $(NOISE_OUT)/final.def $(NOISE_OUT)/eco_added.txt $(NOISE_OUT)/eco.png 600
