@@ -373,6 +373,19 @@ def doppler_class(cfg, dsum, ssum):
     return 2
 
 
+# Noise report
+
+def noise_register(floors):
+    """NOISE and PASSES of a slot from the noise floor F of each of its passes."""
+    floors = [int(value) for value in floors]
+    return rne(sum(floors), 3), len(floors)
+
+
+def slot_noise(detail):
+    """NOISE and PASSES of a slot from the detail that estimate_slot() returns."""
+    return noise_register(segment["floor"] for segment in detail["segments"])
+
+
 # Slot
 
 def estimate_slot(cfg, pilots, classes=(2, 2)):

@@ -461,6 +461,48 @@ def test_doppler_sums_in_slot():
     assert classes == (1, 2)
 
 
+# Noise report
+
+def test_noise_register_bound():
+    # the largest floor at every pass of the full band still fits 32 bits
+    noise, passes = cm.noise_register([2 ** 31] * 14)
+    assert (noise, passes) == (3_758_096_384, 14)
+    assert noise < 2 ** 32
+
+
+def test_largest_floor():
+    taps = np.full((2, 256), -32768, dtype=np.int64)
+    assert cm.noise_floor(cm.tap_power(taps, taps)) == 2 ** 31
+
+
+def test_noise_register_ties():
+    # 4 / 8 -> 0, 12 / 8 -> 2, 20 / 8 -> 2
+    assert cm.noise_register([1, 3]) == (0, 2)
+    assert cm.noise_register([5, 7]) == (2, 2)
+    assert cm.noise_register([9, 11]) == (2, 2)
+    # the sum is rounded once, not each floor
+    assert cm.noise_register([5, 5, 5, 5]) == (2, 4)
+
+
+def test_noise_register_against_fractions():
+    for total in range(300):
+        assert cm.noise_register([total]) == (exact_rne(Fraction(total, 8)), 1)
+
+
+@pytest.mark.parametrize("nprb_div4, passes", [(66, 14), (25, 6), (11, 4), (1, 2)])
+def test_slot_noise(nprb_div4, passes):
+    cfg = cm.cfg_from_regs({"nprb_div4": nprb_div4, "n_id": 17})
+    rng = np.random.default_rng(13)
+    pilots = rng.integers(-8000, 8000, (2, cfg["M"], 2, 2))
+    _, _, detail = cm.estimate_slot(cfg, pilots)
+    total = 0
+    for segment in detail["segments"]:
+        square = (segment["taps"].astype(object) ** 2).sum(axis=(0, 2))
+        floor = sum(exact_rne(Fraction(int(v), 2)) for v in square[64:192])
+        total += exact_rne(Fraction(floor, 128))
+    assert cm.slot_noise(detail) == (exact_rne(Fraction(total, 8)), passes)
+
+
 def test_pilot_beat_packing():
     beat = cm.pack_pilot_beat(-1, 2, -32768, 32767)
     assert beat == 0x7FFF8000_0002FFFF

@@ -2,7 +2,10 @@
 """Generate the case files of the top-level testbench.
 
 For every run this writes NAME.slots.hex (slot records), NAME.pil.hex (pilot
-beats) and NAME.est.hex (expected estimate beats, from the bit-exact model).
+beats), NAME.est.hex (expected estimate beats, from the bit-exact model) and
+NAME.noise.hex (NOISE and STATUS.PASSES of each record's slot). Slots that a
+run plays after its own records go to NAME.more.slots.hex, NAME.more.pil.hex
+and NAME.more.est.hex, which only a testbench that reads NAME.noise.hex loads.
 The slot lists below follow the order in which tb/chest_tb.sv plays them.
 
 Usage: gen_cases.py [--check] [--out DIR] [--spoil KIND] [RUN ...]
@@ -260,6 +263,13 @@ def run_reset_both():
     return records
 
 
+# Slots after a run's own records
+MORE = {
+    # full scale on every pass of the full band, for the high bits of NOISE
+    "levels": [slot(nprb_div4=66, pilots=fill(-32768))],
+}
+
+
 RUNS = {
     "workload": run_workload,
     "backpressure": run_backpressure,
@@ -282,15 +292,20 @@ def encode(classes):
     return classes[0] | classes[1] << 2
 
 
-def build(name, specs):
-    """Records and beat lines of one run."""
+def build(name, specs, own=None):
+    """Records and beat lines of one run. Records from number own on go to the more files."""
+    own = len(specs) if own is None else own
+    cut = None
     records = []
+    noise_lines = []
     pil_lines = []
     est_lines = []
     pil_blocks = {}
     est_blocks = {}
     classes = (2, 2)
     for number, spec in enumerate(specs):
+        if number == own:
+            cut = (len(pil_lines), len(est_lines))
         if spec["after_reset"]:
             classes = (2, 2)
         cfg = cm.cfg_from_regs(spec["regs"])
@@ -302,6 +317,7 @@ def build(name, specs):
         record[13] = cfg["M"]
         if spec["config_only"]:
             records.append(record)
+            noise_lines += [f"{0:08x}", f"{0:08x}"]
             continue
 
         key = json.dumps([spec["regs"], spec["pilots"], spec["last_flips"]], sort_keys=True)
@@ -317,10 +333,10 @@ def build(name, specs):
 
         est_key = (key, classes)
         if est_key not in est_blocks:
-            beats, new_classes, _ = cm.estimate_slot(cfg, pilots, classes)
-            est_blocks[est_key] = (len(est_lines), len(beats), new_classes)
+            beats, new_classes, detail = cm.estimate_slot(cfg, pilots, classes)
+            est_blocks[est_key] = (len(est_lines), len(beats), new_classes, cm.slot_noise(detail))
             est_lines += [f"{int(index == len(beats) - 1):01x}{beat:032x}" for index, beat in enumerate(beats)]
-        est_first, est_count, new_classes = est_blocks[est_key]
+        est_first, est_count, new_classes, (noise_value, passes) = est_blocks[est_key]
 
         if spec["classes"] is not None and tuple(spec["classes"]) != tuple(new_classes):
             raise SystemExit(f"{name} record {number}: classes {new_classes}, meant {spec['classes']}")
@@ -329,21 +345,29 @@ def build(name, specs):
         record[11] = encode(new_classes)
         record[12] = int(bool(spec["last_flips"]))
         records.append(record)
+        noise_lines += [f"{noise_value:08x}", f"{passes:08x}"]
         if not spec["aborted"]:
             classes = new_classes
 
     if len(records) > MAX_RECORDS or len(pil_lines) > PIL_DEPTH or len(est_lines) > EST_DEPTH:
         raise SystemExit(f"{name}: {len(records)} records, {len(pil_lines)} pilot and {len(est_lines)} "
                          "estimate beats do not fit the testbench's arrays")
-    slot_lines = [f"{len(records):08x}"]
+    slot_lines = [f"{own:08x}"]
     for record in records:
         slot_lines += [f"{word:08x}" for word in record]
-    return records, {"slots": slot_lines, "pil": pil_lines, "est": est_lines}
+    noise_lines = [f"{len(records):08x}"] + noise_lines
+    if cut is None:
+        return records, {"slots": slot_lines, "pil": pil_lines, "est": est_lines, "noise": noise_lines}
+    split = 1 + own * RECORD_WORDS
+    return records, {"slots": slot_lines[:split], "pil": pil_lines[:cut[0]], "est": est_lines[:cut[1]],
+                     "noise": noise_lines, "more.slots": slot_lines[split:], "more.pil": pil_lines[cut[0]:],
+                     "more.est": est_lines[cut[1]:]}
 
 
 def spoil(records, files, kind):
     """Files that a correct block must fail against."""
-    played = [number for number, record in enumerate(records) if record[1]]
+    own = int(files["slots"][0], 16)
+    played = [number for number, record in enumerate(records[:own]) if record[1]]
     if kind == "flip":
         # bit 0 of the middle beat of the second slot played
         record = records[played[1] if len(played) > 1 else played[0]]
@@ -373,7 +397,8 @@ def main():
 
     stale = 0
     for name in args.runs or RUNS:
-        records, files = build(name, RUNS[name]())
+        specs = RUNS[name]()
+        records, files = build(name, specs + MORE.get(name, []), len(specs))
         if args.spoil and name == (args.runs or list(RUNS))[-1]:
             spoil(records, files, args.spoil)
         played = [r for r in records if r[1]]
