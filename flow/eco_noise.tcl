@@ -373,27 +373,84 @@ lock_base LOCKED
 detailed_placement
 lock_base PLACED
 
-# Clock: each new flop on the nearest leaf of its clock's ungated tree. A leaf
-# takes four new flops, or a quarter more than it had where that is more (the
-# fabric tree has a few large leaves).
+# Clock: each new flop on a leaf of its clock's ungated tree that already
+# clocks the registers beside which it was placed (through their clock gate
+# where they have one), so that it arrives with them; of those, the leaf
+# whose buffer is nearest. A leaf takes four new flops, or a quarter more
+# than it had where that is more. Only when those leaves are full does a
+# flop go to the nearest other leaf. The SRAMs' own taps take none.
 set leaf_size {}
-foreach root {clk hclk} {
-  set tree {}
-  foreach pair [ungated_tree_nets $root] {
-    dict set tree [[lindex $pair 0] getName] 1
+set leaf_place {}
+set sram_taps {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    dict set sram_taps [[[[sram_clock_gate $macro] findITerm CLK] getNet] getName] 1
   }
+}
+foreach root {clk hclk} {
   set leaves($root) {}
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL" && [dict exists $tree [$net getName]] && [$net getName] ne $root} {
-      lappend leaves($root) [list [pin_place [$inst findITerm CLK]] $net]
-      dict incr leaf_size [$net getName]
+  foreach pair [ungated_tree_nets $root] {
+    lassign $pair net driver
+    if {$driver eq "" || [dict exists $sram_taps [$net getName]]} continue
+    set flops 0
+    set gates 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      incr flops [string match SDF* $master]
+      incr gates [string match ICG* $master]
+    }
+    if {!$flops && !$gates} continue
+    dict set leaf_size [$net getName] [expr {$flops + $gates}]
+    set buffer [$block findInst [file dirname $driver]]
+    dict set leaf_place [$net getName] [pin_place [$buffer findITerm [file tail $driver]]]
+    if {$flops} {
+      lappend leaves($root) $net
     }
   }
 }
+proc leaf_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm CLK] getNet]
+    }
+  }
+  return $net
+}
+set group_leaves {}
+foreach {group beside} $anchors {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && [string match $beside [$inst getName]]
+        && [dict exists $base_places [$inst getName]]} {
+      set net [leaf_of $inst]
+      if {[dict exists $leaf_size [$net getName]]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict set group_leaves $group [dict values $nets]
+}
+
 set leaf_use {}
-puts "eco: [llength $leaves(clk)] clk and [llength $leaves(hclk)] hclk leaf pins"
+puts "eco: [llength $leaves(clk)] clk and [llength $leaves(hclk)] hclk leaves"
+proc nearest_leaf {nets x y} {
+  global leaf_use leaf_size leaf_place
+  set best ""
+  set best_distance 0
+  foreach net $nets {
+    set used [expr {[dict exists $leaf_use [$net getName]] ? [dict get $leaf_use [$net getName]] : 0}]
+    if {$used >= max(4, [dict get $leaf_size [$net getName]] / 4)} continue
+    lassign [dict get $leaf_place [$net getName]] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set spilled 0
 foreach pair $new_flops {
   lassign $pair inst clock
   lassign $clock kind root
@@ -401,18 +458,17 @@ foreach pair $new_flops {
     error "eco: [$inst getName] has a clock gate, which this change list does not expect"
   }
   lassign [pin_place [$inst findITerm CLK]] x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves($root) {
-    lassign $leaf place net
-    lassign $place lx ly
-    set used [expr {[dict exists $leaf_use [$net getName]] ? [dict get $leaf_use [$net getName]] : 0}]
-    if {$used >= max(4, [dict get $leaf_size [$net getName]] / 4)} continue
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set own {}
+  foreach {group beside} $anchors {
+    if {[string match $group [$inst getName]]} {
+      set own [dict get $group_leaves $group]
+      break
     }
+  }
+  set best [nearest_leaf $own $x $y]
+  if {$best eq ""} {
+    incr spilled
+    set best [nearest_leaf $leaves($root) $x $y]
   }
   if {$best eq ""} {
     error "eco: no clock leaf for [$inst getName] on $root"
@@ -420,6 +476,7 @@ foreach pair $new_flops {
   [$inst findITerm CLK] connect $best
   dict incr leaf_use [$best getName]
 }
+puts "eco: $spilled new flops on leaves other than their neighbours'"
 puts "eco: new flops on [dict size $leaf_use] clock leaves"
 
 # Scan: the chains as stitched, followed from each scan input through the
@@ -540,38 +597,86 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "groute"} {
 }
 
 # Nets to route again: those whose pins changed, and those of every new,
-# moved or resized cell
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $base_nets $name] || [dict get $base_nets $name] ne [net_pins $net]} {
-    dict set touched $name $net
+# moved or resized cell, against a snapshot of the cells and nets
+proc snapshot {} {
+  global block
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] [net_pins $net]
+  }
+  list $places $nets
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set place [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $base_places $name] && [dict get $base_places $name] eq $place} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+proc unroute_changed {before file} {
+  global block
+  lassign $before places nets
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+      dict set touched $name $net
     }
   }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set stream [open $file w]
+  puts $stream [join [lsort [dict keys $touched]] \n]
+  close $stream
+  return [dict size $touched]
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+puts "eco: [unroute_changed [list $base_places $base_nets] $out/eco_nets.txt] nets routed again"
+detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+
+# Extracted wires, one set of rules for both corners
+proc read_extracted {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
   }
 }
-puts "eco: [dict size $touched] nets routed again"
-set stream [open $out/eco_nets.txt w]
-puts $stream [join [lsort [dict keys $touched]] \n]
-close $stream
 
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+# Last repair on the extracted wires, where the detailed route left a setup
+# or hold miss. Only the ECO's own cells move or change size, and hold is
+# repaired to zero here: with a margin, the repair would pad the base's
+# paths that extraction puts just under it.
+read_extracted $out/eco_routed.spef
+set setup [worst_slack -max -corner ss]
+set hold [tcl::mathfunc::min [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
+puts [format "eco: routed, setup %.2f ps, hold %.2f ps" $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  set before [snapshot]
+  global_route -start_incremental
+  lock_base LOCKED
+  repair_timing -setup -setup_margin 0 -skip_size_down -skip_buffer_removal -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin 0 -skip_size_down -skip_cell_moves -skip_placing_again
+  detailed_placement
+  lock_base PLACED
+  global_route -end_incremental
+  puts "eco: [unroute_changed $before $out/eco_nets_repair.txt] nets routed again after the last repair"
+  detailed_route -output_drc $out/eco_drc_repair.rpt -verbose 1
+}
 report_cell_mix $out/eco_cells.txt
 report_hold_buffers
 filler_placement $fillers
@@ -592,11 +697,7 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/final.spef
-}
+read_extracted $out/final.spef
 report_stage_slack
 set limits [limit_violations]
 puts "eco: $limits slew and load violations left"
