@@ -43,7 +43,8 @@ check-function:
 # sign-off's function checks, its early check on the synthesized netlist
 # (CI does not route), the register file's ports and the four-state runs
 .PHONY: check-noise check-noise-function
-check-noise: check-noise-bench check-noise-function noise-early check-noise-rf-ports check-noise-four-state
+check-noise: check-noise-bench check-noise-function noise-early check-noise-rf-ports check-noise-four-state \
+  check-noise-mutants check-noise-mutants-bad
 
 check-noise-function: noise-src
 	signoff run $(NOISE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/noise-function

@@ -108,3 +108,20 @@ noise-picture: noise-eco
 	  --outputs $(NOISE_OUT)/eco.png \
 	  --inputs $(NOISE_OUT)/final.def $(NOISE_OUT)/eco_added.txt flow/picture_eco.py flow/congestion_map.py -- \
 	  python3 flow/picture_eco.py $(NOISE_OUT)/final.def $(NOISE_OUT)/eco_added.txt $(NOISE_OUT)/eco.png 600
+
+# Clock insertion delays of the ECO's layout, for the integration notes
+.PHONY: noise-clock-insertion
+noise-clock-insertion: noise-eco
+	env SDC_HANDOFF=1 FLOW_OUT=$(NOISE_OUT) FLOW_SDC=$(SDC) INSERTION_CORNER=ss INSERTION_REPORT=$(NOISE_OUT)/clock_insertion_ss.txt \
+	  $(PNR_RUN) flow/clock_insertion.tcl
+	env SDC_HANDOFF=1 FLOW_OUT=$(NOISE_OUT) FLOW_SDC=$(SDC) INSERTION_CORNER=ff INSERTION_REPORT=$(NOISE_OUT)/clock_insertion_ff.txt \
+	  $(PNR_RUN) flow/clock_insertion.tcl
+
+# Mutants of the new logic, each caught by its run of the patched testbench,
+# and a comment-only change, which no run can catch and the check must report
+.PHONY: check-noise-mutants check-noise-mutants-bad
+check-noise-mutants: noise-src
+	bash tests/noise_mutants.sh $(NOISE_SRC) build/noise-mutants
+
+check-noise-mutants-bad: noise-src
+	! bash tests/noise_mutants.sh $(NOISE_SRC) build/noise-mutants-bad tests/noise_mutants_bad/catch.txt

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Mutants of the noise report logic against the patched testbench in the
+# four-state simulator, which evaluates the RTL's assertions. Each mutant of
+# tests/noise_mutants/catch.txt is applied to a copy of the patched RTL, and
+# its run must fail (and fire the named assertion, where one is named).
+#   tests/noise_mutants.sh SOURCE WORK [CATCH_LIST]
+set -u
+source=$1
+work=$2
+list=${3:-tests/noise_mutants/catch.txt}
+folder=$(dirname "$list")
+tb=$source/tb
+tb_files="$tb/chest_tb_pkg.sv $tb/chest_pil_src.sv $tb/chest_est_sink.sv $tb/chest_ahb_bfm.sv $tb/chest_tb.sv"
+
+caught=0
+survived=0
+while read -r name run scope; do
+  case "$name" in ''|'#'*) continue ;; esac
+  copy=$work/$name
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -r "$source/rtl" "$copy/rtl"
+  if ! patch -s -p2 -d "$copy/rtl" < "$folder/$name.diff"; then
+    echo "FAIL $name: the mutant does not apply"
+    survived=$((survived + 1))
+    continue
+  fi
+  rtl="$copy/rtl/chest_pkg.sv $(ls "$copy"/rtl/*.sv | grep -v chest_pkg.sv | tr '\n' ' ')"
+  make -s -f tools/bench.mk BENCH_BUILD="$copy/bench" RTL_FILES="$rtl" TB_FILES="$tb_files" \
+    "$copy/bench/poppy/$run.result" > "$copy/make.log" 2>&1
+  result=$(cat "$copy/bench/poppy/$run.result" 2>/dev/null)
+  fired=yes
+  if [ -n "$scope" ] && ! grep -A1 'ProcAssertFail' "$copy/bench/poppy/$run.log" | grep -q "Scope: $scope\$"; then
+    fired=no
+  fi
+  if [ "${result%% *}" = FAIL ] && [ "$fired" = yes ]; then
+    echo "PASS $name: caught by run $run${scope:+, assertion in $scope}"
+    caught=$((caught + 1))
+  else
+    echo "FAIL $name: run $run ${result:-did not run}${scope:+, assertion in $scope fired: $fired}"
+    survived=$((survived + 1))
+  fi
+done < "$list"
+echo "$caught caught, $survived survived"
+[ "$survived" = 0 ] && [ "$caught" -gt 0 ]
