@@ -447,6 +447,107 @@ faults of the design.
        takes its stored power a cycle late, which must fail
      - pass
 
+Noise report ECO amendment
+--------------------------
+
+Release 1.2 adds the ``NOISE`` register and ``STATUS.PASSES`` as a
+functional ECO on release 1.1's routed layout (specification, Slot noise).
+The amendment was reviewed against the requirements, the specification and
+interface, the crossing, AHB, PDP, sequencer, ingress and egress RTL, the
+base sign-off configuration, the synthesis script, the flow's ECO stage and
+the sign-off command's help on frozen layouts, equivalence and the lock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+     - Result
+   * - E1
+     - A register whose enable synthesis turns into a clock gate holds no
+       enable in its D cone. Hung on an ungated leaf, the fabric ``NOISE``
+       copy would load at every ``hclk`` edge: slot c+1 finishes, ``NOISE``
+       takes its figure while ``SLOT_COUNT`` still shows c, and software
+       reads c with slot c+1's noise. The accumulator would add F at every
+       edge.
+     - high
+     - The ECO takes each new register's clock from the patched netlist: a
+       new gate comes in with its enable cone, and a register on a gate that
+       also clocks base registers joins the base's gate once their enables
+       are shown equal. In this change synthesis put no gate on any new
+       register (each has a synchronous reset beside its enable, as
+       ``SLOT_COUNT`` has), so every enable is a multiplexer inside the
+       copied D cone, and each flop hangs on a leaf that clocks the
+       registers beside it. No gate was added.
+     - the patched testbench on the ECO's final netlist (the sign-off's
+       gate-level runs of ``chest_noise``); the sign-off's equivalence and
+       crossing checks of ``chest_noise``; the flow's equivalence job on the
+       ECO's netlist against the patched RTL (``make noise-equivalence``);
+       mutant ``load_late`` (``NOISE`` and ``PASSES`` one edge after
+       ``SLOT_COUNT``) caught by the ``ahb`` run
+     - pass
+   * - E2
+     - ``chest_noise.toml`` including ``signoff/chest.limits.toml`` has no
+       locked limits file of its own name, so nothing binds the ECO level to
+       the block's limits through the lock.
+     - medium
+     - The lock holds ``signoff/chest_noise.limits.toml``, which includes
+       ``signoff/chest.limits.toml``; the ECO's own bounds (cells added and
+       removed, nets rerouted, no base cell moved) stand as goals in
+       ``chest_noise.toml``.
+     - the lock check of every ``chest_noise`` run, in CI and in
+       ``make signoff``
+     - pass
+   * - E3
+     - Software commits the next slot's configuration while a slot runs.
+       Slot n runs at 264 PRBs (14 passes) and a 44-PRB commit (4 passes)
+       lands during it. At slot n's done software reads ``NOISE`` (14
+       floors) and ``BAND`` (4 passes) and reports the noise 3.5 times too
+       high.
+     - medium
+     - ``PASSES`` (``STATUS`` bits 11 to 8) travels in the same status
+       transfer and loads with ``SLOT_COUNT`` and ``NOISE``.
+     - bench run ``config``: a 44-PRB commit lands in a full-band slot, and
+       ``NOISE`` and ``PASSES`` of both slots are compared with the model
+       (14 passes, then 4); mutants ``passes_field`` and ``status_order``
+     - pass
+   * - E4
+     - Slots never overlap, because the ingress raises ``pil_ready`` for a
+       new slot only when the sequencer is slot-idle, so a separate
+       finished register would always equal the rounded accumulator. Its 32
+       scan flops and gate would serve no function.
+     - low
+     - Two stages: the accumulator restarts with the first pass after its
+       total was published and holds that total after the slot's last pass,
+       and the published register takes the rounded value at
+       ``slot_done``. An assertion in the PDP unit holds that a slot's first
+       pass starts only after the previous slot's total was published.
+     - the assertion in every run of the patched testbench in the
+       four-state simulator (the unit tests stay on release 1.1's RTL); it
+       fires on an ingress copy that takes the next slot's
+       pilots before the sequencer is slot-idle, in the ``backpressure`` run
+       (``tests/noise_mutants``, ``ingress_early``), where ``est_ready`` is
+       held low for 6,000 cycles before a slot's last beat and 6,000 after
+       it while the next slot starts
+     - pass
+   * - E5
+     - Release 1.1's testbench ``ahb`` run writes a word to ``0x024`` and a
+       byte to ``0x025`` and expects the two-cycle ERROR. With ``NOISE``
+       mapped both get OKAY, so that run fails in the ECO's testbench.
+     - low
+     - The patch moves those probes to ``0x028`` and ``0x029`` in the copy
+       (the locked testbench stays as it is), and adds word, halfword and
+       byte writes to ``NOISE`` that must get a zero-wait OKAY and change
+       nothing.
+     - the patched testbench's ``ahb`` run on the RTL in both simulators
+       and on the ECO's netlist in the sign-off's gate-level runs; mutants
+       ``decode_narrow`` and ``decode_wide``
+     - pass
+
 Findings during design
 ----------------------
 

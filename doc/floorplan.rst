@@ -190,6 +190,44 @@ the scan outputs in the RTL are removed. ``build/chest/scan_chains.txt``
 lists each chain's clock, length and end flops. ``scan_en`` gets a buffer tree
 of its own from the repair step.
 
+Release 1.2's ECO
+-----------------
+
+The noise report is built into release 1.1's routed layout by
+``flow/eco_noise.tcl``, and no base cell moves. ``flow/eco_netlist.py``
+finds what the patched netlist changes by simulating both synthesized
+netlists side by side on 16,384 random words, because synthesis of the
+patched RTL restructures thousands of cones whose function did not change.
+It found the 148 new registers, one changed register (the AHB slave's
+address decode flop, now mapping ``0x024``) and the 32 read-data outputs,
+with 765 cells in their cones. A change that the random words miss would
+fail the equivalence checks of the ECO's netlist.
+
+The new registers are placed beside the base registers of the same job,
+and their cones settle between them:
+
+================================= ==========================================
+New registers                     Beside
+================================= ==========================================
+PDP accumulator and pass count    the PDP unit's noise floor, north of the
+                                  knot by the inner corner
+published noise and pass count    the crossing's slot count, south edge
+status word's bits 14 to 49       its bits 0 to 13, south edge
+fabric ``NOISE`` and ``PASSES``   the AHB slave's slot count, south edge
+================================= ==========================================
+
+The accumulator's sum crosses the die from the PDP unit to the crossing
+(about 120 um), which the repair buffers. Each new flop hangs on a leaf of
+its clock's tree that already clocks the registers beside it (through their
+clock gate where they have one), at most four new flops or a quarter more
+sinks to a leaf, and the SRAMs' taps take none, so their leads stay above
+30 ps. Every new flop joins the shortest chain of its clock ahead of the
+member nearest to it, which keeps the ``clk`` chains within one flop of each
+other (564 or 565) and puts the fabric copies into chain 15 (225). The four
+read-data pins that release 1.1 tied low get a port buffer like their
+neighbours'. ``build/chest_noise/eco.png`` shows the new cells, and the run
+record ``eco-noise-1`` the attempts that led to this.
+
 Checks
 ------
 

@@ -99,6 +99,66 @@ SRAM gate check (tools)          bound into every bench and unit run with
                                  workload run, for the power analysis
 ================================ ==========================================
 
+Release 1.2's noise report
+--------------------------
+
+The change and its testbench changes are a patch (``eco/noise/``) that the
+build applies to a copy of ``rtl/`` and ``tb/`` under
+``build/chest_noise/src/``. The locked testbench stays as it is and still
+runs on release 1.1's RTL. The patched testbench keeps the twelve runs and
+adds the noise report to them. After every slot it reads ``STATUS``,
+``NOISE`` and ``STATUS`` back to back and compares ``SLOT_COUNT``,
+``PASSES`` and ``NOISE`` with the model's figures in
+``tests/cases/NAME.noise.hex``.
+
+================ ==========================================================
+Run              What it adds for the noise report
+================ ==========================================================
+``workload``     full band, 14 passes in every slot
+``backpressure`` the last beat of a full-band slot held for 6,000 cycles,
+                 then ``est_ready`` low for 6,000 more while a 100-PRB slot
+                 starts; the older slot's figures must show throughout
+``config``       a 44-PRB commit lands in a full-band slot: 14 passes and
+                 then 4
+``ahb``          ``NOISE`` resets to 0; word, halfword and byte writes to it
+                 get a zero-wait OKAY and change nothing; release 1.1's
+                 probes of ``0x024`` and ``0x025`` moved to ``0x028`` and
+                 ``0x029``, which must get ERROR, as must ``0x03C``
+``bands``        small bands (2 to 6 passes); an error-only status transfer
+                 before an 8-PRB slot's done must carry the previous slot's
+                 figures with its count; a rounding tie that rounds down
+``levels``       one more full-scale slot, which sets ``NOISE`` up to bit 22,
+                 and a tie that rounds up
+``doppler``      five sweeps of reads around the ``hclk`` edge at which a
+                 slot's report loads, placed to the picosecond: a read that
+                 ends at that edge returns the slot before, and ``NOISE``
+                 and ``SLOT_COUNT`` change at the same edge; figures read 0
+                 after a core reset
+``reset_core``,  each reset alone and both together, at minimum length, in
+``reset_fabric``, mid-slot, 0 to 15 cycles into a status transfer and
+``reset_both``   during a commit transfer: the figures read 0 after it, and
+                 the next slot's own figures follow
+================ ==========================================================
+
+``tests/noise_mutants.sh`` applies sixteen mutants of the new logic to a copy
+of the patched RTL, each of which must fail its run in the four-state
+simulator (``tests/noise_mutants/catch.txt`` names the run). One of them is
+an ingress that takes the next slot's pilots before the sequencer is
+slot-idle, which must fire the PDP unit's slot-overlap assertion in the
+``backpressure`` run. A comment-only change, which no run can catch, must
+be reported as a survivor (``make check-noise-mutants-bad``). ``make
+check-noise`` runs the patched testbench in both simulators, these mutants,
+the sign-off's function checks and early check of ``chest_noise``, the
+register file's ports and the four-state runs, and ``make check`` includes
+it.
+
+Bits 25 to 31 of ``NOISE`` cannot be set from the ports: the forward
+transform scales by 1/256, so a floor stays below about 2^24 and ``NOISE``
+below about 29 million. The bound of 14 x 2^28 is therefore tested in the
+model alone, and the testbench reaches bit 22. The resets of the reset runs
+last 11.0 to 13.5 ns, slightly over the minimum of 12 ``clk`` periods
+(10.7 ns), because each is released just after an ``hclk`` edge.
+
 ``make check`` runs all of these except the final netlist's scan shift and
 the clock lead check, which ``make signoff`` adds, and the activity count. Coverage and mutants are the sign-off command's
 checks, and run in ``make check`` too.
