@@ -6,8 +6,10 @@ sits on the uplink spine with its notch filled by the equalizer's SRAM
 corner, and its estimates leave through the two notch edges towards the
 equalizer. This page gives what the chip's top level must provide and what
 it can rely on. Ports, registers and reset behaviour are in the interface
-document. Figures that depend on the layout come from run ``signoff-4``,
-the sign-off of release 1.1.
+document. Figures that depend on the layout come from run ``signoff-5``,
+the sign-off of release 1.2, whose layout is release 1.1's with the noise
+report built in by an ECO. What changed for the top level is listed under
+Release 1.2 below.
 
 Outline and pins
 ----------------
@@ -123,14 +125,14 @@ Clock        Mode ``func``            Mode shift   Notes
 Both clocks enter on the south edge. No clock leaves the block, and no
 clock is generated inside it. The clock trees take the following from an
 ideal edge at the pin, with no driver, to the earliest and the latest sink
-on the final layout of run ``signoff-4`` (``make clock-insertion``):
+on the final layout of run ``signoff-5`` (``make noise-clock-insertion``):
 
 ========================= ================= =================
 Sinks                     SS                FF
 ========================= ================= =================
-``clk``, flops            215 to 253 ps     130 to 150 ps
-``clk``, SRAM clock pins  164 to 213 ps     103 to 124 ps
-``hclk``, flops           112 to 119 ps     67 to 72 ps
+``clk``, flops            211 to 262 ps     129 to 155 ps
+``clk``, SRAM clock pins  164 to 214 ps     103 to 125 ps
+``hclk``, flops           115 to 121 ps     69 to 73 ps
 ========================= ================= =================
 
 Each SRAM's clock pin comes after a clock gate of its own and is tapped
@@ -164,15 +166,14 @@ off with a BUFx2 driving every input, a BUFx4 on each clock and 5 fF on
 every output. The hand-off views leave these drivers out, so the top's own
 drivers and loads take their place.
 
-Hold at the AHB inputs is the margin that the top level shares. In run
-``signoff-4`` the block's worst hold path at FF (+9.9 ps) lies inside the
-block, and the flow keeps 10 ps of hold on every path, the AHB inputs
-included, with the input changing at the mean clock arrival. The models
-carry the inputs' requirement as hold arcs at the pins: up to 42.2 ps at FF
-(``ahb_hwdata[16]``) and 63.0 ps at SS (``ahb_hwdata[1]``) after an ideal
-``hclk`` edge at the pin. They grew from 28.6 and 39.1 ps in release 1.0,
-because the ``hclk`` tree got one more level of buffers. The top must meet them with its own clock skew
-between the AHB master and the block.
+Hold at the AHB inputs is the margin that the top level shares. The flow
+keeps 10 ps of hold on every path, the AHB inputs included, with the input
+changing at the mean clock arrival. The models carry the inputs'
+requirement as hold arcs at the pins: up to 45.0 ps at FF
+(``ahb_hwdata[23]``) and 57.8 ps at SS (``ahb_hwdata[11]``) after an ideal
+``hclk`` edge at the pin (run ``signoff-5``). Release 1.1 needed 42.2 and
+63.0 ps and release 1.0 28.6 and 39.1 ps. The top must meet them with its
+own clock skew between the AHB master and the block.
 
 The reset pins enter through synchronizers and have no hold requirement.
 Their wires inside the block are bounded to 889 ps. ``ahb_hreadyout`` also
@@ -246,10 +247,10 @@ the layout (the RTL drives ``scan_out`` low). The final netlist
 ``chest.v`` gives each chain's order.
 
 ======= ======== ==================================
-Chains  Clock    Flops per chain (run ``signoff-4``)
+Chains  Clock    Flops per chain (run ``signoff-5``)
 ======= ======== ==================================
-0 to 14 ``clk``  556 or 557
-15      ``hclk`` 189
+0 to 14 ``clk``  564 or 565
+15      ``hclk`` 225
 ======= ======== ==================================
 
 ``scan_en`` selects the scan path of every flop and opens every clock gate.
@@ -267,8 +268,9 @@ shift.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final layout under
-``build/chest/handoff/``, and none is committed:
+``make noise-handoff`` builds release 1.2's views from the ECO's final
+layout under ``build/chest_noise/handoff/`` (``make handoff`` builds release
+1.1's under ``build/chest/handoff/``), and none is committed:
 
 ==================== ======================================================
 File                 Contents
@@ -305,18 +307,23 @@ figures. Each carries setup and hold arcs at every input that the block
 reads (the resets setup only), clock-to-output arcs at every output that is
 not constant, the clock pins with their minimum periods and tree delays,
 the power pins ``VDD`` and ``VSS``, and the L's area. Eight inputs that no
-register reads (``ahb_htrans[0]`` and ``ahb_hwdata[31:25]``) and four
-outputs tied low (``ahb_hrdata[29:26]``) have no arcs. The models carry no
+register reads (``ahb_htrans[0]`` and ``ahb_hwdata[31:25]``) have no arcs.
+In release 1.1 the four outputs ``ahb_hrdata[29:26]`` were tied low and had
+no arcs either; release 1.2 drives them with ``NOISE``. The models carry no
 on-chip-variation derate, so the top must derate the block's arcs itself.
 
-================================== ============ ============
-Figure (run ``signoff-4``)         SS           FF
-================================== ============ ============
-Minimum period, ``clk``            875.1 ps     579.4 ps
-Minimum period, ``hclk``           760.9 ps     400.9 ps
-``clk`` to ``est_data[0]``, 5 fF   380.1 ps     203.2 ps
-Largest AHB input hold             63.0 ps      42.2 ps
-================================== ============ ============
+================================== ============ ============ ============ ============
+Figure                             1.2, SS      1.2, FF      1.1, SS      1.1, FF
+================================== ============ ============ ============ ============
+Minimum period, ``clk``            876.1 ps     577.0 ps     875.1 ps     579.4 ps
+Minimum period, ``hclk``           863.2 ps     456.0 ps     760.9 ps     400.9 ps
+``clk`` to ``est_data[0]``, 5 fF   381.0 ps     203.5 ps     380.1 ps     203.2 ps
+Largest AHB input hold             57.8 ps      45.0 ps      63.0 ps      42.2 ps
+================================== ============ ============ ============ ============
+
+Release 1.2's figures are from run ``signoff-5`` and release 1.1's from
+``signoff-4``. The ``hclk`` period grew because the read-data multiplexer
+now has ``NOISE`` behind it; it is still far below the 2.5 ns period.
 
 ``make check-handoff`` checks that every view exists with the cell or module
 ``chest``, that the abstract has the L on the overlap layer and no
@@ -326,6 +333,25 @@ both models have every port with the arcs above, their own corner's figures
 (the slow model slower on every estimate output, and a longer minimum
 period for each clock), the power pins and the area. ``make
 check-handoff-bad`` shows that the check refuses bad copies of each view.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the ``NOISE`` register at ``0x024`` and ``STATUS.PASSES``
+in bits 11 to 8 (interface, Noise of a slot). Ports, pins, pin order,
+outline, supply pins and the power grid are those of release 1.1, and the
+sign-off's frozen check holds them, with every cell of release 1.1 in its
+place. For the top level:
+
+- The LEF keeps its size, the L and every pin; only its obstruction shapes
+  follow the new wiring. The GDS, netlist, parasitics, constraints and
+  timing models are new.
+- ``ahb_hrdata[29:26]`` now carry data and have clock-to-output arcs.
+- The ``hclk`` tree has 225 sinks (189 before), and the minimum period and
+  AHB hold arcs above moved with it.
+- The clock trees' insertion delays above moved by up to 10 ps at their
+  latest sinks, where new flops joined existing leaves.
+- Scan chains 0 to 14 grew by eight flops and chain 15 by 36.
 
 Estimates and what was not judged
 ---------------------------------

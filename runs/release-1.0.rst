@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of CHEST is commit ec4e8d8, tagged ``v1.0``. Its RTL is that of
+Release 1.0 of CHEST is commit ec4e8d8685a3aa66d531607c1e8582ef962a5e16. Its RTL is that of
 commit a531878, frozen in the specification (RTL freeze). The whole
 sign-off of run ``signoff-3``, ``make signoff`` on a clean checkout of
 ec4e8d8 with an empty build, ended with

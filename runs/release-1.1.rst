@@ -1,7 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 of CHEST is commit 899f3b1, tagged ``v1.1``. It recovers power:
+Release 1.1 of CHEST is commit 899f3b1e4a50a761cde60d29871c182d4255432d.
+It recovers power:
 the workload takes 38.64 mW at the sign-off's power corner, against 57.16 mW
 in release 1.0 and the goal of at most 50 mW, with every other target held
 (run ``signoff-4``). The RTL was opened for this once (specification, RTL
@@ -38,12 +39,18 @@ For the top level, the changes against release 1.0 are in the integration
 notes: the clock trees' delays, the largest hold at the AHB inputs (42.2 ps
 at FF, 63.0 ps at SS, from 28.6 and 39.1 ps) and the block's power.
 
-Rebuilding release 1.0
-----------------------
+Rebuilding releases
+-------------------
 
-Release 1.0 is tag ``v1.0`` (commit ec4e8d8). A worktree of that tag with an
-empty ``build/`` rebuilds it with ``make signoff``, against the limits that
-the tag itself holds, which have no power goal. A rebuild of its design with
+Releases are named by their full commit hash, since tags do not travel with
+every checkout. A worktree of the commit with an empty ``build/`` rebuilds a
+release with ``make signoff``, against the limits that the commit holds::
+
+    git worktree add ../chest-1.1 899f3b1e4a50a761cde60d29871c182d4255432d
+    cd ../chest-1.1 && make signoff
+
+Release 1.0 is commit ec4e8d8685a3aa66d531607c1e8582ef962a5e16, whose
+limits have no power goal. A rebuild of its design with
 this machine's tools gave the same figures as in 1.0, 57.16 mW on the
 workload and 54,268 placed cells (run ``power-1``).
 
