@@ -103,14 +103,15 @@ the block stay on M1 to M7, so M8 and M9 over the L carry nothing else.
 
 The static IR-drop limit is 3% per rail for the block and the chip's grid
 together, since their drops add. The block takes 0.85% on ``VDD`` and 1.21%
-on ``VSS`` (run ``signoff-4``), measured from feed points on M9 every 50 um
+on ``VSS`` (run ``signoff-5``, both releases), measured from feed points on M9 every 50 um
 on each rail, where a strap of the rail on M9 crosses one on M8. The points
 are listed in the ``[power]`` table of the sign-off configuration. The
 chip's bumps and grid down to those points may therefore drop at most 2.15%
 on ``VDD`` and 1.79% on ``VSS``. The block's figures hold for bumps that
 land on those crossings, and bumps elsewhere change them. The block draws
-38.6 mW on the workload run (an estimate, run ``signoff-4``), 5.7 mW of it
-in the SRAM cells themselves and 17.5 mW in their stated powers. Each SRAM is clocked only in the cycles in which it is accessed.
+39.0 mW on the workload run in release 1.2 and 38.6 mW in release 1.1
+(estimates, run ``signoff-5``), 5.7 mW of it in the SRAM cells themselves
+and 17.5 mW in their stated powers. Each SRAM is clocked only in the cycles in which it is accessed.
 
 Clocks
 ------
@@ -169,8 +170,8 @@ drivers and loads take their place.
 Hold at the AHB inputs is the margin that the top level shares. The flow
 keeps 10 ps of hold on every path, the AHB inputs included, with the input
 changing at the mean clock arrival. The models carry the inputs'
-requirement as hold arcs at the pins: up to 45.0 ps at FF
-(``ahb_hwdata[23]``) and 57.8 ps at SS (``ahb_hwdata[11]``) after an ideal
+requirement as hold arcs at the pins: up to 44.7 ps at FF
+(``ahb_hwdata[11]``) and 59.7 ps at SS (``ahb_hwdata[1]``) after an ideal
 ``hclk`` edge at the pin (run ``signoff-5``). Release 1.1 needed 42.2 and
 63.0 ps and release 1.0 28.6 and 39.1 ps. The top must meet them with its
 own clock skew between the AHB master and the block.
@@ -315,10 +316,10 @@ on-chip-variation derate, so the top must derate the block's arcs itself.
 ================================== ============ ============ ============ ============
 Figure                             1.2, SS      1.2, FF      1.1, SS      1.1, FF
 ================================== ============ ============ ============ ============
-Minimum period, ``clk``            876.1 ps     577.0 ps     875.1 ps     579.4 ps
-Minimum period, ``hclk``           863.2 ps     456.0 ps     760.9 ps     400.9 ps
-``clk`` to ``est_data[0]``, 5 fF   381.0 ps     203.5 ps     380.1 ps     203.2 ps
-Largest AHB input hold             57.8 ps      45.0 ps      63.0 ps      42.2 ps
+Minimum period, ``clk``            875.7 ps     577.2 ps     875.1 ps     579.4 ps
+Minimum period, ``hclk``           864.9 ps     455.7 ps     760.9 ps     400.9 ps
+``clk`` to ``est_data[0]``, 5 fF   380.8 ps     203.5 ps     380.1 ps     203.2 ps
+Largest AHB input hold             59.7 ps      44.7 ps      63.0 ps      42.2 ps
 ================================== ============ ============ ============ ============
 
 Release 1.2's figures are from run ``signoff-5`` and release 1.1's from
@@ -363,17 +364,20 @@ The power and drop figures rest on the SRAMs' stated powers (1.5 mW for a
 workload's activity comes from a run without cell delays. Both are
 estimates.
 
-In run ``signoff-4`` the DRC deck ran on 80 of the die's 400 windows, and
-62,273 markers in 15 rules that stock blocks also break were not judged.
+In run ``signoff-5`` the DRC deck ran on 80 of the die's 400 windows, and
+63,478 markers of release 1.2 (62,273 of release 1.1) in 15 rules that
+stock blocks also break were not judged.
 The sign-off command does not read the hand-off views, and our own check
 above stands in for it there.
 
 Rebuilding the block
 --------------------
 
-``make signoff`` rebuilds everything from an empty ``build/chest/``: the
-layout to GDS, the hand-off views, our own checks (``check-handoff`` and
-``check-handoff-bad`` among them) and then the whole sign-off. ``make
-handoff`` builds the views, and the layout first wherever it is out of
+``make signoff`` rebuilds everything from an empty ``build/``: release
+1.1's layout to GDS and its views, the noise report ECO on it and release
+1.2's views, our own checks of both (``check-handoff`` and
+``check-handoff-bad`` among them) and then the whole sign-off of both
+levels. ``make noise-handoff`` builds release 1.2's views and ``make
+handoff`` release 1.1's, each with its layout first wherever it is out of
 date. Each view is redone only when its inputs change. The tools folder's
 own page (Tools, steps) lists which tool runs each step.

@@ -25,7 +25,10 @@ decode flop (``data_error``), whose change shows only for one index in
    eco_netlist: 148 new and 1 changed registers, 32 changed outputs, 765 cone cells, 0 new gates
 
 The flow's equivalence job then proved the ECO's final netlist equal to the
-patched RTL (EQUIVALENT, certificate accepted), so the list is complete.
+patched RTL (EQUIVALENT, certificate accepted), so the list is complete. On
+an ECO built from a copy of the list without the decode flop, as the 256
+words gave it, the same job ended NOT-EQUIVALENT, with its first difference
+at ``ahb_hreadyout`` (the ERROR response that the decode drives).
 No new register came with a clock gate: each has a synchronous reset beside
 its enable, and synthesis keeps such an enable as a multiplexer, as it does
 for release 1.1's ``SLOT_COUNT``.
@@ -42,7 +45,7 @@ B: anchored beside their         +12.0 ps   not routed 477 (205 down)    repair 
 neighbours, full repair                                                  swapped their Vt
 C: B, repair of a few cells,     -194 ps    -205 ps    41                few-cell repair does not buffer
 no size-down, no buffer removal
-D: B, no size-down, no buffer    +9.0 ps    +13.0 ps   337 (0 down)      sign-off: 4 ports without buffer
+D: B, no size-down, no buffer    +9.0 ps    +13.2 ps   337 (0 down)      sign-off: 4 ports without buffer
 removal, no cell moves
 ================================ ========== ========== ================= ==================================
 
@@ -105,13 +108,21 @@ Hold buffers                     1.44%          1.57%
 Release 1.1's SRAM leads are the clock stage's, the ECO's are read on the
 final wires (``build/chest_noise/clock_taps.txt``), and each is above the
 30 ps floor. The ECO added 1,212 cells (765 of the cones, 148 flops, 4 port buffers, 74
-repair and about 220 hold buffers) and swept 79 (the old read multiplexer,
+setup repair, 33 slew repair and 188 hold buffers) and swept 79 (the old read multiplexer,
 the address decode and the tie with its buffers), and the router opened 1,750
 nets. The bounds in ``signoff/chest_noise.toml`` were written from these
 figures before the release run: at most 1,400 cells added, 120 removed,
 2,600 nets rerouted (the sign-off's probe of trial D counted 2,213, more
 than the flow opened, because the router also moves neighbours' wires) and
 no base cell moved. The sign-off's figures are in run ``signoff-5``.
+
+The global route of the ECO left 18 gcell edges one track over their
+adjusted capacity, each with free tracks left (release 1.1 had one, trial
+D 36), and
+detailed routing ended with no violation. Rows ``eco-noise-1-A`` to ``-D``
+and ``eco-noise-1`` of ``runs/runs.csv`` hold the trials' figures; the
+trials ran on uncommitted versions of the script, and the last is that of
+commit ce16282.
 
 Not done: the floorplan check's utilization and knot-density rules count
 fill and fail on any final DEF, release 1.1's included, so they are not run

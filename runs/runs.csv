@@ -30,3 +30,10 @@ power-1,2026-12-23,ca678cb,eco,29.1,0.0,12.5,0,,54268,8137
 gates-1,2026-12-23,uncommitted,cts,,,,,,,
 gates-2,2026-12-23,uncommitted,signoff-partial,31.3,0.0,12.4,2,,53921,8090
 signoff-4,2026-12-23,899f3b1,signoff,26.2,0.0,9.9,1,0,52752,8012
+eco-noise-1-A,2026-12-24,uncommitted,eco-groute,16.3,0.0,10.2,13,,,
+eco-noise-1-B,2026-12-24,uncommitted,eco-groute,12.0,0.0,10.1,49,,,
+eco-noise-1-C,2026-12-24,uncommitted,eco,-205.3,,10.6,65,0,,
+eco-noise-1-D,2026-12-24,uncommitted,eco,13.2,0.0,10.6,36,0,,
+eco-noise-1,2026-12-24,ce16282,eco,13.3,0.0,10.2,18,0,53885,8152
+signoff-5-chest,2026-12-24,ce16282,signoff,26.2,0.0,9.9,1,0,52752,8012
+signoff-5-chest_noise,2026-12-24,ce16282,signoff,23.7,0.0,9.9,18,0,53885,8152

@@ -15,3 +15,19 @@ chest,slot_lane_cycles,121664
 chest,synth_cells,47845
 chest,timed_endpoints,36973
 chest,wire_length_um,378425
+chest_noise,bench_lanes,2
+chest_noise,bench_slot_cycles,60832
+chest_noise,cell_area_um2,8151.59
+chest_noise,core_area_um2,37927.9
+chest_noise,die_area_um2,38809
+chest_noise,excepted_endpoints,558
+chest_noise,exceptions,11
+chest_noise,hold_slack_ns,0.009899
+chest_noise,max_delays_ns,7.917
+chest_noise,period_ns,0.889
+chest_noise,power_mw,38.9598
+chest_noise,setup_slack_ns,0.023745
+chest_noise,slot_lane_cycles,121664
+chest_noise,synth_cells,48617
+chest_noise,timed_endpoints,37574
+chest_noise,wire_length_um,400479
