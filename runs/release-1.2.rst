@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 of CHEST is commit RELEASE12. It adds the ``NOISE`` register at
+Release 1.2 of CHEST is commit ce16282b1bd87dcdfd84ec00b3e7d79c2a528b40. It adds the ``NOISE`` register at
 ``0x024`` and the ``PASSES`` field in ``STATUS`` bits 11 to 8 (interface,
 Noise of a slot), built as a functional ECO on release 1.1's routed layout.
 Release 1.1's RTL, testbench, constraints and scripts are unchanged, so the
@@ -11,16 +11,16 @@ same checkout rebuilds release 1.1 and signs it off under
 and ``flow/eco_noise.tcl`` builds it into release 1.1's final database.
 
 The whole sign-off of run ``signoff-5``, ``make signoff`` on a clean
-checkout of commit SIGNOFFCOMMIT with an empty build, ended with
+checkout of that commit with an empty build, ended with
 
 .. code-block:: text
 
    SIGNOFF PASS chest: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   NOISEVERDICT
+   SIGNOFF PASS chest_noise: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-and every check of our own passed on both levels. The commits after
-SIGNOFFCOMMIT change documents and run records only, none of which the
-flow's stages or the sign-off read.
+and every check of our own passed on both levels. The commits after it add
+documents and run records only. Of those the sign-off reads only
+``runs/signoff.csv``, which now holds both levels' figures from this run.
 
 Hand-off views
 --------------
@@ -56,7 +56,7 @@ Releases are named by their full commit hash:
 ================ ==========================================
 Release          Commit
 ================ ==========================================
-1.2              RELEASE12
+1.2              ce16282b1bd87dcdfd84ec00b3e7d79c2a528b40
 1.1              899f3b1e4a50a761cde60d29871c182d4255432d
 1.0              ec4e8d8685a3aa66d531607c1e8582ef962a5e16
 ================ ==========================================
@@ -64,7 +64,7 @@ Release          Commit
 A worktree of the commit with an empty ``build/`` rebuilds a release with
 ``make signoff``::
 
-    git worktree add ../chest-1.2 RELEASE12
+    git worktree add ../chest-1.2 ce16282b1bd87dcdfd84ec00b3e7d79c2a528b40
     cd ../chest-1.2 && make signoff
 
 For release 1.2 this rebuilds release 1.1's layout first and signs off

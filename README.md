@@ -25,7 +25,7 @@ with the estimate pins.
 
 ## Status
 
-Release **1.2** is commit RELEASE12 (run `release-1.2`). It adds the
+Release **1.2** is commit ce16282b1bd87dcdfd84ec00b3e7d79c2a528b40 (run `release-1.2`). It adds the
 `NOISE` register and `STATUS.PASSES` (interface, Noise of a slot) as a
 functional ECO on release 1.1's routed layout. Release 1.1's RTL, testbench
 and scripts are unchanged; the change is a patch in `eco/noise/` that the
@@ -34,14 +34,16 @@ build applies to a copy, and `flow/eco_noise.tcl` builds it into release
 ce16282 with an empty build (run `signoff-5`) rebuilt release 1.1,
 ran the ECO and ended with **SIGNOFF PASS on both levels**, `chest`
 (release 1.1, with the same figures as run `signoff-4`) and `chest_noise`
-(release 1.2), and every check of our own passed on both.
+(release 1.2), and every check of our own passed on both. The commits after
+it add documents and run records, `runs/signoff.csv` with both levels'
+figures among them.
 
 Releases are named by their full commit hash (`runs/release-1.2.rst` says
 how to rebuild one):
 
 | Release | Commit | Sign-off run |
 | --- | --- | --- |
-| 1.2, noise report ECO | RELEASE12 | `signoff-5` (`chest_noise`) |
+| 1.2, noise report ECO | ce16282b1bd87dcdfd84ec00b3e7d79c2a528b40 | `signoff-5` (`chest_noise`) |
 | 1.1, power recovery | 899f3b1e4a50a761cde60d29871c182d4255432d | `signoff-4`, again in `signoff-5` (`chest`) |
 | 1.0 | ec4e8d8685a3aa66d531607c1e8582ef962a5e16 | `signoff-3` |
 
@@ -122,8 +124,15 @@ What is open:
   floor stays below about 2^24 after the transform's scaling; the bound is
   tested in the model alone and the testbench reaches bit 22 (verification,
   Release 1.2's noise report).
-- The accumulator's sum crosses the die from the PDP unit to the crossing,
-  and its rounding path is the ECO's worst (run `signoff-5`).
+- The accumulator's total crosses the die from the PDP unit to the
+  crossing (about 120 um), and its adders are the slowest of the new paths
+  (+33 ps and +54 ps in the flow's timer, run `signoff-5`).
+- New flops joined existing clock leaves, so the `clk` tree's skew rose
+  from 29.9 to 51.5 ps, the port-register skew from 11.9 to 21.4 ps and the
+  largest clock slew from 25.8 to 44.8 ps, all within the sign-off's
+  bounds (run `signoff-5`).
+- `make check` took 55 minutes in the last rehearsal, beside a sign-off,
+  against the aim of 20.
 - The PDP's keep mask is still clocked in every cycle, because synthesis
   splits its one enable into one a bit and infers no gate for it (0.35 mW,
   run `signoff-4`).
