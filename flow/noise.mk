@@ -106,7 +106,8 @@ noise-signoff-run:
 noise-picture: noise-eco
 	@$(STAGE) --stamp $(NOISE_OUT)/picture.sha --log $(NOISE_OUT)/picture.log \
 	  --outputs $(NOISE_OUT)/eco.png \
-	  --inputs $(NOISE_OUT)/final.def $(NOISE_OUT)/eco_added.txt flow/picture_eco.py flow/congestion_map.py -- \
+	  --inputs $(NOISE_OUT)/final.def $(NOISE_OUT)/eco_added.txt flow/picture_eco.py flow/congestion_map.py \
+	    tests/def_reader.py flow/setup.tcl flow/outline.tcl -- \
 	  python3 flow/picture_eco.py $(NOISE_OUT)/final.def $(NOISE_OUT)/eco_added.txt $(NOISE_OUT)/eco.png 600
 
 # Clock insertion delays of the ECO's layout, for the integration notes
