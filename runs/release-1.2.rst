@@ -19,8 +19,10 @@ checkout of that commit with an empty build, ended with
    SIGNOFF PASS chest_noise: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 and every check of our own passed on both levels. The commits after it add
-documents and run records only. Of those the sign-off reads only
-``runs/signoff.csv``, which now holds both levels' figures from this run.
+documents and run records, and let the ECO picture's script share the
+layout checks' DEF reader, which draws the same picture. Of those the
+sign-off reads only ``runs/signoff.csv``, which now holds both levels'
+figures from this run.
 
 Hand-off views
 --------------
