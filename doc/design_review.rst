@@ -475,14 +475,15 @@ the sign-off command's help on frozen layouts, equivalence and the lock.
        reads c with slot c+1's noise. The accumulator would add F at every
        edge.
      - high
-     - The ECO takes each new register's clock from the patched netlist: a
-       new gate comes in with its enable cone, and a register on a gate that
-       also clocks base registers joins the base's gate once their enables
-       are shown equal. In this change synthesis put no gate on any new
-       register (each has a synchronous reset beside its enable, as
-       ``SLOT_COUNT`` has), so every enable is a multiplexer inside the
-       copied D cone, and each flop hangs on a leaf that clocks the
-       registers beside it. No gate was added.
+     - The ECO takes each new register's clock from the patched netlist.
+       In this change synthesis put no gate on any new register (each has a
+       synchronous reset beside its enable, as ``SLOT_COUNT`` has), so every
+       enable is a multiplexer inside the copied D cone, and each flop hangs
+       on a leaf that clocks the registers beside it. No gate was added. The
+       change list does name a gated register's gate (a new one with its
+       enable cone, or the base gate whose enable it shows equal), but the
+       ECO stage stops with an error on such a register, since hanging a
+       gate on a leaf is not built.
      - the patched testbench on the ECO's final netlist (the sign-off's
        gate-level runs of ``chest_noise``); the sign-off's equivalence and
        crossing checks of ``chest_noise``; the flow's equivalence job on the

@@ -193,17 +193,20 @@ class Netlist:
             return source[0]
         return None
 
+    def enable(self, flop):
+        """The enable of a register's clock gate, all ones for an ungated one."""
+        gate = self.gate_of(flop)
+        if gate is None:
+            return MASK
+        return self.value(self.cells[gate][1]["ENA"])
+
     def next_state(self, register):
         """A register's next state, with its clock gate's enable folded in."""
         flop = self.flops[register]
-        master, pins = self.cells[flop]
-        data = self.value(pins["D"])
-        gate = self.gate_of(flop)
-        if gate is None:
-            return data
-        enable = self.value(self.cells[gate][1]["ENA"])
+        data = self.value(self.cells[flop][1]["D"])
+        enable = self.enable(flop)
         held = random_word("reg " + register)
-        return (enable & data) | (~enable & held) & MASK
+        return (enable & data) | (~enable & held & MASK)
 
     def clock_root(self, flop):
         """The clock port behind a register, through its gate."""
@@ -278,9 +281,8 @@ def main():
         neighbours = sorted(register_name(cell) for cell, pin in patched.loads[patched.cells[gate][1]["GCLK"]]
                             if is_flop(patched.cells[cell][0]) and register_name(cell) in base.flops)
         if neighbours:
-            base_gate = base.gate_of(base.flops[neighbours[0]])
-            if base_gate is None or (base.value(base.cells[base_gate][1]["ENA"])
-                                     != patched.value(patched.cells[gate][1]["ENA"])):
+            base_flop = base.flops[neighbours[0]]
+            if base.gate_of(base_flop) is None or base.enable(base_flop) != patched.enable(flop):
                 raise SystemExit(f"eco_netlist: {register} joins a gate whose enable differs in the base")
             joined[register] = neighbours[0]
         else:
@@ -360,10 +362,8 @@ def main():
     for register in changed_registers:
         flop = patched.flops[register]
         base_flop = base.flops[register]
-        if base.gate_of(base_flop) is not None or patched.gate_of(flop) is not None:
-            if base.value(base.cells[base.gate_of(base_flop)][1]["ENA"]) != \
-                    patched.value(patched.cells[patched.gate_of(flop)][1]["ENA"]):
-                raise SystemExit(f"eco_netlist: the enable of {register} changes, which this ECO does not handle")
+        if base.enable(base_flop) != patched.enable(flop):
+            raise SystemExit(f"eco_netlist: the enable of {register} changes, which this ECO does not handle")
         lines.append(f"  {{D {{{db_name(base_flop)}}} {{{net_ref(patched.cells[flop][1]['D'])}}}}}")
     for port in changed_outputs:
         lines.append(f"  {{port {{{port}}} {{{net_ref(port) if port in patched.driver else ''}}}}}")

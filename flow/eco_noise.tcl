@@ -112,7 +112,9 @@ foreach cell $eco_cells {
   set inst [odb::dbInst_create $block [eco_master $master] $name]
   lappend new_insts $inst
   foreach {pin ref} $pins {
-    if {[lindex $ref 0] eq "clock"} continue
+    if {[lindex $ref 0] eq "clock"} {
+      error "eco: $name is a new clock gate, which this stage does not hang on a leaf"
+    }
     [$inst findITerm $pin] connect [eco_net $ref]
   }
 }
