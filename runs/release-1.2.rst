@@ -19,9 +19,9 @@ checkout of that commit with an empty build, ended with
    SIGNOFF PASS chest_noise: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 and every check of our own passed on both levels. The commits after it add
-documents and run records, and let the ECO picture's script share the
-layout checks' DEF reader, which draws the same picture. Of those the
-sign-off reads only ``runs/signoff.csv``, which now holds both levels'
+documents and run records, and two tidy the ECO picture's script and the
+change list's enable handling; rerun on this machine, they gave the same
+picture, change list and final DEF. Of the rest the sign-off reads only ``runs/signoff.csv``, which now holds both levels'
 figures from this run.
 
 Hand-off views

@@ -36,8 +36,9 @@ ran the ECO and ended with **SIGNOFF PASS on both levels**, `chest`
 (release 1.1, with the same figures as run `signoff-4`) and `chest_noise`
 (release 1.2), and every check of our own passed on both. The commits after
 it add documents and run records, `runs/signoff.csv` with both levels'
-figures among them, and let the ECO picture's script share the layout
-checks' DEF reader (the same picture).
+figures among them. Two later commits tidy the ECO picture's script and
+the change list's enable handling; rerun here, both gave the same picture,
+change list and final layout.
 
 Releases are named by their full commit hash (`runs/release-1.2.rst` says
 how to rebuild one):
