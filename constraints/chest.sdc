@@ -15,9 +15,22 @@ if {$mode ni {func shift}} {
   error "chest.sdc: unknown mode $mode"
 }
 
+# Core clock period in ps: the level's own, from sign-off's mode variables or
+# the flow's environment, 889 (the 1.125 GHz grade) when neither sets one
+set core_period 889
+if {[info exists ::env(CHEST_CLK_PS)]} {
+  set core_period $::env(CHEST_CLK_PS)
+}
+if {[info exists ::CHEST_CLK_PS]} {
+  set core_period $::CHEST_CLK_PS
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "chest.sdc: core period $core_period is not a positive number of ps"
+}
+
 # Clocks
 if {$mode eq "func"} {
-  set clk_period 889
+  set clk_period $core_period
   set hclk_period 2500
 } else {
   set clk_period 10000
@@ -122,20 +135,20 @@ set_input_delay {*}$hclk_ref -min 0 [get_ports hrst_n]
 set_input_delay {*}$hclk_ref -max 0 [get_ports hrst_n]
 # The reset pins are asynchronous and enter each domain through a synchronizer,
 # so their wires are bounded to one core period.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n hrst_n}] 889
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n hrst_n}] $core_period
 # Hold is meaningless for an asynchronous pin: the synchronizer absorbs its timing.
 set_false_path -hold -from [get_ports {rst_n hrst_n}]
 # ahb_hreadyout also follows hrst_n through one gate, so that the slave is ready
 # as soon as the pin falls. That path gets the same bound on top of its output budget.
-set_max_delay -ignore_clock_latency -from [get_ports hrst_n] -to [get_ports ahb_hreadyout] [expr {889 + $ahb_budget}]
+set_max_delay -ignore_clock_latency -from [get_ports hrst_n] -to [get_ports ahb_hreadyout] [expr {$core_period + $ahb_budget}]
 
 # Clock domain crossings
 # clk and hclk are asynchronous. Status crosses to hclk by a toggle handshake with
 # its data held until acknowledged, so each wire is bounded to one core period.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 889
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $core_period
 # Hold between unrelated clocks is meaningless: the handshake holds the data.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Configuration crosses to clk by the same handshake, with the same bound.
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 889
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $core_period
 # Hold between unrelated clocks is meaningless here too.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
