@@ -3,6 +3,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/noise.mk
+include flow/fast.mk
 include tests/targets.mk
 
 SIGNOFF_JOBS ?= 4

@@ -45,6 +45,7 @@ set sram_clock_lead 40
 estimate_parasitics -placement
 attach_sram_clocks $sram_clock_pins $sram_clock_lead
 
+
 # Port budgets are taken from the built tree. The second read replaces each
 # port's delays, which the timer warns of.
 set ::clock_tree_built 1
@@ -62,6 +63,20 @@ estimate_parasitics -placement
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# A level with little setup to spare moves each tap, once the repairs have
+# settled the flops' arrivals, to the lead that its macro's input, enable and
+# read-path slacks call for, and repairs again. Taps come in steps of a few
+# ps and the repairs move the arrivals, so the leads are aimed above the
+# floor by a guard.
+if {$sram_leads_by_slack} {
+  estimate_parasitics -placement
+  retap_sram_clocks $sram_clock_pins [sram_leads_from_slacks $sram_clock_pins [expr {$sram_min_lead + $sram_lead_guard}]]
+  repair_timing -setup -setup_margin 0
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+}
 check_placement
 
 estimate_parasitics -placement

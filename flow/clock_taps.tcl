@@ -117,7 +117,8 @@ proc launching_clock_pins {inst_name} {
 # Gives each detached SRAM clock gate a buffer of its own beside the gate,
 # and feeds that buffer from the ungated tree net that brings the macro's
 # clock pin, through buffer and gate, closest to its lead ahead of the mean
-# arrival at the flops that launch the macro's inputs.
+# arrival at the flops that launch the macro's inputs. Leads are in ps, one
+# for all macros or a dict by macro name.
 # A shared leaf was tried first: three SRAMs and their wires on one leaf gave
 # that leaf 270 ps of slew.
 proc attach_sram_clocks {detached lead} {
@@ -126,12 +127,6 @@ proc attach_sram_clocks {detached lead} {
   set count 0
   foreach entry $detached {
     lassign $entry macro iterm root_net
-    set name [$macro getName]
-
-    # Target arrival at the macro's pin
-    set launch [launching_clock_pins $name]
-    set mean [mean_arrival $launch]
-    set target [expr {$mean - $lead}]
 
     # Buffer outside the gate, on the far side from the macro
     set gate_width [ord::dbu_to_microns [[[$iterm getInst] getMaster] getWidth]]
@@ -143,52 +138,129 @@ proc attach_sram_clocks {detached lead} {
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    set input [$buffer findITerm A]
     incr count
 
-    # Candidates ranked by the driver's arrival plus a guess at the buffer
-    # and its wire, then tried on the estimated wires; the guess is corrected
-    # by what the first tries measured
-    set ranked {}
-    foreach candidate [ungated_tree_nets [$root_net getName]] {
-      lassign $candidate tree_net driver
-      if {$driver eq ""} continue
-      set box [[$block findInst [file dirname $driver]] getBBox]
-      set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $bx) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]]
-      lappend ranked [list [expr {[rise_arrival $driver] + 20.0 + 0.2 * $distance}] $tree_net $distance]
+    set macro_lead $lead
+    if {[llength $lead] > 1} {
+      set macro_lead [dict get $lead [$macro getName]]
     }
-    set best ""
-    set best_miss 1e30
-    set offset 0.0
-    set tried {}
-    foreach round {0 1} {
-      set order [lsort -real -index 0 [lmap candidate $ranked {
-        list [expr {abs([lindex $candidate 0] + $offset - $target)}] {*}$candidate
-      }]]
-      set errors {}
-      set tries 0
-      foreach candidate $order {
-        lassign $candidate rank guess tree_net distance
-        if {$tree_net in $tried} continue
-        lappend tried $tree_net
-        $input connect $tree_net
-        estimate_parasitics -placement
-        set at [rise_arrival $name/clk]
-        $input disconnect
-        lappend errors [expr {$at - $guess}]
-        set miss [expr {abs($at - $target)}]
-        if {$miss < $best_miss} {
-          set best_miss $miss
-          set best [list $tree_net $at $distance]
-        }
-        if {[incr tries] == 8} break
+    tap_sram_clock $macro [$buffer findITerm A] $root_net $macro_lead
+  }
+  estimate_parasitics -placement
+}
+
+# Connects an SRAM clock buffer's input to the tree net that brings the
+# macro's pin closest to the lead. Candidates are ranked by the driver's
+# arrival plus a guess at the buffer and its wire, then tried on the
+# estimated wires; the guess is corrected by what the first tries measured.
+proc tap_sram_clock {macro input root_net lead} {
+  set block [ord::get_db_block]
+  set name [$macro getName]
+  set launch [launching_clock_pins $name]
+  set mean [mean_arrival $launch]
+  set target [expr {$mean - $lead}]
+  lassign [[$input getInst] getLocation] bx py
+
+  set ranked {}
+  foreach candidate [ungated_tree_nets [$root_net getName]] {
+    lassign $candidate tree_net driver
+    if {$driver eq ""} continue
+    set box [[$block findInst [file dirname $driver]] getBBox]
+    set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $bx) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]]
+    lappend ranked [list [expr {[rise_arrival $driver] + 20.0 + 0.2 * $distance}] $tree_net $distance]
+  }
+  set best ""
+  set best_miss 1e30
+  set offset 0.0
+  set tried {}
+  foreach round {0 1} {
+    set order [lsort -real -index 0 [lmap candidate $ranked {
+      list [expr {abs([lindex $candidate 0] + $offset - $target)}] {*}$candidate
+    }]]
+    set errors {}
+    set tries 0
+    foreach candidate $order {
+      lassign $candidate rank guess tree_net distance
+      if {$tree_net in $tried} continue
+      lappend tried $tree_net
+      $input connect $tree_net
+      estimate_parasitics -placement
+      set at [rise_arrival $name/clk]
+      $input disconnect
+      lappend errors [expr {$at - $guess}]
+      set miss [expr {abs($at - $target)}]
+      if {$miss < $best_miss} {
+        set best_miss $miss
+        set best [list $tree_net $at $distance]
       }
-      set offset [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+      if {[incr tries] == 8} break
     }
-    lassign $best tree_net at distance
-    $input connect $tree_net
-    puts [format "attach_sram_clocks: %s from %s, %d launching flops at %.1f ps, pin at %.1f ps, tap %.0f um away" \
-      $name [$tree_net getName] [llength $launch] $mean $at $distance]
+    set offset [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+  }
+  lassign $best tree_net at distance
+  $input connect $tree_net
+  puts [format "attach_sram_clocks: %s from %s, %d launching flops at %.1f ps, pin at %.1f ps (lead %.1f ps for %.1f), tap %.0f um away" \
+    $name [$tree_net getName] [llength $launch] $mean $at [expr {$mean - $at}] $lead $distance]
+}
+
+# Worst setup slacks of an SRAM at the slow corner in ps: its inputs, its
+# clock gate's enable, and the paths that its read data starts
+proc sram_slacks {macro} {
+  set name [$macro getName]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $pin lib_pin_name] eq "clk"} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set gate [sram_clock_gate $macro]
+  list [worst_pin_slack $inputs] [worst_pin_slack [get_pins [$gate getName]/ENA]] [worst_pin_slack $outputs]
+}
+
+proc worst_pin_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Each SRAM's lead from its slacks at the lead it has now: a ps more lead
+# takes a ps from the inputs and the enable and gives it to the read data,
+# so the lead that evens the worst of them out, kept at the floor or above
+proc sram_leads_from_slacks {detached floor} {
+  set leads {}
+  foreach entry $detached {
+    set macro [lindex $entry 0]
+    set name [$macro getName]
+    set lead [expr {[mean_arrival [launching_clock_pins $name]] - [rise_arrival $name/clk]}]
+    lassign [sram_slacks $macro] input enable read
+    set wanted [expr {max($floor, $lead + (min($input, $enable) - $read) / 2.0)}]
+    puts [format "sram_leads_from_slacks: %s lead %.1f ps, slack inputs %.1f enable %.1f read %.1f, wanted lead %.1f ps" \
+      $name $lead $input $enable $read $wanted]
+    dict set leads $name $wanted
+  }
+  return $leads
+}
+
+# Moves each SRAM's clock buffer to the tap for its new lead
+proc retap_sram_clocks {detached leads} {
+  foreach entry $detached {
+    lassign $entry macro iterm root_net
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set input [[$pin getInst] findITerm A]
+      }
+    }
+    $input disconnect
+    tap_sram_clock $macro $input $root_net [dict get $leads [$macro getName]]
   }
   estimate_parasitics -placement
 }

@@ -7,7 +7,16 @@ OUT := build/$(DESIGN)
 RTL := rtl/chest_pkg.sv $(filter-out rtl/chest_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/chest.sdc
 SIGNOFF_CONFIG ?= signoff/chest.toml
-FLOW_TCL := flow/setup.tcl flow/outline.tcl flow/report.tcl flow/scan.tcl
+
+# Level settings: the core period in ps for the constraints (889 when unset)
+# and a Tcl file of layout settings read after the outline's. Release 1.1
+# sets neither, so its commands stay as they were.
+CLK_PS ?=
+LEVEL_TCL ?=
+unexport CHEST_CLK_PS
+PERIOD_ENV = $(if $(CLK_PS),CHEST_CLK_PS=$(CLK_PS) )
+LEVEL_ENV = $(PERIOD_ENV)$(if $(LEVEL_TCL),FLOW_LEVEL_TCL=$(LEVEL_TCL) )
+FLOW_TCL := flow/setup.tcl flow/outline.tcl flow/report.tcl flow/scan.tcl $(LEVEL_TCL)
 STAGE := python3 flow/stage.py
 
 .PHONY: synth floorplan place picture check-floorplan check-floorplan-bad feed-points equivalence early ci-flow
@@ -17,21 +26,21 @@ synth:
 	@$(STAGE) --stamp $(OUT)/synth.sha --log $(OUT)/synth.log \
 	  --outputs $(OUT)/synth/synth.v $(OUT)/synth/hints \
 	  --inputs $(RTL) $(SDC) tools/synth.tcl flow/setup.tcl -- \
-	  env SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(OUT)/synth SYNTH_SDC=$(SDC) "SYNTH_RTL=$(RTL)" THREADS=$(THREADS) \
+	  env $(PERIOD_ENV)$(SYNTH_LEVEL_ENV)SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(OUT)/synth SYNTH_SDC=$(SDC) "SYNTH_RTL=$(RTL)" THREADS=$(THREADS) \
 	  $(SYNTH_RUN)
 
 floorplan: synth
 	@$(STAGE) --stamp $(OUT)/floorplan.sha --log $(OUT)/floorplan.log \
 	  --outputs $(OUT)/floorplan.odb $(OUT)/floorplan.def \
 	  --inputs $(OUT)/synth/synth.v $(SDC) flow/floorplan.tcl flow/pdn.tcl $(FLOW_TCL) -- \
-	  env FLOW_OUT=$(OUT) SYNTH_NETLIST=$(OUT)/synth/synth.v FLOW_SDC=$(SDC) \
+	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) SYNTH_NETLIST=$(OUT)/synth/synth.v FLOW_SDC=$(SDC) \
 	  $(PNR_RUN) flow/floorplan.tcl
 
 place: floorplan
 	@$(STAGE) --stamp $(OUT)/place.sha --log $(OUT)/place.log \
 	  --outputs $(OUT)/place.odb $(OUT)/placed.def $(OUT)/placed.v $(OUT)/placed_eq.v $(OUT)/scan_chains.txt \
 	  --inputs $(OUT)/floorplan.odb $(SDC) flow/place.tcl $(FLOW_TCL) -- \
-	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) \
+	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) \
 	  $(PNR_RUN) flow/place.tcl
 
 picture: place
@@ -67,21 +76,21 @@ cts: place
 	@$(STAGE) --stamp $(OUT)/cts.sha --log $(OUT)/cts.log \
 	  --outputs $(OUT)/cts.odb $(OUT)/cts.def \
 	  --inputs $(OUT)/place.odb $(SDC) flow/clock.tcl flow/clock_taps.tcl tools/clock_tree.tcl $(FLOW_TCL) -- \
-	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) \
+	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) \
 	  $(PNR_RUN) flow/clock.tcl
 
 route: cts
 	@$(STAGE) --stamp $(OUT)/route.sha --log $(OUT)/route.log \
 	  --outputs $(OUT)/routed.odb $(OUT)/routed.def $(OUT)/routed.v $(OUT)/groute.def \
 	  --inputs $(OUT)/cts.odb $(SDC) flow/route.tcl flow/clock_taps.tcl $(FLOW_TCL) -- \
-	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) \
+	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) \
 	  $(PNR_RUN) flow/route.tcl
 
 eco: route
 	@$(STAGE) --stamp $(OUT)/eco.sha --log $(OUT)/eco.log \
 	  --outputs $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final_eq.v \
 	  --inputs $(OUT)/routed.odb $(SDC) flow/eco.tcl flow/clock_taps.tcl $(FLOW_TCL) -- \
-	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) \
+	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) \
 	  $(PNR_RUN) flow/eco.tcl
 
 gds: eco
@@ -117,20 +126,20 @@ picture-congestion: route
 # to the synthesized ICGx1 must fail
 .PHONY: check-clock-lead-bad
 check-clock-lead-bad: cts
-	env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) BAD_MACRO=u_tpose.u_bank0.g_macro.u_mem $(PNR_RUN) flow/clock_lead_bad.tcl
+	env $(LEVEL_ENV)FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) BAD_MACRO=u_tpose.u_bank0.g_macro.u_mem $(PNR_RUN) flow/clock_lead_bad.tcl
 
 # Clock insertion delays on the final layout at each corner from an ideal
 # edge at the pin (no port driver, as for the hand-off views), for the
 # integration notes
 .PHONY: clock-insertion
 clock-insertion: eco
-	env SDC_HANDOFF=1 FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) INSERTION_CORNER=ss INSERTION_REPORT=$(OUT)/clock_insertion_ss.txt \
+	env $(LEVEL_ENV)SDC_HANDOFF=1 FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) INSERTION_CORNER=ss INSERTION_REPORT=$(OUT)/clock_insertion_ss.txt \
 	  $(PNR_RUN) flow/clock_insertion.tcl
-	env SDC_HANDOFF=1 FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) INSERTION_CORNER=ff INSERTION_REPORT=$(OUT)/clock_insertion_ff.txt \
+	env $(LEVEL_ENV)SDC_HANDOFF=1 FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) INSERTION_CORNER=ff INSERTION_REPORT=$(OUT)/clock_insertion_ff.txt \
 	  $(PNR_RUN) flow/clock_insertion.tcl
 
 # Worst paths of the knot's operand cycle, at placement and on the final layout
 .PHONY: knot-paths
 knot-paths: place eco
-	env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) KNOT_STAGE=place KNOT_REPORT=$(OUT)/knot_paths_place.txt $(PNR_RUN) flow/knot_paths.tcl
-	env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) KNOT_STAGE=final KNOT_REPORT=$(OUT)/knot_paths_final.txt $(PNR_RUN) flow/knot_paths.tcl
+	env $(LEVEL_ENV)FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) KNOT_STAGE=place KNOT_REPORT=$(OUT)/knot_paths_place.txt $(PNR_RUN) flow/knot_paths.tcl
+	env $(LEVEL_ENV)FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) KNOT_STAGE=final KNOT_REPORT=$(OUT)/knot_paths_final.txt $(PNR_RUN) flow/knot_paths.tcl

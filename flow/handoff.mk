@@ -15,7 +15,7 @@
 HANDOFF := $(OUT)/handoff
 HANDOFF_LAYOUT ?= eco
 HANDOFF_GDS ?= gds
-HANDOFF_TCL := flow/handoff.tcl flow/setup.tcl flow/outline.tcl flow/report.tcl
+HANDOFF_TCL := flow/handoff.tcl flow/setup.tcl flow/outline.tcl flow/report.tcl $(LEVEL_TCL)
 
 .PHONY: handoff handoff-gds handoff-lef handoff-ss handoff-ff handoff-netlist handoff-spef handoff-sdc
 .PHONY: handoff-lef-read check-handoff check-handoff-bad
@@ -34,7 +34,7 @@ handoff-lef: $(HANDOFF_LAYOUT)
 	@$(STAGE) --stamp $(OUT)/handoff_lef.sha --log $(OUT)/handoff_lef.log \
 	  --outputs $(HANDOFF)/$(DESIGN).lef \
 	  --inputs $(OUT)/final.odb $(HANDOFF_TCL) -- \
-	  env FLOW_OUT=$(OUT) HANDOFF_VIEW=lef HANDOFF_FILE=$(HANDOFF)/$(DESIGN).lef \
+	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) HANDOFF_VIEW=lef HANDOFF_FILE=$(HANDOFF)/$(DESIGN).lef \
 	  $(PNR_RUN) flow/handoff.tcl
 
 # The abstract read back by the router with a technology LEF that declares
@@ -43,7 +43,7 @@ handoff-lef-read: handoff-lef
 	@$(STAGE) --stamp $(OUT)/handoff_lef_read.sha --log $(OUT)/handoff_lef_read.log \
 	  --outputs $(OUT)/handoff_lef_read.txt \
 	  --inputs $(HANDOFF)/$(DESIGN).lef tests/cases/overlap_layer.lef $(HANDOFF_TCL) -- \
-	  env FLOW_OUT=$(OUT) HANDOFF_VIEW=lef_read HANDOFF_FILE=$(HANDOFF)/$(DESIGN).lef \
+	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) HANDOFF_VIEW=lef_read HANDOFF_FILE=$(HANDOFF)/$(DESIGN).lef \
 	  HANDOFF_REPORT=$(OUT)/handoff_lef_read.txt $(PNR_RUN) flow/handoff.tcl
 
 handoff-ss: $(HANDOFF_LAYOUT)
@@ -51,7 +51,7 @@ handoff-ss: $(HANDOFF_LAYOUT)
 	@$(STAGE) --stamp $(OUT)/handoff_ss.sha --log $(OUT)/handoff_ss.log \
 	  --outputs $(HANDOFF)/$(DESIGN)_ss.lib \
 	  --inputs $(OUT)/final.odb $(OUT)/final.spef $(SDC) $(HANDOFF_TCL) -- \
-	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) HANDOFF_VIEW=ss HANDOFF_FILE=$(HANDOFF)/$(DESIGN)_ss.lib \
+	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) HANDOFF_VIEW=ss HANDOFF_FILE=$(HANDOFF)/$(DESIGN)_ss.lib \
 	  $(PNR_RUN) flow/handoff.tcl
 
 handoff-ff: $(HANDOFF_LAYOUT)
@@ -59,7 +59,7 @@ handoff-ff: $(HANDOFF_LAYOUT)
 	@$(STAGE) --stamp $(OUT)/handoff_ff.sha --log $(OUT)/handoff_ff.log \
 	  --outputs $(HANDOFF)/$(DESIGN)_ff.lib \
 	  --inputs $(OUT)/final.odb $(OUT)/final.spef $(SDC) $(HANDOFF_TCL) -- \
-	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) HANDOFF_VIEW=ff HANDOFF_FILE=$(HANDOFF)/$(DESIGN)_ff.lib \
+	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) HANDOFF_VIEW=ff HANDOFF_FILE=$(HANDOFF)/$(DESIGN)_ff.lib \
 	  $(PNR_RUN) flow/handoff.tcl
 
 handoff-netlist: $(HANDOFF_LAYOUT)
@@ -67,7 +67,7 @@ handoff-netlist: $(HANDOFF_LAYOUT)
 	@$(STAGE) --stamp $(OUT)/handoff_netlist.sha --log $(OUT)/handoff_netlist.log \
 	  --outputs $(HANDOFF)/$(DESIGN).v \
 	  --inputs $(OUT)/final.odb $(HANDOFF_TCL) -- \
-	  env FLOW_OUT=$(OUT) HANDOFF_VIEW=netlist HANDOFF_FILE=$(HANDOFF)/$(DESIGN).v \
+	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) HANDOFF_VIEW=netlist HANDOFF_FILE=$(HANDOFF)/$(DESIGN).v \
 	  $(PNR_RUN) flow/handoff.tcl
 
 # The ECO stage's extraction of the final layout, as it is
@@ -83,7 +83,7 @@ handoff-sdc: $(HANDOFF_LAYOUT)
 	@$(STAGE) --stamp $(OUT)/handoff_sdc.sha --log $(OUT)/handoff_sdc.log \
 	  --outputs $(HANDOFF)/$(DESIGN).sdc \
 	  --inputs $(OUT)/final.odb $(OUT)/final.spef $(SDC) $(HANDOFF_TCL) -- \
-	  env FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) HANDOFF_VIEW=sdc HANDOFF_FILE=$(HANDOFF)/$(DESIGN).sdc \
+	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) HANDOFF_VIEW=sdc HANDOFF_FILE=$(HANDOFF)/$(DESIGN).sdc \
 	  $(PNR_RUN) flow/handoff.tcl
 
 check-handoff: handoff handoff-lef-read

@@ -44,3 +44,11 @@ set feed_pitch 50.0
 
 # Target utilization over the L: cells, taps and macros over the core
 set target_utilization 52
+
+# SRAM clock taps at one lead for all macros, or each from its slacks
+set sram_leads_by_slack 0
+
+# A level's own settings, read after these
+if {[info exists ::env(FLOW_LEVEL_TCL)]} {
+  source $::env(FLOW_LEVEL_TCL)
+}
