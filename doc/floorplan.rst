@@ -239,3 +239,14 @@ sixteen chains with their clocks, lengths and ends, the scan enable of every
 flop and clock gate, and the layers (signals up to M7, supply pins on M8 and
 M9). ``make check-floorplan-bad`` shows that it fails on the deliberate bad
 inputs of ``tests/cases/floorplan_bad.json``.
+
+``make check-floorplan-final`` runs the same check on ``$(OUT)/final.def``.
+The router fills every free site of the rows, so the utilization, knot
+density and SLVT share leave out the fill and decap cells (masters starting
+with ``FILLER`` or ``DECAP``), while taps and macros stay counted as in the
+52% target. A placed DEF holds no fill, so this changes nothing there.
+``make check-floorplan-final-bad`` makes the same bad copies from the final
+DEF and two more, in which fill cells keep their names but get a tie cell's
+master, once for the SLVT rows' fill over the whole core and once for the
+fill in the knot's region. These must fail utilization and knot density. A
+bad copy only counts when the unmodified DEF passes the rule that it aims at.

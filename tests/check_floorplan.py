@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow's settings to the floorplan and scan targets.
+"""Holds a placed or final DEF and the flow's settings to the floorplan and scan targets.
 
     python3 tests/check_floorplan.py build/chest/placed.def
+    python3 tests/check_floorplan.py build/chest/final.def
 """
 
 import os
 import sys
 
-from def_reader import Checks, Scan, core_area, footprints, layer_number, lef_sizes, pin_nets, read_def, settings
+from def_reader import (FILL, PHYSICAL_ONLY, Checks, Scan, core_area, footprints, knot_box, layer_number, lef_sizes,
+                        pin_nets, read_def, settings)
 
 
 def main():
@@ -26,6 +28,10 @@ def main():
     unplaced = [name for name, (_, place) in components.items() if place is None]
     macros = {name for name, (master, _) in components.items() if master.startswith("fakeram")}
 
+    # The router's fill takes every free site of the rows, so the area rules
+    # leave it out and count cells, taps and macros as the floorplan planned
+    fill = {name for name, (master, _) in components.items() if master.startswith(FILL)}
+
     # Outline
     expected = [(0, 0), (width, 0), (width, cy), (cx, cy), (cx, height), (0, height)]
     checks.check("outline", sorted(design["die"]) == sorted(expected),
@@ -34,11 +40,13 @@ def main():
 
     # Utilization over the L core
     core = core_area(conf)
-    used = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
+    used = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items() if n not in fill)
+    filled = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items() if n in fill)
     utilization = 100 * used / core
     target = conf["target_utilization"]
     checks.check("utilization", abs(utilization - target) <= 3,
-                 f"{utilization:.1f}% of the L core ({used:.0f} of {core:.0f} um2), target {target:.0f}%")
+                 f"{utilization:.1f}% of the L core ({used:.0f} of {core:.0f} um2, "
+                 f"{len(fill)} fill cells of {filled:.0f} um2 left out), target {target:.0f}%")
 
     # Notch and halos
     in_notch = [n for n, b in boxes.items() if b[2] > cx + 1e-6 and b[3] > cy + 1e-6]
@@ -54,10 +62,10 @@ def main():
     checks.check("halos", not in_halo, f"{len(in_halo)} cells within {halo} um of a macro {in_halo[:3]}")
 
     # Knot density
-    kx1, ky1 = cx - conf["knot_gap"], cy - conf["knot_gap"]
-    kx0, ky0 = kx1 - conf["knot_width"], ky1 - conf["knot_height"]
+    kx0, ky0, kx1, ky1 = knot_box(conf)
     knot_area = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items()
-                    if n not in macros and kx0 <= (b[0] + b[2]) / 2 <= kx1 and ky0 <= (b[1] + b[3]) / 2 <= ky1)
+                    if n not in macros and n not in fill
+                    and kx0 <= (b[0] + b[2]) / 2 <= kx1 and ky0 <= (b[1] + b[3]) / 2 <= ky1)
     density = 100 * knot_area / ((kx1 - kx0) * (ky1 - ky0))
     checks.check("knot density", density <= conf["knot_density"] + 5,
                  f"{density:.1f}% in the knot's region, held to about {conf['knot_density']:.0f}%")
@@ -126,7 +134,7 @@ def main():
 
     # Threshold flavours
     cells = [master for name, (master, _) in components.items()
-             if name not in macros and not master.startswith("TAPCELL")]
+             if name not in macros and not master.startswith(PHYSICAL_ONLY)]
     slvt = sum(master.endswith("_ASAP7_75t_SL") for master in cells)
     checks.check("slvt share", cells and slvt <= 0.32 * len(cells),
                  f"{slvt} of {len(cells)} cells SLVT ({100 * slvt / max(len(cells), 1):.1f}%), at most 32%")

@@ -18,8 +18,9 @@ puts "lefs=[join [concat $cell_lefs $macro_lefs] { }]"
 # Output pins of the kit's cells that the checks follow
 OUTPUT_PINS = {"Y", "QN", "GCLK", "CON", "SN", "H", "L"}
 
-# Cells without logic, kept out of cell counts and cell area
-PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
+# Masters that only fill rows, and all masters without logic (fill and taps)
+FILL = ("FILLER", "DECAP")
+PHYSICAL_ONLY = FILL + ("TAPCELL",)
 
 
 def settings():
@@ -53,6 +54,12 @@ def core_area(conf):
     width, height = conf["die_width"], conf["die_height"]
     cx, cy, m = conf["corner_x"], conf["corner_y"], conf["core_margin"]
     return (width - 2 * m) * (cy - 2 * m) + (cx - 2 * m) * (height - cy)
+
+
+def knot_box(conf):
+    """Box of the knot's region, its northeast corner short of the L's inner corner."""
+    x1, y1 = conf["corner_x"] - conf["knot_gap"], conf["corner_y"] - conf["knot_gap"]
+    return (x1 - conf["knot_width"], y1 - conf["knot_height"], x1, y1)
 
 
 def footprints(components, sizes):

@@ -27,3 +27,13 @@ check-rf-ports-bad:
 	env SYNTH_TOP=rf_ports_bad SYNTH_OUT=$(RF_BAD) SYNTH_SDC=$(SDC) "SYNTH_RTL=$(RF_BAD_RTL)" THREADS=$(THREADS) \
 	  $(SYNTH_RUN) > $(RF_BAD)/synth.log 2>&1
 	python3 tests/check_rf_ports.py $(RF_BAD)/synth.v; test $$? = 1
+
+# The floorplan check on the final layout, with its fill left out of the area
+# rules, and its bad copies, among them fill cells given a logic master
+.PHONY: check-floorplan-final check-floorplan-final-bad
+
+check-floorplan-final:
+	python3 tests/check_floorplan.py $(OUT)/final.def
+
+check-floorplan-final-bad:
+	python3 tests/check_floorplan_bad.py --final $(OUT)/final.def $(OUT)/floorplan_bad_final
