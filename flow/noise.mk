@@ -60,7 +60,7 @@ noise-early: noise-synth
 # built, so its views depend on no stage of the base.
 NOISE_SUB = $(MAKE) OUT=$(NOISE_OUT) HANDOFF_LAYOUT= HANDOFF_GDS=
 NOISE_BENCH = build/bench-noise
-NOISE_BENCH_FILES = BENCH_BUILD=$(NOISE_BENCH) \
+NOISE_BENCH_FILES = BENCH_BUILD=$(NOISE_BENCH) BENCH_DESIGN=eco/noise/design.json \
   RTL_FILES="$(NOISE_RTL)" \
   TB_FILES="$(addprefix $(NOISE_SRC)/,tb/chest_tb_pkg.sv tb/chest_pil_src.sv tb/chest_est_sink.sv tb/chest_ahb_bfm.sv tb/chest_tb.sv)"
 
@@ -94,7 +94,7 @@ check-noise-bench: noise-src
 
 check-noise-four-state: noise-src
 	$(MAKE) -f tools/bench.mk $(NOISE_BENCH_FILES) $(NOISE_BENCH)/files.f
-	BENCH_BUILD=$(NOISE_BENCH) bash tools/xcheck.sh
+	BENCH_BUILD=$(NOISE_BENCH) BENCH_DESIGN=eco/noise/design.json bash tools/xcheck.sh
 
 noise-checks: check-noise-handoff check-noise-targets check-noise-feed-points check-noise-rf-ports \
   check-noise-scan check-noise-four-state
