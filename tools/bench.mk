@@ -1,5 +1,5 @@
 # Top-level testbench under Poppy and Verilator
-# Run from the repository root: make -f tools/bench.mk bench [BENCH_SEED=n]
+# Run from the repository root: make -f tools/bench.mk bench [BENCH_SEED=n] [BENCH_DESIGN=FILE]
 # Other targets: bench-seeds (the random runs under several seeds) and
 # bench-random-bad (the random flow run against spoiled case files)
 
@@ -10,7 +10,17 @@ FLOW_HOME ?= /opt/orfs/flow
 BENCH_BUILD ?= build/bench
 BENCH_JOBS ?= 3
 BENCH_SEED ?= 1
-BENCH_PERIOD ?= 0.889
+
+# Core clock period of the level under test. BENCH_PERIOD on the command line
+# still wins over the design file.
+BENCH_DESIGN ?= design.json
+ifeq ($(origin BENCH_PERIOD),undefined)
+BENCH_PERIOD := $(shell $(PYTHON) tests/clock_period.py $(BENCH_DESIGN))
+endif
+ifeq ($(strip $(BENCH_PERIOD)),)
+$(error no clk period from $(BENCH_DESIGN))
+endif
+BENCH_CLK_TEXT := $(shell LC_ALL=C printf '%.3f' $(BENCH_PERIOD))
 
 # The runs, as the sign-off's plusargs name them
 BENCH_RUNS = workload backpressure config requests ahb bands levels doppler reset_core reset_fabric reset_both random_flow
@@ -32,12 +42,18 @@ BENCH_VERILATOR_BIN = $(BENCH_BUILD)/verilator/Vchest_tb
 
 # A run passes on exit 0 with BENCH PASS as its last line of its own and no BENCH FAIL,
 # $error or failed assertion. Verilator's closing report lines start with "- ".
+# The bench's run line must also show the period that was asked for, because a
+# plusarg it does not read leaves it at its own default.
 define bench_judge
   last=$$(grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -n 1); \
   if [ "$$rc" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|^Error|^ERROR' $(1); then \
     verdict=PASS; \
   else \
     verdict=FAIL; \
+  fi; \
+  if [ $$verdict = PASS ] && ! grep -qF ', clk $(BENCH_CLK_TEXT) ns, hclk ' $(1); then \
+    verdict=FAIL; \
+    last="no run line at clk $(BENCH_CLK_TEXT) ns"; \
   fi; \
   printf '%s %-22s %6.1f s  %s\n' "$$verdict" "$(2)" "$$seconds" "$$last" | tee $(3)
 endef
@@ -196,9 +212,9 @@ $(POISON_BUILD)/bad.result: $(POISON_BUILD)/bad/Vchest_tb FORCE
 
 # Four-state check of the control outputs, and the reset runs from random start states
 bench-xcheck: $(BENCH_BUILD)/files.f
-	BENCH_BUILD=$(BENCH_BUILD) tools/xcheck.sh
+	BENCH_BUILD=$(BENCH_BUILD) BENCH_DESIGN=$(BENCH_DESIGN) tools/xcheck.sh
 
 bench-reset-random: $(BENCH_BUILD)/files.f
-	BENCH_BUILD=$(BENCH_BUILD) tools/reset_random.sh
+	BENCH_BUILD=$(BENCH_BUILD) BENCH_DESIGN=$(BENCH_DESIGN) tools/reset_random.sh
 
 FORCE:

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The reset runs of the testbench from random start states of the block
-# Usage: tools/reset_random.sh [SEED ...]
+# Usage: [BENCH_DESIGN=FILE] tools/reset_random.sh [SEED ...]
 set -u
 
 build=${BENCH_BUILD:-build/bench}
@@ -16,15 +16,26 @@ if [ ! -f "$files" ]; then
   exit 1
 fi
 
+# Core clock period of the level, from its design file
+design=${BENCH_DESIGN:-design.json}
+if ! period=$(python3 tests/clock_period.py "$design"); then
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+clk_text=$(LC_ALL=C printf '%.3f' "$period")
+
 passed=0
 failed=0
 for seed in $seeds; do
   for run in $runs; do
     log=$work/$run.$seed.log
     poppy sim -f "$files" --top chest_tb --seed "$seed" --two-state=random:"$seed" --two-state-module chest \
-      +test="$run" +seed="$seed" +period_ns=0.889 > "$log" 2>&1
+      +test="$run" +seed="$seed" +period_ns="$period" > "$log" 2>&1
     rc=$?
     last=$(grep -v '^\s*$' "$log" | tail -n 1)
+    if [ "$last" = "BENCH PASS" ] && ! grep -qF ", clk $clk_text ns, hclk " "$log"; then
+      last="no run line at clk $clk_text ns"
+    fi
     if [ "$rc" = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
       passed=$((passed + 1))
       echo "PASS $run seed $seed"

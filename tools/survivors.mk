@@ -1,5 +1,5 @@
 # Mutants that the top-level bench lets through, each to be caught by an RTL assertion
-# Run from the repository root: make -f tools/survivors.mk survivors
+# Run from the repository root: make -f tools/survivors.mk survivors [BENCH_DESIGN=FILE]
 # survivors-bare runs the same mutants with assertions off, where each must still pass the bench.
 
 SURVIVORS_BUILD ?= build/survivors
@@ -79,7 +79,8 @@ $(SURVIVORS_BUILD)/%/bare.result: $(SURVIVORS_BUILD)/%/files.f
 	  $(POPPY) sim -f $< $(SURVIVOR_POPPY_FLAGS) --no-assert --cache $(@D)/bare/cache \
 	    +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(@D)/bare/$$run.log 2>&1; rc=$$?; \
 	  last=$$(grep -v '^\s*$$' $(@D)/bare/$$run.log | tail -n 1); \
-	  if [ "$$rc" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|Assertion failed|^Error|^ERROR' $(@D)/bare/$$run.log; then \
+	  if [ "$$rc" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|Assertion failed|^Error|^ERROR' $(@D)/bare/$$run.log \
+	    && grep -qF ', clk $(BENCH_CLK_TEXT) ns, hclk ' $(@D)/bare/$$run.log; then \
 	    detail="$$detail $$run (BENCH PASS)"; \
 	  else \
 	    verdict=FAIL; \

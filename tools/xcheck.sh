@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Four-state runs of the testbench: no control output may be unknown at any edge
-# after both resets have acted. Usage: tools/xcheck.sh [--inject]
+# after both resets have acted. Usage: [BENCH_DESIGN=FILE] tools/xcheck.sh [--inject]
 # With --inject, a copy of the testbench forces est_last to X for a few cycles,
 # and the check must fail.
 set -u
@@ -28,11 +28,19 @@ if [ "${1:-}" = "--inject" ]; then
   list=$work/files.f
 fi
 
+# Core clock period of the level, from its design file
+design=${BENCH_DESIGN:-design.json}
+if ! period=$(python3 tests/clock_period.py "$design"); then
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+clk_text=$(LC_ALL=C printf '%.3f' "$period")
+
 passed=0
 failed=0
 for run in $runs; do
   log=$work/$run.log
-  poppy sim -f "$list" --top chest_tb --seed 1 +test="$run" +period_ns=0.889 > "$log" 2>&1
+  poppy sim -f "$list" --top chest_tb --seed 1 +test="$run" +period_ns="$period" > "$log" 2>&1
   rc=$?
   # The counts come at the end of a run, so a run cut short has none. Other
   # failures (exit $rc) are the full runs' to report.
@@ -46,6 +54,12 @@ for run in $runs; do
       echo "FAIL $run $signal: ${count:-no count} unknown samples, see $log"
     fi
   done
+
+  # The bench prints the period it took from the plusarg
+  if ! grep -qF ", clk $clk_text ns, hclk " "$log"; then
+    failed=$((failed + 1))
+    echo "FAIL $run: no run line at clk $clk_text ns, see $log"
+  fi
 done
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
