@@ -94,8 +94,22 @@ set_output_delay {*}$hclk_ref -max $hclk_scan [get_ports {scan_out[15]}]
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$clk_ref -min 0 $scan_controls
 set_input_delay {*}$clk_ref -max $clk_scan $scan_controls
-set_input_delay {*}$hclk_ref -min 0 -add_delay $scan_controls
-set_input_delay {*}$hclk_ref -max $hclk_scan -add_delay $scan_controls
+# The hclk chain's strobe on the scan controls too. In func mode, where they
+# are held, a level may leave it out (CHEST_FUNC_SCAN_HCLK 0): scan_mode
+# reaches every synchronous reset, so that strobe puts the clk registers'
+# reset and enable under the crossing bound, and synthesis then keeps their
+# enables as multiplexers instead of clock gates.
+set func_scan_hclk 1
+if {[info exists ::env(CHEST_FUNC_SCAN_HCLK)]} {
+  set func_scan_hclk $::env(CHEST_FUNC_SCAN_HCLK)
+}
+if {[info exists ::CHEST_FUNC_SCAN_HCLK]} {
+  set func_scan_hclk $::CHEST_FUNC_SCAN_HCLK
+}
+if {$mode ne "func" || $func_scan_hclk} {
+  set_input_delay {*}$hclk_ref -min 0 -add_delay $scan_controls
+  set_input_delay {*}$hclk_ref -max $hclk_scan -add_delay $scan_controls
+}
 
 # Functional ports: the stream and AHB budgets in func, the tester's 40% in shift
 if {$mode eq "func"} {
