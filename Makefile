@@ -11,7 +11,8 @@ SIGNOFF_JOBS ?= 4
 .PHONY: check check-model check-units check-bench check-function check-scan
 
 # The README's test command, and what CI runs
-check: check-model check-units check-bench check-function ci-flow check-rf-ports check-rf-ports-bad check-scan check-noise
+check: check-model check-units check-bench check-function ci-flow check-rf-ports check-rf-ports-bad check-scan check-noise \
+  check-fast
 
 check-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -37,8 +38,10 @@ check-bench:
 	bash tools/xcheck.sh
 	bash tools/reset_random.sh
 
+# The sign-off's function checks that CI runs at every landing; coverage and
+# the mutants run in the whole sign-off of each level
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # The noise report ECO level: the patched testbench in both simulators, the
 # sign-off's function checks, its early check on the synthesized netlist
@@ -48,7 +51,7 @@ check-noise: check-noise-bench check-noise-function noise-early check-noise-rf-p
   check-noise-mutants check-noise-mutants-bad
 
 check-noise-function: noise-src
-	signoff run $(NOISE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/noise-function
+	signoff run $(NOISE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/noise-function
 
 # Shift through every chain of the placed netlist, and the bad copies that
 # must fail
@@ -70,15 +73,19 @@ check-feed-points-bad: feed-points
 	! python3 flow/feed_points.py --compare $(OUT)/feed_points_bad.toml $(OUT)/feed_points.toml
 
 # Everything from a clean build: release 1.1's layout to GDS, the noise
-# report ECO on it, the hand-off views of both, the sign-off command on both
-# levels and our own checks of what it does not measure
+# report ECO on it, the 1.25 GHz grade built anew, the hand-off views of
+# each, the sign-off command on all three levels and our own checks of what
+# it does not measure
 .PHONY: signoff check-scan-final check-feed-points check-feed-points-bad
 signoff:
-	rm -rf $(OUT) $(NOISE_OUT) build/scan build/scan-final build/scan-noise build/bench-noise
-	$(MAKE) final handoff noise-final
+	rm -rf $(OUT) $(NOISE_OUT) $(FAST_OUT) build/scan build/scan-final build/scan-noise build/scan-fast \
+	  build/bench-noise build/bench-fast
+	$(MAKE) final handoff noise-final fast-final
 	$(MAKE) -k check-feed-points check-feed-points-bad check-targets check-targets-bad check-handoff check-handoff-bad \
-	  check-rf-ports check-rf-ports-bad check-scan check-scan-final check-four-state check-clock-lead-bad signoff-run \
-	  noise-checks check-noise-bench noise-signoff-run
+	  check-rf-ports check-rf-ports-bad check-scan check-scan-final check-four-state check-clock-lead-bad \
+	  check-floorplan-final check-floorplan-final-bad signoff-run \
+	  noise-checks check-noise-bench noise-signoff-run \
+	  fast-checks check-fast-bench check-fast-four-state check-fast-rf-ports fast-signoff-run
 
 .PHONY: signoff-run check-four-state
 signoff-run:

@@ -291,11 +291,13 @@ proc report_clock_tree {file} {
   puts [exec cat $file]
 }
 
-# Each SRAM's clock arrival against the flops that launch its inputs, and
-# the clock stage's failure when a lead is under the given bound
+# Each SRAM's clock arrival against the flops that launch its inputs, beside
+# its worst setup slacks at the slow corner (inputs, clock gate enable, read
+# data), and the clock stage's failure when a lead is under the given bound
 proc report_sram_clocks {file min_lead} {
   set stream [open $file w]
-  puts $stream [format "%-34s %10s %10s %8s %8s" macro clock_ps launch_ps lead_ps flops]
+  puts $stream [format "%-34s %10s %10s %8s %8s %10s %10s %10s" macro clock_ps launch_ps lead_ps flops \
+    input_ps enable_ps read_ps]
   set short {}
   foreach macro [[ord::get_db_block] getInsts] {
     if {![[$macro getMaster] isBlock]} continue
@@ -304,7 +306,9 @@ proc report_sram_clocks {file min_lead} {
     set launch [launching_clock_pins $name]
     set mean [mean_arrival $launch]
     set lead [expr {$mean - $at}]
-    puts $stream [format "%-34s %10.1f %10.1f %8.1f %8d" $name $at $mean $lead [llength $launch]]
+    lassign [sram_slacks $macro] input enable read
+    puts $stream [format "%-34s %10.1f %10.1f %8.1f %8d %10.1f %10.1f %10.1f" $name $at $mean $lead [llength $launch] \
+      $input $enable $read]
     if {$lead < $min_lead} {
       lappend short [format "%s %.1f ps" $name $lead]
     }

@@ -187,7 +187,34 @@ foreach {layer_name axis} {M4 x M5 y} {
   puts [format "floorplan: notch obstruction on %s kept %.3f um off %d pins" $layer_name [ord::dbu_to_microns $gap] [llength $spans]]
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude top:* -exclude right:*
+# Pins where a reference layout has them, for a level that must take the
+# same place in the chip, else placed along the edges by their logic
+proc place_pins_as {def} {
+  set stream [open $def]
+  set text [read $stream]
+  close $stream
+  regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins
+  set count 0
+  foreach entry [regexp -all -inline {\n\s*- [^;]*;} $pins] {
+    if {[string match "*+ SPECIAL*" $entry]} continue
+    if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} \
+          [string trim $entry] -> name layer x0 y0 x1 y1 px py]} {
+      error "place_pins_as: cannot read pin entry: [string range [string trim $entry] 0 80]"
+    }
+    set x [expr {($px + ($x0 + $x1) / 2.0) / $units}]
+    set y [expr {($py + ($y0 + $y1) / 2.0) / $units}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
+    incr count
+  }
+  puts "place_pins_as: $count pins placed as in $def"
+}
+
+if {[info exists ::env(FLOW_PINS_DEF)]} {
+  place_pins_as $::env(FLOW_PINS_DEF)
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -exclude top:* -exclude right:*
+}
 
 # Scan flops in place of the plain ones, and every clock gate open in shift
 scan_swap

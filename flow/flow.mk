@@ -8,13 +8,14 @@ RTL := rtl/chest_pkg.sv $(filter-out rtl/chest_pkg.sv,$(sort $(wildcard rtl/*.sv
 SDC := constraints/chest.sdc
 SIGNOFF_CONFIG ?= signoff/chest.toml
 
-# Level settings: the core period in ps for the constraints (889 when unset)
-# and a Tcl file of layout settings read after the outline's. Release 1.1
-# sets neither, so its commands stay as they were.
-CLK_PS ?=
+# Level settings: variables of the constraints (CHEST_CLK_PS, the core
+# period in ps, 889 when unset) and a Tcl file of layout settings read after
+# the outline's. Release 1.1 sets neither, so its commands stay as they were.
+SDC_VARS ?=
 LEVEL_TCL ?=
-unexport CHEST_CLK_PS
-PERIOD_ENV = $(if $(CLK_PS),CHEST_CLK_PS=$(CLK_PS) )
+PINS_DEF ?=
+unexport CHEST_CLK_PS CHEST_FUNC_SCAN_HCLK
+PERIOD_ENV = $(if $(SDC_VARS),$(SDC_VARS) )
 LEVEL_ENV = $(PERIOD_ENV)$(if $(LEVEL_TCL),FLOW_LEVEL_TCL=$(LEVEL_TCL) )
 FLOW_TCL := flow/setup.tcl flow/outline.tcl flow/report.tcl flow/scan.tcl $(LEVEL_TCL)
 STAGE := python3 flow/stage.py
@@ -32,8 +33,8 @@ synth:
 floorplan: synth
 	@$(STAGE) --stamp $(OUT)/floorplan.sha --log $(OUT)/floorplan.log \
 	  --outputs $(OUT)/floorplan.odb $(OUT)/floorplan.def \
-	  --inputs $(OUT)/synth/synth.v $(SDC) flow/floorplan.tcl flow/pdn.tcl $(FLOW_TCL) -- \
-	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) SYNTH_NETLIST=$(OUT)/synth/synth.v FLOW_SDC=$(SDC) \
+	  --inputs $(OUT)/synth/synth.v $(SDC) flow/floorplan.tcl flow/pdn.tcl $(FLOW_TCL) $(PINS_DEF) -- \
+	  env $(LEVEL_ENV)$(if $(PINS_DEF),FLOW_PINS_DEF=$(PINS_DEF) )FLOW_OUT=$(OUT) SYNTH_NETLIST=$(OUT)/synth/synth.v FLOW_SDC=$(SDC) \
 	  $(PNR_RUN) flow/floorplan.tcl
 
 place: floorplan

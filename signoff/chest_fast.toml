@@ -18,12 +18,12 @@ sources.VSS = [["M9", 41.705, 29.205], ["M9", 91.705, 29.205], ["M9", 141.705, 2
 [[mode]]
 name = "func"
 sdc = ["constraints/chest.sdc"]
-vars = { SIGNOFF_MODE = "func", CHEST_CLK_PS = "800" }
+vars = { SIGNOFF_MODE = "func", CHEST_CLK_PS = "800", CHEST_FUNC_SCAN_HCLK = "0" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/chest.sdc"]
-vars = { SIGNOFF_MODE = "shift", CHEST_CLK_PS = "800" }
+vars = { SIGNOFF_MODE = "shift", CHEST_CLK_PS = "800", CHEST_FUNC_SCAN_HCLK = "0" }
 
 [[macro]]
 name = "fakeram7_256x32"
