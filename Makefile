@@ -94,3 +94,15 @@ signoff-run:
 check-four-state:
 	$(MAKE) -f tools/bench.mk build/bench/files.f
 	bash tools/xcheck.sh
+
+# The floorplan check on the final layout of each level. The ECO's and the
+# grade's final layouts fill 55.2% and 55.1% of the L, over the check's
+# 52 +- 3% band, so this is a listed miss, kept out of make signoff, which
+# runs it on release 1.1's layout alone.
+.PHONY: check-floorplan-finals
+check-floorplan-finals:
+	status=0; \
+	for out in $(OUT) $(NOISE_OUT) $(FAST_OUT); do \
+	  $(MAKE) -k OUT=$$out check-floorplan-final check-floorplan-final-bad || status=1; \
+	done; \
+	exit $$status

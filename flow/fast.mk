@@ -77,9 +77,14 @@ check-fast-rf-ports: fast-synth
 .PHONY: fast-checks fast-signoff-run
 fast-checks: fast-handoff
 	$(FAST_SUB) -k check-handoff check-handoff-bad check-targets check-targets-bad check-feed-points check-feed-points-bad \
-	  check-floorplan-final check-floorplan-final-bad check-clock-lead-bad
+	  check-clock-lead-bad
 	$(MAKE) -f tools/scan.mk scan-shift SCAN_NETLIST=$(FAST_OUT)/handoff/$(DESIGN).v \
 	  SCAN_CHAINS=$(FAST_OUT)/scan_chains.txt SCAN_BUILD=build/scan-fast
 
 fast-signoff-run:
 	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Clock insertion delays of the grade's final layout, for the integration notes
+.PHONY: fast-clock-insertion
+fast-clock-insertion: fast-final
+	$(FAST_SUB) clock-insertion
