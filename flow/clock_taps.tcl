@@ -69,7 +69,8 @@ proc mean_arrival {pins} {
 }
 
 # Tree nets without a clock gate between them and the root: {net driver_pin}
-# for each, walked down from the root net through buffers
+# for each, walked down from the root net through buffers, but not through
+# another SRAM's own clock buffer
 proc ungated_tree_nets {root} {
   set block [ord::get_db_block]
   set found {}
@@ -83,7 +84,7 @@ proc ungated_tree_nets {root} {
         set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       } else {
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkbuf_sram_* [$inst getName]]} {
           lappend queue [[$inst findITerm Y] getNet]
         }
       }
@@ -153,7 +154,9 @@ proc attach_sram_clocks {detached lead} {
 # macro's pin closest to the lead. Candidates are ranked by the driver's
 # arrival plus a guess at the buffer and its wire, then tried on the
 # estimated wires; the guess is corrected by what the first tries measured.
-proc tap_sram_clock {macro input root_net lead} {
+# A lead short of the aim counts the given times its shortfall, for taps
+# that must not fall under the floor, and more tries widen the search.
+proc tap_sram_clock {macro input root_net lead {short_weight 1.0} {round_tries 8}} {
   set block [ord::get_db_block]
   set name [$macro getName]
   set launch [launching_clock_pins $name]
@@ -188,12 +191,12 @@ proc tap_sram_clock {macro input root_net lead} {
       set at [rise_arrival $name/clk]
       $input disconnect
       lappend errors [expr {$at - $guess}]
-      set miss [expr {abs($at - $target)}]
+      set miss [expr {$at > $target ? $short_weight * ($at - $target) : $target - $at}]
       if {$miss < $best_miss} {
         set best_miss $miss
         set best [list $tree_net $at $distance]
       }
-      if {[incr tries] == 8} break
+      if {[incr tries] == $round_tries} break
     }
     set offset [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
   }
@@ -250,7 +253,8 @@ proc sram_leads_from_slacks {detached floor} {
   return $leads
 }
 
-# Moves each SRAM's clock buffer to the tap for its new lead
+# Moves each SRAM's clock buffer to the tap for its new lead, where a
+# lead short of it counts three times, from 24 tries a round
 proc retap_sram_clocks {detached leads} {
   foreach entry $detached {
     lassign $entry macro iterm root_net
@@ -260,7 +264,7 @@ proc retap_sram_clocks {detached leads} {
       }
     }
     $input disconnect
-    tap_sram_clock $macro $input $root_net [dict get $leads [$macro getName]]
+    tap_sram_clock $macro $input $root_net [dict get $leads [$macro getName]] 3.0 24
   }
   estimate_parasitics -placement
 }
