@@ -81,8 +81,10 @@ fast-checks: fast-handoff
 	$(MAKE) -f tools/scan.mk scan-shift SCAN_NETLIST=$(FAST_OUT)/handoff/$(DESIGN).v \
 	  SCAN_CHAINS=$(FAST_OUT)/scan_chains.txt SCAN_BUILD=build/scan-fast
 
+# The grade's first release run writes its figures (FAST_SIGNOFF_ARGS=--record)
+FAST_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 fast-signoff-run:
-	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(FAST_SIGNOFF_ARGS)
 
 # Clock insertion delays of the grade's final layout, for the integration notes
 .PHONY: fast-clock-insertion
