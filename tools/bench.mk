@@ -36,8 +36,11 @@ TB_FILES = tb/chest_tb_pkg.sv tb/chest_pil_src.sv tb/chest_est_sink.sv tb/chest_
 CHECKER_FILES = tests/checkers/chest_sram_gate_check.sv
 BENCH_FILES = $(RTL_FILES) $(RAM_MODELS) $(KIT_SEQ_MODEL) $(CHECKER_FILES) $(TB_FILES)
 
+# The model is compiled without optimization. Its largest file took nine
+# minutes at Verilator's -Os and takes half a minute at -O0, and a run takes
+# five times as long (11 s for the workload), which the runs' count repays.
 BENCH_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --x-assign unique -j $(BENCH_JOBS)
+  --x-initial unique --x-assign unique -j $(BENCH_JOBS) -MAKEFLAGS OPT_FAST=-O0
 BENCH_VERILATOR_BIN = $(BENCH_BUILD)/verilator/Vchest_tb
 
 # A run passes on exit 0 with BENCH PASS as its last line of its own and no BENCH FAIL,
