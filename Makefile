@@ -10,9 +10,13 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: check check-model check-units check-bench check-function check-scan
 
-# The README's test command, and what CI runs
-check: check-model check-units check-bench check-function ci-flow check-rf-ports check-rf-ports-bad check-scan check-noise \
-  check-fast
+# The README's test command, and what CI runs: the groups three at a time,
+# each with its own build folders
+CHECK_GROUPS = check-model check-units check-bench check-function ci-flow check-rf-ports check-rf-ports-bad check-scan \
+  check-noise check-fast
+
+check:
+	$(MAKE) -j3 $(CHECK_GROUPS)
 
 check-model:
 	python3 -m pytest -q -p no:cacheprovider model

@@ -19,7 +19,7 @@ RF_BAD_RTL := rtl/chest_pkg.sv rtl/chest_icg.sv rtl/chest_rf.sv tests/cases/rf_p
 
 .PHONY: check-rf-ports check-rf-ports-bad
 
-check-rf-ports:
+check-rf-ports: synth
 	python3 tests/check_rf_ports.py $(RF_NETLIST)
 
 check-rf-ports-bad:
