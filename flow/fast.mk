@@ -75,7 +75,7 @@ check-fast-rf-ports: fast-synth
 # Hand-off views and the checks of what sign-off does not measure, on the
 # grade's final layout
 .PHONY: fast-checks fast-signoff-run
-fast-checks: fast-handoff
+fast-checks: fast-handoff check-fast-lef check-fast-lef-bad
 	$(FAST_SUB) -k check-handoff check-handoff-bad check-targets check-targets-bad check-feed-points check-feed-points-bad \
 	  check-clock-lead-bad
 	$(MAKE) -f tools/scan.mk scan-shift SCAN_NETLIST=$(FAST_OUT)/handoff/$(DESIGN).v \
@@ -90,3 +90,16 @@ fast-signoff-run:
 .PHONY: fast-clock-insertion
 fast-clock-insertion: fast-final
 	$(FAST_SUB) clock-insertion
+
+# The grade's abstract against release 1.2's: outline and pins equal, and a
+# copy with ahb_haddr[0] moved by 96 nm, which must fail
+.PHONY: check-fast-lef check-fast-lef-bad
+check-fast-lef: fast-handoff noise-handoff
+	python3 tests/compare_lef.py $(FAST_OUT)/handoff/$(DESIGN).lef $(NOISE_OUT)/handoff/$(DESIGN).lef
+
+check-fast-lef-bad: fast-handoff noise-handoff
+	@mkdir -p $(FAST_OUT)/lef_bad
+	sed 's/RECT  81.984 0 82.008 0.084 ;/RECT  82.080 0 82.104 0.084 ;/' $(FAST_OUT)/handoff/$(DESIGN).lef \
+	  > $(FAST_OUT)/lef_bad/moved_pin.lef
+	! cmp -s $(FAST_OUT)/lef_bad/moved_pin.lef $(FAST_OUT)/handoff/$(DESIGN).lef
+	python3 tests/compare_lef.py $(FAST_OUT)/lef_bad/moved_pin.lef $(NOISE_OUT)/handoff/$(DESIGN).lef; test $$? = 1
