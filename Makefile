@@ -100,7 +100,7 @@ check-four-state:
 	bash tools/xcheck.sh
 
 # The floorplan check on the final layout of each level. The ECO's and the
-# grade's final layouts fill 55.2% and 55.1% of the L, over the check's
+# grade's final layouts both fill 55.2% of the L, over the check's
 # 52 +- 3% band, so this is a listed miss, kept out of make signoff, which
 # runs it on release 1.1's layout alone.
 .PHONY: check-floorplan-finals
