@@ -41,3 +41,6 @@ fast-trial-1-A,2026-12-24,uncommitted,place,21.0,0.0,-2.6,,,51533,7924
 fast-trial-1-B,2026-12-24,uncommitted,place,24.7,0.0,-5.3,,,51160,7879
 fast-trial-1-C,2026-12-24,uncommitted,place,26.1,0.0,-8.7,,,49779,7780
 fast-trial-1-D,2026-12-24,52fbaa9,place,24.4,0.0,-3.4,,,48941,7742
+signoff-6-chest,2026-12-24,547f884,signoff,26.2,0.0,9.9,1,0,52752,8012
+signoff-6-chest_noise,2026-12-24,547f884,signoff,23.7,0.0,9.9,18,0,53885,8152
+signoff-6-chest_fast,2026-12-24,547f884,signoff,24.3,0.0,12.1,1,0,52667,8134
