@@ -549,6 +549,96 @@ the sign-off command's help on frozen layouts, equivalence and the lock.
        ``decode_narrow`` and ``decode_wide``
      - pass
 
+1.25 GHz speed grade amendment
+------------------------------
+
+Release 1.3 builds release 1.2's design again at 800 ps as level
+``chest_fast`` (architecture, 1.25 GHz speed grade). The amendment was
+reviewed against the requirements, the new locked limits, the constraints,
+the sign-off configurations, the bench's period handling, the noise patch,
+the crossing and SRAM wrapper RTL, the flow's clock stage, the release 1.1
+and 1.2 run records and integration notes, the sign-off command's help and
+the kit's SS Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+     - Result
+   * - S1
+     - ``constraints/chest.sdc`` wrote 889 ps as a number into the clock,
+       the reset bounds, the crossing bounds and ``ahb_hreadyout``'s
+       bound, so ``chest_fast`` would be synthesized, repaired and
+       clock-treed against 889 ps, its ``sdc`` item would fail and power
+       would be judged at 1.125 GHz.
+     - high
+     - The constraints take the core period from ``CHEST_CLK_PS``, 889 when
+       unset, and derive those bounds from it. ``chest_fast`` sets it in
+       both sign-off modes and, through ``flow/fast.mk``, in the
+       environment of every stage from synthesis to the views.
+     - run ``signoff-6``: ``chest_fast`` timed at 0.800 ns and its ``sdc``
+       item passed, workload 146 us; ``chest`` and ``chest_noise`` rebuilt
+       in the same run and passed ``record``
+     - pass
+   * - S2
+     - At 800 ps the worst SRAM input and gate enable start about 10 ps
+       short, and hold RAM 1's tap at the root leads by about 75 ps, which
+       the clock stage accepted because it only failed leads under 30 ps.
+     - medium
+     - The grade's clock stage aims each tap, after the first repair, at
+       the lead that evens out the macro's input, enable and read slacks,
+       at least the 30 ps floor plus 10 ps, and repairs again. Its report
+       gives every lead beside those slacks (floorplan document, SRAM clock
+       taps at 800 ps). No enable missed, so none is supplied early.
+     - ``build/chest_fast/clock_taps.txt`` and ``sram_pins.txt`` (SRAM
+       setup and hold at SS and FF) of the clock stage; the sign-off's
+       ``macros`` and ``slack`` checks of ``chest_fast``; the SRAM gate
+       check bound into every run of the grade's four-state bench
+     - pass
+   * - S3
+     - The four-state run, the random-start reset runs and the bench make
+       file ran at 889 ps whatever the level, and the crossing unit test
+       only at 889 against 2,500 ps, so no run of the grade checked the
+       handshake, gate-open, slot-overlap or read-back assertions, or saw
+       the edges fall on a 100 ps grid.
+     - medium
+     - These runs take the period from the level's ``design.json``
+       (``BENCH_DESIGN``) and fail a log whose run line shows another. The
+       crossing unit test adds runs at 800 against 2,500 ps, detuned 1%
+       either way and swapped, in both simulators.
+     - ``make check-fast`` (every bench run at ``clk 0.800 ns`` in both
+       simulators, the four-state runs with the RTL's assertions); the
+       crossing unit test's new runs, which fail on a toggle receiver
+       with one request flop (``unit-fabric-bad-sync``)
+     - pass
+   * - S4
+     - A seventh lane stage would make the read-back eight cycles, which
+       the two-lane schedule cannot take, and a register in the operand
+       path breaks the one-cycle operand read.
+     - low
+     - No RTL change was needed: the grade closed by implementation, with
+       the lane multiplier and the interpolation's sums within 4 ps of
+       each other at placement. The grade's sources are the noise patch
+       alone; ``flow/fast.mk`` would apply ``fast/*.patch`` after it.
+     - the read-back assertions in the grade's four-state runs; the bench
+       bit-exact at 800 ps; slot cycles 60,832 at two lanes, as in
+       release 1.2
+     - pass
+   * - S5
+     - Power rises by about 11%, so a chip that used release 1.2's share
+       of the drop and took the grade unchanged would drop about 3.1%.
+     - low
+     - The integration notes give the grade's own drop and the share that
+       it leaves to the chip.
+     - ``chest_fast``'s drop in run ``signoff-6``, carried into the
+       integration notes
+     - pass
+
 Findings during design
 ----------------------
 

@@ -228,6 +228,124 @@ read-data pins that release 1.1 tied low get a port buffer like their
 neighbours'. ``build/chest_noise/eco.png`` shows the new cells, and the run
 record ``eco-noise-1`` the attempts that led to this.
 
+The 1.25 GHz grade
+------------------
+
+Release 1.3 builds release 1.2's patched copy again from synthesis, at
+800 ps, as level ``chest_fast`` (``flow/fast.mk``). The outline, the
+macros, the knot, the grid and the scan scheme are those above, and the
+pins are copied from release 1.1's floorplan DEF, so ports, pins and pin
+order equal release 1.2's, which the sign-off's frozen check confirms
+against ``build/chest_noise/final.def``. The level sets the core period
+and one constraint variable for every stage (``CHEST_CLK_PS=800``,
+``CHEST_FUNC_SCAN_HCLK=0``) and reads ``flow/fast.tcl`` after
+``flow/outline.tcl``, where it turns on the SRAM taps by slack. No macro
+or region moved.
+
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 mapped logic to LVT and RVT and kept 80% of its cells in RVT.
+At 800 ps the threshold mix is the first lever, and leakage does not bind
+it (the standard cells leak about 0.07 mW at the typical corner), so the
+grade's plan is:
+
+=========================== ================================= ==================================
+Stage                       Flavours                          Result on the grade's layout
+=========================== ================================= ==================================
+Synthesis                   LVT for all logic, at the         98.5% LVT; the RTL's clock gates
+                            higher effort; RVT is read only   (``chest_icg``) stay ICGx1 in RVT
+                            for the clock gates that the RTL
+                            instantiates
+Placement repair            LVT, RVT and SLVT, every cell     23.5% LVT, 69.8% RVT, 6.8% SLVT
+                            resized for slack and area
+Clock tree                  LVT buffers, ICGx4 in LVT at the  as release 1.1
+                            SRAMs
+Repair after the tree, at   any flavour, SLVT where a repair  24.3% LVT, 68.3% RVT, 7.4% SLVT
+global route and on the     needs it                          of 52,667 cells on the final
+routed block                                                  layout
+=========================== ================================= ==================================
+
+Synthesis in LVT starts every cone fast, and the placement repair gives
+RVT back to two thirds of the cells where they have slack, so the LVT
+mapping costs nothing on paths that do not need it. SLVT is allowed in
+every repair within the 32% of cells that the requirements allow, and the
+layout uses a quarter of that. Hold at FF is met by the repairs' delay
+cells and buffers with a 10 ps margin, as in release 1.1: faster cells
+make hold harder, and the grade needs 3,015 hold buffers, 3.0% of the
+standard-cell area against 1.6% in release 1.2, inside the 8% budget.
+Run ``fast-trial-1`` records what each step bought at placement.
+
+SRAM clock taps at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 aims every SRAM tap 40 ps ahead of the flops that launch the
+macro's inputs. At 800 ps the repairs after the tree moved those flops'
+arrivals by up to 20 ps, and hold RAM 0 came out of the repair 14.5 ps
+ahead. The grade's clock stage therefore taps each macro at 40 ps first,
+repairs, and then reads each macro's worst setup slacks at SS: its inputs,
+its clock gate's enable and the paths that its read data starts. A
+picosecond more lead takes one from the inputs and the enable and gives it
+to the read data, so the lead that evens them out is the current lead plus
+half of (the worse of input and enable, less the read slack). The stage
+aims each tap at that lead, and at no less than the 30 ps floor plus 10 ps,
+because taps come in steps and the next repair moves the arrivals again.
+Each macro's buffer then moves to the tree net whose arrival gives that
+lead, counting a lead short of the aim three times, and setup and hold are
+repaired once more. The walk for tap nets stops at the other SRAMs' own
+buffers, after the PDP RAM had been chained behind hold RAM 0's in a first
+trial. The stage's report (``clock_taps.txt``) gives each lead beside the
+slacks at the end of the stage, and the stage fails on a lead under 30 ps:
+
+================== ======== ======== ========= ========= ============
+Macro              Lead     Inputs   Enable    Read      Tap
+================== ======== ======== ========= ========= ============
+``u_hold0``        80.6 ps  83.2 ps  52.7 ps   44.7 ps   root
+``u_hold1``        46.0 ps  52.4 ps  41.0 ps   18.4 ps   root
+``u_pdp.u_ram``    62.5 ps  220.7 ps 159.8 ps  512.6 ps  root
+``u_bank0``        61.2 ps  45.9 ps  83.3 ps   92.6 ps   root
+``u_bank1``        36.5 ps  71.6 ps  101.1 ps  56.0 ps   leaf
+``u_bank2``        37.3 ps  94.3 ps  100.9 ps  83.4 ps   level 2
+``u_bank3``        40.5 ps  89.6 ps  131.6 ps  73.8 ps   level 2
+================== ======== ======== ========= ========= ============
+
+Hold RAM 1, whose tap release 1.1 took at the root for about 75 ps of lead,
+now leads by 46 ps, because its read data into the interpolation slice is
+its tightest path at 800 ps. Four taps hang on the root net with up to
+200 um of wire, since no lower net arrives early enough for them. No enable
+missed, so no unit supplies its enable a cycle early.
+
+Clock gating of the noise report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's 148 noise registers were clocked in every cycle. Synthesis
+keeps a register's enable as a multiplexer where the enable lies under a
+timing exception, and ``scan_mode`` reaches every synchronous reset through
+the reset synchronizers. With the scan controls strobed on both clocks in
+func mode, the ``hclk`` to ``clk`` crossing bound covered the reset and
+enable of every ``clk`` register with a synchronous reset, the new ones
+among them. The grade's constraints leave the ``hclk`` strobe of
+``scan_en`` and ``scan_mode`` out of func mode, where both are held at 0,
+and synthesis gates 89 more sets (794 clock gates against 705). Of the
+noise report's registers, 111 are now gated:
+
+=========================================== ====== ==================================================
+Registers                                   Bits   Clock
+=========================================== ====== ==================================================
+PDP accumulator and pass count              39     gated on the PDP's pass done or the reset
+published noise and pass count              36     gated on slot done or the reset
+status word's bits 14 to 49                 36     gated with bits 0 to 13 on the status load
+fabric ``NOISE`` and ``PASSES``             36     not gated: their enable and reset come through
+                                                   the fabric reset, which ``scan_mode``'s ``clk``
+                                                   strobe puts under the ``clk`` to ``hclk`` bound
+``noise_restart``                           1      not gated: a single bit, below the four bits that
+                                                   a gate needs
+=========================================== ====== ==================================================
+
+The ``clk`` strobe stays, because shift mode needs it, so the fabric copies
+would need an RTL change or another exception to be gated. Releases 1.1 and
+1.2 keep both strobes and their netlists.
+
 Checks
 ------
 

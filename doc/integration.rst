@@ -9,7 +9,8 @@ it can rely on. Ports, registers and reset behaviour are in the interface
 document. Figures that depend on the layout come from run ``signoff-5``,
 the sign-off of release 1.2, whose layout is release 1.1's with the noise
 report built in by an ECO. What changed for the top level is listed under
-Release 1.2 below.
+Release 1.2 below, and release 1.3, the 1.25 GHz grade of the same design,
+has a section of its own with the figures of run ``signoff-6``.
 
 Outline and pins
 ----------------
@@ -353,6 +354,52 @@ place. For the top level:
 - The clock trees' insertion delays above moved by up to 10 ps at their
   latest sinks, where new flops joined existing leaves.
 - Scan chains 0 to 14 grew by eight flops and chain 15 by 36.
+
+Release 1.3, the 1.25 GHz grade
+-------------------------------
+
+Release 1.3 is the same design closed at 1.25 GHz for the SoC's faster bin,
+built anew from synthesis (level ``chest_fast``). Its ports, pins, pin
+order, outline, supply pins and power grid are release 1.2's, so it drops
+into the same place of the chip's floorplan; ``tests/compare_lef.py`` finds
+the abstract's size, L and all 325 pins equal to release 1.2's, and only
+the obstruction shapes differ, as the wiring does. Its function is release
+1.2's bit for bit, and release 1.2's patched testbench passes every run at
+800 ps. What differs for the top level:
+
+=================================== ================= =================
+Figure                              1.3, SS           1.3, FF
+=================================== ================= =================
+``clk``                             1.25 GHz (800 ps) the same
+``clk``, flops, insertion           229 to 268 ps     134 to 167 ps
+``clk``, SRAM clock pins            161 to 213 ps     97 to 131 ps
+``hclk``, flops, insertion          94 to 101 ps      55 to 61 ps
+Minimum period, ``clk``             782.6 ps        546.5 ps
+Minimum period, ``hclk``            866.1 ps       467.8 ps
+``clk`` to ``est_data[0]``, 5 fF    377.4 ps           207.2 ps
+Largest AHB input hold              27.6 ps           24.1 ps
+=================================== ================= =================
+
+The insertion delays are from an ideal edge at the pin on the grade's final
+layout (``make fast-clock-insertion``), the models' figures from its
+hand-off views, both of run ``signoff-6``. The port budgets are those of
+release 1.2 in ns (355 ps on the pilots, 310 ps on the estimates, 1.25 ns
+on AHB), ``hclk`` and shift stay as they were, and the reset pins' wires
+and the crossing wires are bounded to one core period, now 800 ps, with
+``hrst_n`` to ``ahb_hreadyout`` bounded to 800 + 1250 ps.
+
+Power and drop. On the same workload at 1.25 GHz the block draws
+42.6 mW (estimate, run ``signoff-6``), against 39.0 mW for release 1.2
+at 1.125 GHz, with the SRAMs' stated powers at the faster access rate
+(1.67 mW for a 256x32, 5.56 mW for a 256x256). Its static drop is
+1.01% on ``VDD`` and 1.27% on ``VSS`` at the same feed points,
+so a chip that takes this grade must keep its own bumps and grid down to
+those points within 1.99% on ``VDD`` and 1.73% on ``VSS``, less
+than the 2.15% and 1.79% that release 1.2 leaves. A chip that keeps release
+1.2's share and takes the grade unchanged exceeds the 3% limit.
+
+Scan chains, supply pins and the hand-off files are as for release 1.2
+(``make fast-handoff`` builds them under ``build/chest_fast/handoff/``).
 
 Estimates and what was not judged
 ---------------------------------

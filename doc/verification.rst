@@ -159,6 +159,51 @@ model alone, and the testbench reaches bit 22. The resets of the reset runs
 last 11.0 to 13.5 ns, slightly over the minimum of 12 ``clk`` periods
 (10.7 ns), because each is released just after an ``hclk`` edge.
 
+The 1.25 GHz grade
+------------------
+
+Release 1.3's function is release 1.2's, so its testbench is the patched
+one, run at the grade's period. Every simulation of the project takes
+``clk``'s period from the level's ``design.json`` (``BENCH_DESIGN``), and
+a run whose log shows another period in its run line fails, since a
+period that the bench did not take would leave it at its default of
+0.889 ns.
+
+================================ ==========================================
+Command                          What it does
+================================ ==========================================
+``make check-fast-bench``        the twelve runs of the patched testbench at
+                                 0.800 ns in both simulators, with the RTL's
+                                 assertions (read-back, slot overlap, RF and
+                                 sequencer rules) and the SRAM gate check in
+                                 the four-state runs
+``make check-fast-four-state``   no control output unknown after both resets,
+                                 at 0.800 ns
+crossing unit test (tools)       the fabric testbench at 800 against
+                                 2,500 ps, detuned to 808 against 2,475 and
+                                 792 against 2,525 ps, and swapped, from
+                                 four-state and random start states, in both
+                                 simulators; at this ratio ``hclk``'s phase
+                                 against ``clk`` takes only eight values,
+                                 100 ps apart
+``unit-fabric-bad-sync`` (tools) a toggle receiver with one request flop in
+                                 place of its synchronizer, which must fail
+                                 three of the new runs; it does, on the
+                                 check that every take matches a live
+                                 transfer
+``make check-fast-function``     the sign-off's lock, design and bench
+                                 checks of ``chest_fast``
+``make fast-early``              the sign-off's early check of the grade's
+                                 synthesized netlist
+================================ ==========================================
+
+The cycle budget does not change with the clock: the workload's second
+slot takes 60,832 cycles at two lanes, as in releases 1.1 and 1.2, which
+is 48.7 us of the slot's 125 us at 800 ps.
+
 ``make check`` runs all of these except the final netlist's scan shift and
-the clock lead check, which ``make signoff`` adds, and the activity count. Coverage and mutants are the sign-off command's
-checks, and run in ``make check`` too.
+the clock lead check, which ``make signoff`` adds, and the activity count.
+Of the sign-off command's function checks it runs lock, design and bench
+on all three levels. Coverage and the mutants take most of a sign-off run's
+function time and run in the whole sign-off of each level in ``make
+signoff``.
