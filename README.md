@@ -160,7 +160,7 @@ testbench, its sixteen mutants and its early check, and `make check-fast`
 the same testbench at 0.800 ns in both simulators, the four-state runs and
 the early check of the grade's synthesized netlist. On a clean clone of
 commit 545dbd4 with an empty home folder it took 12.7 minutes, beside a
-whole sign-off on the same 15 cores (55 minutes at commit 52fbaa9, before
+whole sign-off on the same 15 cores, and 13.8 minutes at commit e8228b5 (55 minutes at commit 52fbaa9, before
 the testbench was compiled at `-O0` and the groups ran side by side).
 Coverage and the mutants of the sign-off run in `make signoff`.
 
