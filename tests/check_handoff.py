@@ -148,7 +148,7 @@ def parse_lef(path):
             at += 1
             continue
         name = words[at + 1]
-        macro = {"size": None, "class": None, "foreign": None, "pins": {}, "obs": []}
+        macro = {"size": None, "class": None, "foreign": None, "pins": {}, "obs": [], "statements": []}
         macros[name] = macro
         at += 2
         while not (words[at] == "END" and words[at + 1] == name):
@@ -172,6 +172,7 @@ def parse_lef(path):
                 macro["obs"], at = lef_shapes(words, at + 1)
             else:
                 end = words.index(";", at)
+                macro["statements"].append(" ".join(words[at:end]))
                 if word == "SIZE":
                     macro["size"] = (float(words[at + 1]), float(words[at + 3]))
                 elif word in ("CLASS", "FOREIGN"):

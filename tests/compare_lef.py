@@ -3,63 +3,45 @@
 
     python3 tests/compare_lef.py build/chest_fast/handoff/chest.lef build/chest_noise/handoff/chest.lef
 
-Prints what else differs (obstructions, other statements) by section and layer.
+Prints what else differs (obstructions, other statements) by layer.
 Exit 1 when the outline or a pin differs, 2 when a file cannot be read.
 """
 
-import re
 import sys
 from collections import Counter
 
+from check_handoff import TOP, parse_lef
 
-def read_lef(path):
-    with open(path) as stream:
-        text = stream.read()
-    macro = re.search(r"^MACRO (\S+)\n(.*?)^END \1\s*$", text, re.S | re.M)
-    if not macro:
-        raise ValueError(f"{path}: no MACRO section")
-    body = macro.group(2)
-    pins = {}
-    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\s*$", body, re.S | re.M):
-        pins[pin.group(1)] = [line.strip() for line in pin.group(2).splitlines() if line.strip()]
-    obs = re.search(r"^  OBS\n(.*?)^  END\s*$", body, re.S | re.M)
-    shapes = Counter()
-    overlap = []
-    layer = None
-    for line in (obs.group(1).splitlines() if obs else []):
-        found = re.match(r"\s*LAYER (\S+)", line)
-        if found:
-            layer = found.group(1)
-        elif line.strip().startswith(("RECT", "POLYGON")):
-            shapes[layer] += 1
-            if layer == "OVERLAP":
-                overlap.append(" ".join(line.split()))
-    rest = re.sub(r"^  PIN .*?^  END \S+\s*$", "", body, flags=re.S | re.M)
-    rest = re.sub(r"^  OBS\n.*?^  END\s*$", "", rest, flags=re.S | re.M)
-    statements = [line.strip() for line in rest.splitlines() if line.strip()]
-    return {"macro": macro.group(1), "pins": pins, "obs": shapes, "overlap": overlap, "statements": statements}
+OUTLINE = ("SIZE", "CLASS", "FOREIGN", "ORIGIN", "SYMMETRY")
+
+
+def read_macro(path):
+    macros = parse_lef(path)
+    if TOP not in macros:
+        raise ValueError(f"{path}: no macro {TOP}")
+    return macros[TOP]
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: compare_lef.py NEW.lef OLD.lef")
     try:
-        new, old = read_lef(sys.argv[1]), read_lef(sys.argv[2])
-    except (OSError, ValueError) as error:
+        new, old = read_macro(sys.argv[1]), read_macro(sys.argv[2])
+    except (OSError, ValueError, IndexError) as error:
         print(f"FAIL {error}")
         sys.exit(2)
     faults = []
 
-    # Outline and macro statements: name, class, size, foreign, symmetry
-    if new["macro"] != old["macro"]:
-        faults.append(f"macro {new['macro']}, was {old['macro']}")
-    outline = [s for s in new["statements"] if s.startswith(("SIZE", "CLASS", "FOREIGN", "ORIGIN", "SYMMETRY"))]
-    outline_old = [s for s in old["statements"] if s.startswith(("SIZE", "CLASS", "FOREIGN", "ORIGIN", "SYMMETRY"))]
+    # Outline: size, class, foreign, origin, symmetry and the L on the overlap layer
+    outline = [s for s in new["statements"] if s.startswith(OUTLINE)]
+    outline_old = [s for s in old["statements"] if s.startswith(OUTLINE)]
     if outline != outline_old:
         faults.append(f"outline statements {outline}, were {outline_old}")
-    if not new["overlap"] or new["overlap"] != old["overlap"]:
-        faults.append(f"outline on the overlap layer {new['overlap']}, was {old['overlap']}")
-    print(f"outline: {' '.join(outline)} {' '.join(new['overlap'])}")
+    overlap = [shape for shape in new["obs"] if shape[0] == "OVERLAP"]
+    overlap_old = [shape for shape in old["obs"] if shape[0] == "OVERLAP"]
+    if not overlap or overlap != overlap_old:
+        faults.append(f"outline on the overlap layer {overlap}, was {overlap_old}")
+    print(f"outline: {'; '.join(outline)}; {overlap}")
 
     # Pins: names, order, direction, use and every shape
     if list(new["pins"]) != list(old["pins"]):
@@ -78,11 +60,13 @@ def main():
     other_old = [s for s in old["statements"] if s not in outline_old]
     if other != other_old:
         print(f"other statements differ: {sorted(set(other) ^ set(other_old))[:6]}")
-    for layer in sorted(set(new["obs"]) | set(old["obs"]), key=str):
-        if new["obs"][layer] != old["obs"][layer]:
-            print(f"obstruction shapes on {layer}: {new['obs'][layer]}, were {old['obs'][layer]}")
+    shapes = Counter(shape[0] for shape in new["obs"])
+    shapes_old = Counter(shape[0] for shape in old["obs"])
+    for layer in sorted(set(shapes) | set(shapes_old), key=str):
+        if shapes[layer] != shapes_old[layer]:
+            print(f"obstruction shapes on {layer}: {shapes[layer]}, were {shapes_old[layer]}")
         else:
-            print(f"obstruction shapes on {layer}: {new['obs'][layer]}, the same")
+            print(f"obstruction shapes on {layer}: {shapes[layer]}, the same")
 
     for fault in faults:
         print(f"FAIL {fault}")
