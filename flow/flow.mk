@@ -40,7 +40,7 @@ floorplan: synth
 place: floorplan
 	@$(STAGE) --stamp $(OUT)/place.sha --log $(OUT)/place.log \
 	  --outputs $(OUT)/place.odb $(OUT)/placed.def $(OUT)/placed.v $(OUT)/placed_eq.v $(OUT)/scan_chains.txt \
-	  --inputs $(OUT)/floorplan.odb $(SDC) flow/place.tcl $(FLOW_TCL) -- \
+	  --inputs $(OUT)/floorplan.odb $(SDC) flow/place.tcl flow/spares.tcl $(FLOW_TCL) -- \
 	  env $(LEVEL_ENV)FLOW_OUT=$(OUT) FLOW_SDC=$(SDC) \
 	  $(PNR_RUN) flow/place.tcl
 

@@ -3,6 +3,7 @@ source flow/setup.tcl
 source flow/outline.tcl
 source flow/scan.tcl
 source flow/report.tcl
+source flow/spares.tcl
 
 set out $::env(FLOW_OUT)
 
@@ -12,6 +13,9 @@ read_constraints $::env(FLOW_SDC)
 set_wires
 
 global_placement -timing_driven -density $place_density
+if {$spare_cells} {
+  place_spares $out/spares.txt
+}
 scan_stitch $out/scan_chains.txt
 
 # Repair: slew and load, scan_en's own buffer tree, then setup
