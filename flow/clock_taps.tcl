@@ -235,10 +235,13 @@ proc worst_pin_slack {pins} {
   return $worst
 }
 
-# Each SRAM's lead from its slacks at the lead it has now: a ps more lead
+# Each SRAM's lead from its slacks at the lead it has now. A ps more lead
 # takes a ps from the inputs and the enable and gives it to the read data,
-# so the lead that evens the worst of them out, kept at the floor or above
-proc sram_leads_from_slacks {detached floor} {
+# so the window runs from the lead that leaves the read data its margin up to
+# the lead that leaves the inputs and the enable theirs, and never below the
+# floor. The lead that evens the worst of them out is kept as the aim when
+# the window closes: {low high wanted} by macro name.
+proc sram_leads_from_slacks {detached floor {margin 0}} {
   set leads {}
   foreach entry $detached {
     set macro [lindex $entry 0]
@@ -246,27 +249,165 @@ proc sram_leads_from_slacks {detached floor} {
     set lead [expr {[mean_arrival [launching_clock_pins $name]] - [rise_arrival $name/clk]}]
     lassign [sram_slacks $macro] input enable read
     set wanted [expr {max($floor, $lead + (min($input, $enable) - $read) / 2.0)}]
-    puts [format "sram_leads_from_slacks: %s lead %.1f ps, slack inputs %.1f enable %.1f read %.1f, wanted lead %.1f ps" \
-      $name $lead $input $enable $read $wanted]
-    dict set leads $name $wanted
+    set low [expr {max($floor, $lead - $read + $margin)}]
+    set high [expr {$lead + min($input, $enable) - $margin}]
+    if {$low > $high} {
+      set low $wanted
+      set high $wanted
+    }
+    puts [format "sram_leads_from_slacks: %s lead %.1f ps, slack inputs %.1f enable %.1f read %.1f, wanted lead %.1f ps, window %.1f to %.1f ps" \
+      $name $lead $input $enable $read $wanted $low $high]
+    dict set leads $name [list $low $high $wanted]
   }
   return $leads
 }
 
-# Moves each SRAM's clock buffer to the tap for its new lead, where a
-# lead short of it counts three times, from 24 tries a round
-proc retap_sram_clocks {detached leads} {
+# Own clock cells of an SRAM, slowest first: buffer and gate masters and
+# their delay on the SS corner beside the macro (about 97, 91, 81, 72 and
+# 68 ps). The faster steps let a branch near the macro give the lead that
+# only the root gave with the first pair, because that pair takes about two
+# levels of the tree.
+set sram_own_clock_cells {
+  {BUFx12_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+  {BUFx12_ASAP7_75t_SL ICGx4_ASAP7_75t_L}
+  {BUFx6f_ASAP7_75t_SL ICGx4_ASAP7_75t_L}
+  {BUFx6f_ASAP7_75t_SL ICGx4_ASAP7_75t_SL}
+  {BUFx6f_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+}
+
+# Distances in um from a point to a tree net: to its driver, and to its
+# nearest pin other than an SRAM clock buffer, which is about the wire that
+# a tap there adds to the net
+proc tap_distances {net x y} {
+  set driver 0.0
+  set wire 1e30
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_sram_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+    if {[$iterm isOutputSignal]} {
+      set driver $distance
+    }
+    set wire [expr {min($wire, $distance)}]
+  }
+  list $driver $wire
+}
+
+# Moves an SRAM's clock buffer to the branch with the least wire whose lead,
+# with one of the own clock cells, falls in the window, trying the slower
+# cells first. The root net comes after every branch, so that no long wire
+# hangs on it while a branch fits. When nothing fits, the tap with the least
+# miss is kept, where a lead short of the window counts three times. More
+# wire than the given um is only reported.
+proc tap_sram_clock_in_window {macro input root_net window max_wire} {
+  global sram_own_clock_cells
+  set db [ord::get_db]
+  set name [$macro getName]
+  lassign $window low high wanted
+  set buffer [$input getInst]
+  set gate [sram_clock_gate $macro]
+  set launch [launching_clock_pins $name]
+  lassign [$buffer getLocation] bx py
+
+  # The walk starts at the clock port's net, so the first net with a driver
+  # is the root buffer's.
+  set branches {}
+  set root {}
+  foreach candidate [ungated_tree_nets [$root_net getName]] {
+    lassign $candidate tree_net driver
+    if {$driver eq ""} continue
+    set entry [list $tree_net {*}[tap_distances $tree_net $bx $py]]
+    if {![llength $root]} {
+      set root [list $entry]
+    } else {
+      lappend branches $entry
+    }
+  }
+  set order [concat [lsort -real -index 2 $branches] $root]
+
+  # The fastest cells gain about 29 ps on the first pair, so a branch more
+  # than 35 ps short of the window is not tried with the others.
+  set best ""
+  set best_miss 1e30
+  set tries 0
+  foreach entry $order {
+    lassign $entry tree_net distance wire
+    $input connect $tree_net
+    foreach cells $sram_own_clock_cells {
+      lassign $cells buffer_master gate_master
+      $buffer swapMaster [$db findMaster $buffer_master]
+      $gate swapMaster [$db findMaster $gate_master]
+      estimate_parasitics -placement
+      incr tries
+      set mean [mean_arrival $launch]
+      set at [rise_arrival $name/clk]
+      set lead [expr {$mean - $at}]
+      set miss [expr {$lead < $low ? 3.0 * ($low - $lead) : max(0.0, $lead - $high)}]
+      if {$miss < $best_miss} {
+        set best_miss $miss
+        set best [list $tree_net $distance $wire $cells $mean $at]
+      }
+      if {$miss == 0.0 || $lead > $high || $lead < $low - 35.0} break
+    }
+    $input disconnect
+    if {$best_miss == 0.0} break
+  }
+
+  lassign $best tree_net distance wire cells mean at
+  lassign $cells buffer_master gate_master
+  $buffer swapMaster [$db findMaster $buffer_master]
+  $gate swapMaster [$db findMaster $gate_master]
+  $input connect $tree_net
+  puts [format "attach_sram_clocks: %s from %s, %d launching flops at %.1f ps, pin at %.1f ps (lead %.1f ps for %.1f to %.1f), tap %.0f um away, wire %.0f um, %s and %s, %d tries" \
+    $name [$tree_net getName] [llength $launch] $mean $at [expr {$mean - $at}] $low $high $distance $wire \
+    $buffer_master $gate_master $tries]
+  if {$tree_net eq [lindex $root 0 0]} {
+    puts "attach_sram_clocks: $name is on the root net, since no branch gives a lead from $low to $high ps"
+  } elseif {$best_miss > 0.0} {
+    puts [format "attach_sram_clocks: %s misses its window by %.1f ps" $name $best_miss]
+  } elseif {$wire > $max_wire} {
+    puts [format "attach_sram_clocks: %s needs %.0f um of wire, more than %.0f um" $name $wire $max_wire]
+  }
+}
+
+# Moves each SRAM's clock buffer to the nearest branch that gives a lead in
+# its window. Every buffer comes off the tree first, because a long tap on
+# the root delays the whole tree by some 20 ps and would move the flops'
+# arrivals under the taps chosen before it.
+proc retap_sram_clocks {detached leads max_wire} {
+  set inputs {}
   foreach entry $detached {
-    lassign $entry macro iterm root_net
+    set iterm [lindex $entry 1]
     foreach pin [[$iterm getNet] getITerms] {
       if {[$pin isOutputSignal]} {
         set input [[$pin getInst] findITerm A]
       }
     }
     $input disconnect
-    tap_sram_clock $macro $input $root_net [dict get $leads [$macro getName]] 3.0 24
+    lappend inputs $input
+  }
+
+  foreach entry $detached input $inputs {
+    lassign $entry macro - root_net
+    tap_sram_clock_in_window $macro $input $root_net [dict get $leads [$macro getName]] $max_wire
   }
   estimate_parasitics -placement
+}
+
+# Tree net that feeds an SRAM's own clock buffer, with its distances as in
+# tap_distances, or an empty list when the gate has no buffer of its own
+proc sram_clock_tap {macro} {
+  set gate [sram_clock_gate $macro]
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set buffer [$iterm getInst]
+    if {![string match clkbuf_sram_* [$buffer getName]]} break
+    set net [[$buffer findITerm A] getNet]
+    lassign [$buffer getLocation] x y
+    return [list [$net getName] {*}[tap_distances $net $x $y] [[$buffer getMaster] getName] [[$gate getMaster] getName]]
+  }
+  return {}
 }
 
 # Insertion delay and spread of each clock at the registers (latest corner),
@@ -300,8 +441,8 @@ proc report_clock_tree {file} {
 # data), and the clock stage's failure when a lead is under the given bound
 proc report_sram_clocks {file min_lead} {
   set stream [open $file w]
-  puts $stream [format "%-34s %10s %10s %8s %8s %10s %10s %10s" macro clock_ps launch_ps lead_ps flops \
-    input_ps enable_ps read_ps]
+  puts $stream [format "%-34s %10s %10s %8s %8s %10s %10s %10s  %-20s %7s %7s  %s" macro clock_ps launch_ps lead_ps flops \
+    input_ps enable_ps read_ps tap tap_um wire_um cells]
   set short {}
   foreach macro [[ord::get_db_block] getInsts] {
     if {![[$macro getMaster] isBlock]} continue
@@ -311,8 +452,15 @@ proc report_sram_clocks {file min_lead} {
     set mean [mean_arrival $launch]
     set lead [expr {$mean - $at}]
     lassign [sram_slacks $macro] input enable read
-    puts $stream [format "%-34s %10.1f %10.1f %8.1f %8d %10.1f %10.1f %10.1f" $name $at $mean $lead [llength $launch] \
-      $input $enable $read]
+    set tap [sram_clock_tap $macro]
+    if {[llength $tap]} {
+      lassign $tap tap_net distance wire buffer_master gate_master
+      set tap_text [format "%-20s %7.0f %7.0f  %s,%s" $tap_net $distance $wire $buffer_master $gate_master]
+    } else {
+      set tap_text [format "%-20s %7s %7s  %s" - - - [[[sram_clock_gate $macro] getMaster] getName]]
+    }
+    puts $stream [format "%-34s %10.1f %10.1f %8.1f %8d %10.1f %10.1f %10.1f  %s" $name $at $mean $lead [llength $launch] \
+      $input $enable $read $tap_text]
     if {$lead < $min_lead} {
       lappend short [format "%s %.1f ps" $name $lead]
     }
