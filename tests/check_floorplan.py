@@ -2,21 +2,120 @@
 """Holds a placed or final DEF and the flow's settings to the floorplan and scan targets.
 
     python3 tests/check_floorplan.py build/chest/placed.def
-    python3 tests/check_floorplan.py build/chest/final.def
+    python3 tests/check_floorplan.py [--spares] build/chest/final.def
+
+Spare cells are checked whenever the DEF has them, and --spares requires them.
 """
 
 import os
 import sys
 
-from def_reader import (FILL, PHYSICAL_ONLY, Checks, Scan, core_area, footprints, knot_box, layer_number, lef_sizes,
-                        pin_nets, read_def, settings)
+from def_reader import (FILL, PHYSICAL_ONLY, SPARE_KINDS, SPARE_NAME, Checks, Scan, Spares, ahb_cells, centre,
+                        core_area, footprints, knot_box, layer_number, lef_sizes, nearest, pin_nets, read_def, settings)
+
+SPARE_SHARE = 1.0
+AHB_REACH = 30.0
+AHB_LOGIC = 40
+AHB_FLOPS = 4
+
+
+def overlaps(box, other):
+    return box[0] < other[2] - 1e-6 and other[0] < box[2] - 1e-6 and box[1] < other[3] - 1e-6 and other[1] < box[3] - 1e-6
+
+
+def check_spares(checks, design, conf, sizes, boxes, macros, scan, pin_net):
+    components = design["components"]
+    spares = Spares(design, pin_net, scan)
+    checks.check("spare cells", spares.kind,
+                 f"{len(spares.kind)} spare cells in {len(spares.clusters)} clusters")
+    if not spares.kind:
+        return
+
+    def area(name):
+        width, height = sizes[components[name][0]]
+        return width * height
+
+    # Distance to the AHB slave is taken in a straight line from a spare's
+    # centre to the nearest centre of a u_ahb.* cell
+    ahb = ahb_cells(components, boxes)
+    reach = nearest(boxes, spares.kind, ahb)
+
+    # By type
+    print("  spare type  master                                   cells   free   area um2")
+    for kind in SPARE_KINDS + ("flop", "tie"):
+        names = [name for name, found in spares.kind.items() if found == kind]
+        masters = sorted({components[name][0] for name in names})
+        free = "" if kind == "tie" else sum(name not in spares.used for name in names)
+        print(f"  {kind:<10}  {' '.join(masters) or '-':<39}  {len(names):5}  {free:>5}  {sum(map(area, names)):9.3f}")
+    others = sorted({kind for kind in spares.kind.values()} - set(SPARE_KINDS + ("flop", "tie")))
+    if others:
+        print(f"  other kinds: {others}")
+
+    # By cluster
+    print("  cluster  x um    y um    cells  area um2  flop clock    logic free  flop  to AHB um")
+    for cluster, names in spares.clusters.items():
+        xs, ys = zip(*(centre(boxes[name]) for name in names))
+        flops = [name for name in names if spares.kind[name] == "flop"]
+        clocks = [f"{spares.clocks[flop][0]}{' gated' if spares.clocks[flop][1] else ''}" for flop in flops]
+        logic = [name for name in names if name in spares.logic]
+        free = sum(name not in spares.used for name in logic)
+        state = " ".join("used" if flop in spares.used else "free" for flop in flops) or "none"
+        print(f"  {cluster:<7}  {sum(xs) / len(xs):6.1f}  {sum(ys) / len(ys):6.1f}  {len(names):5}  "
+              f"{sum(map(area, names)):8.3f}  {' '.join(clocks) or 'none':<12}  {free:4} of {len(logic):<3}  "
+              f"{state:<4}  {min(reach[name] for name in names):8.1f}")
+
+    # Totals over the logic cells (no fill, taps or macros)
+    cells = [name for name, (master, _) in components.items()
+             if name not in macros and not master.startswith(PHYSICAL_ONLY)]
+    cell_area = sum(map(area, cells))
+    spare_area = sum(map(area, spares.kind))
+    print(f"  spares: {len(spares.kind)} of {len(cells)} cells ({100 * len(spares.kind) / len(cells):.2f}%), "
+          f"{spare_area:.1f} of {cell_area:.1f} um2 ({100 * spare_area / cell_area:.2f}%), "
+          f"{len(spares.used)} of {len(spares.logic) + len(spares.flops)} logic cells and flops used")
+
+    # Knot's region and macro halos
+    halo = conf["macro_halo"]
+    knot = knot_box(conf)
+    grown = {macro: (b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo)
+             for macro, b in ((macro, boxes[macro]) for macro in macros)}
+    in_knot = [name for name in spares.kind if overlaps(boxes[name], knot)]
+    in_halo = [name for name in spares.kind if any(overlaps(boxes[name], box) for box in grown.values())]
+    checks.check("spare keep-out", not in_knot and not in_halo,
+                 f"{len(in_knot)} spares in the knot's region {in_knot[:3]}, "
+                 f"{len(in_halo)} within {halo:.0f} um of a macro {in_halo[:3]}")
+
+    # Contents of each cluster
+    short = []
+    for cluster, names in spares.clusters.items():
+        kinds = [spares.kind[name] for name in names]
+        missing = [kind for kind in SPARE_KINDS if kind not in kinds]
+        if missing or kinds.count("flop") != 1 or kinds.count("tie") != 1:
+            short.append(f"{cluster} missing {missing}, {kinds.count('flop')} flops, {kinds.count('tie')} ties")
+    flavours = sorted({components[name][0] for name in spares.kind if not components[name][0].endswith("_ASAP7_75t_R")})
+    checks.check("spare clusters", not short and not flavours,
+                 f"{len(spares.clusters)} clusters, each with {', '.join(SPARE_KINDS)}, one flop and one tie, all RVT; "
+                 f"wrong: {short[:3]}, not RVT: {flavours[:3]}")
+
+    checks.check("spare area", 100 * spare_area / cell_area < SPARE_SHARE,
+                 f"{spare_area:.1f} um2, {100 * spare_area / cell_area:.2f}% of the cells' area, under {SPARE_SHARE:.0f}%")
+
+    # Free spares by the AHB slave
+    logic = [name for name in spares.logic if name not in spares.used and reach[name] <= AHB_REACH]
+    flops = [flop for flop in spares.flops
+             if flop not in spares.used and spares.clocks[flop][0] == "hclk" and reach[flop] <= AHB_REACH]
+    checks.check("spares by the AHB slave", len(logic) >= AHB_LOGIC and len(flops) >= AHB_FLOPS,
+                 f"{len(logic)} free logic spares and {len(flops)} free hclk spare flops within {AHB_REACH:.0f} um "
+                 f"(centre to centre) of a u_ahb cell ({len(ahb)} cells), "
+                 f"at least {AHB_LOGIC} and {AHB_FLOPS}")
 
 
 def main():
-    if len(sys.argv) != 2:
+    required = "--spares" in sys.argv[1:]
+    args = [arg for arg in sys.argv[1:] if arg != "--spares"]
+    if len(args) != 1:
         sys.exit(__doc__)
     conf = settings()
-    design = read_def(sys.argv[1])
+    design = read_def(args[0])
     sizes = lef_sizes(conf["lefs"].split())
     checks = Checks()
 
@@ -44,9 +143,13 @@ def main():
     filled = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items() if n in fill)
     utilization = 100 * used / core
     target = conf["target_utilization"]
+    spare_boxes = [b for n, b in boxes.items() if SPARE_NAME.fullmatch(n)]
+    spare_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in spare_boxes)
+    without = (f", {100 * (used - spare_area) / core:.1f}% without the {len(spare_boxes)} spare cells "
+               f"of {spare_area:.0f} um2" if spare_boxes else "")
     checks.check("utilization", abs(utilization - target) <= 3,
                  f"{utilization:.1f}% of the L core ({used:.0f} of {core:.0f} um2, "
-                 f"{len(fill)} fill cells of {filled:.0f} um2 left out), target {target:.0f}%")
+                 f"{len(fill)} fill cells of {filled:.0f} um2 left out){without}, target {target:.0f}%")
 
     # Notch and halos
     in_notch = [n for n, b in boxes.items() if b[2] > cx + 1e-6 and b[3] > cy + 1e-6]
@@ -192,11 +295,15 @@ def main():
                  if chain and foreign(chain[-1], "hclk" if index == 15 else "clk")]
     checks.check("chain ends", not sync_ends, f"no chain ends on a synchronizer's first stage; wrong: {sync_ends}")
 
+    # Spare cells
+    if required or any(SPARE_NAME.fullmatch(name) for name in components):
+        check_spares(checks, design, conf, sizes, boxes, macros, scan, pin_net)
+
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 
 
 if __name__ == "__main__":
-    sys.argv[1:] = [os.path.abspath(arg) for arg in sys.argv[1:]]
+    sys.argv[1:] = [arg if arg.startswith("--") else os.path.abspath(arg) for arg in sys.argv[1:]]
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     sys.exit(main())

@@ -2,6 +2,8 @@
 """Runs tests/check_targets.py on the deliberate bad inputs of tests/cases/targets_bad.json.
 
     python3 tests/check_targets_bad.py build/chest/final.def build/chest/bad
+
+A layout with spare cells also gets a copy with one spare flop taken off its chain.
 """
 
 import json
@@ -10,10 +12,13 @@ import re
 import subprocess
 import sys
 
-from def_reader import PHYSICAL_ONLY, Scan, lef_sizes, pin_nets, read_def, settings
+from def_reader import PHYSICAL_ONLY, Scan, Spares, lef_sizes, pin_nets, read_def, settings
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 FLAVOURS = ("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL")
+SPARE_CASES = [
+    {"name": "spare_off_chain", "drop": "spare flop", "fails": "scan flops"},
+]
 
 
 class Final:
@@ -124,7 +129,51 @@ def move_pin(final, case):
     return text[:start] + nets + text[end:], f"{flop} {pin} moved from {source} to {target}"
 
 
+def move_member(nets, comp, pin, target):
+    """One (comp pin) taken off whatever net has it and put on the target net."""
+    nets, removed = re.subn(r" \( " + re.escape(comp) + " " + pin + r" \)", "", nets, count=1)
+    nets, added = re.subn(r"^(    - " + re.escape(target) + " )", lambda m: f"{m.group(1)}( {comp} {pin} ) ",
+                          nets, count=1, flags=re.M)
+    return nets, removed == 1 and added == 1
+
+
+def drop_spare_flop(final, case):
+    """A spare flop with flops on both sides taken off its chain.
+
+    The predecessor's QN net goes on to the successor's SI, and the spare's SI
+    moves to its own tie net.
+    """
+    scan = final.scan
+    spares = Spares(final.design, final.pin_net, scan)
+    net = final.pin_net
+    chosen = None
+    for index, chain in scan.chains.items():
+        for position, flop in enumerate(chain[1:-1], 1):
+            before, after = chain[position - 1], chain[position + 1]
+            if (flop in spares.flops and net.get((before, "QN")) == net.get((flop, "SI"))
+                    and net.get((flop, "QN")) == net.get((after, "SI"))):
+                chosen = (index, position, before, flop, after)
+                break
+        if chosen:
+            break
+    if chosen is None:
+        sys.exit(f"bad case {case['name']}: no spare flop between two flops with direct links")
+    index, position, before, flop, after = chosen
+    tie = spares.tie_net[spares.cluster[flop]]
+
+    text = final.text
+    start, end = section(text, "NETS")
+    nets, moved = move_member(text[start:end], after, "SI", net[(before, "QN")])
+    nets, tied = move_member(nets, flop, "SI", tie)
+    if not (moved and tied):
+        sys.exit(f"bad case {case['name']}: {flop} not taken off chain {index}")
+    return text[:start] + nets + text[end:], \
+        f"{flop} taken off chain {index} at {position}, {before} QN on to {after} SI, its SI on {tie}"
+
+
 def edit(final, case):
+    if "drop" in case:
+        return drop_spare_flop(final, case)
     if "add" in case:
         return add_hold_buffers(final, case)
     if "flavour" in case:
@@ -146,6 +195,10 @@ def main():
     with open(os.path.join(HERE, "cases", "targets_bad.json")) as stream:
         cases = json.load(stream)["cases"]
     final = Final(path)
+    if any(name.startswith("spare_c") for name in final.scan.flops):
+        cases += SPARE_CASES
+    else:
+        print(f"no spare flops in the DEF, so {', '.join(case['name'] for case in SPARE_CASES)} left out")
     _, clean = run_check(path)
     os.makedirs(folder, exist_ok=True)
 

@@ -75,6 +75,27 @@ def footprints(components, sizes):
     return boxes
 
 
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def nearest(boxes, names, targets):
+    """Distance from the centre of each named box to the nearest centre of the target boxes."""
+    import numpy
+
+    points = numpy.array([centre(boxes[name]) for name in targets]).reshape(-1, 2)
+    found = {}
+    for name in names:
+        x, y = centre(boxes[name])
+        found[name] = float(numpy.min(numpy.hypot(points[:, 0] - x, points[:, 1] - y))) if len(points) else float("inf")
+    return found
+
+
+def ahb_cells(components, boxes):
+    return [name for name, (master, _) in components.items()
+            if name.startswith("u_ahb.") and name in boxes and not master.startswith(PHYSICAL_ONLY)]
+
+
 def statements(lines):
     """DEF statements of a section, each from '-' to ';'."""
     words = []
@@ -204,7 +225,9 @@ class Scan:
         components = self.components
         self.flops = sorted(name for name, (master, _) in components.items() if master.startswith("SDF"))
         self.plain = sorted(name for name, (master, _) in components.items() if master.startswith("DFF"))
-        self.clocks = {flop: self.clock_of(flop) for flop in self.flops}
+        traces = {flop: self.clock_trace(flop) for flop in self.flops}
+        self.clocks = {flop: trace[0] for flop, trace in traces.items()}
+        self.gated = {flop for flop, trace in traces.items() if trace[1]}
 
         self.chains = {}
         self.faults = []
@@ -254,22 +277,28 @@ class Scan:
         return master.startswith(("BUF", "INV", "HB"))
 
     def clock_of(self, flop):
+        return self.clock_trace(flop)[0]
+
+    def clock_trace(self, flop):
+        """Clock port behind a flop's CLK pin, and whether a clock gate lies on the way."""
         net = self.pin_net.get((flop, "CLK"))
+        gated = False
         for _ in range(64):
             source = self.driver(net)
             if source is None:
-                return None
+                return None, gated
             comp, pin = source
             if comp == "PIN":
-                return pin
+                return pin, gated
             master = self.components[comp][0]
             if master.startswith("ICG"):
+                gated = True
                 net = self.pin_net.get((comp, "CLK"))
             elif self.through(comp):
                 net = self.pin_net.get((comp, "A"))
             else:
-                return None
-        return None
+                return None, gated
+        return None, gated
 
     def next_in_chain(self, net):
         """Scan inputs and scan outputs that a net reaches, through buffers and inverters."""
@@ -300,3 +329,70 @@ class Scan:
         checks.check("chain clocks", not self.mixed, f"chains 0-14 on clk, 15 on hclk; wrong: {self.mixed}")
         checks.check("chain lengths", core_lengths and max(core_lengths) - min(core_lengths) <= 1,
                      f"clk chains {min(core_lengths)} to {max(core_lengths)} flops, hclk chain {lengths[15]}")
+
+        # Spare flops, only in a layout that has them
+        spares = [flop for flop in self.flops if SPARE_NAME.fullmatch(flop)]
+        if not spares:
+            return
+        where = {flop: index for index, chain in self.chains.items() for flop in chain}
+        wrong = [f"{flop} on {'no chain' if flop not in where else f'chain {where[flop]}'} with clock {self.clocks[flop]}"
+                 for flop in spares
+                 if flop not in where or self.clocks[flop] not in ("clk", "hclk")
+                 or self.clocks[flop] != self.clock_name(where[flop])]
+        by_clock = {clock: sum(self.clocks[flop] == clock for flop in spares) for clock in ("clk", "hclk")}
+        checks.check("spare flops", not wrong,
+                     f"{len(spares)} spare flops ({by_clock['clk']} clk, {by_clock['hclk']} hclk, "
+                     f"{sum(flop in self.gated for flop in spares)} gated), each on a chain of its own clock; "
+                     f"wrong: {wrong[:3]}")
+
+
+# Spare cell names (spare_cNN_<kind>_<k>, spare_cNN_tie, spare_cNN_flop)
+SPARE_NAME = re.compile(r"spare_(c\d+)_(?:(tie|flop)|([a-z0-9]+)_\d+)")
+SPARE_KINDS = ("inv", "buf", "nand2", "nor2", "aoi22", "oai22", "xor2", "hold")
+
+
+class Spares:
+    """The spare cells by cluster, each flop's clock from the netlist, and which cells an ECO has used.
+
+    A logic spare is free while each of its inputs is on its cluster's tie net
+    and its output drives nothing. A spare flop is free while its D is on the
+    tie net. Pins that the DEF leaves off every net are not seen.
+    """
+
+    def __init__(self, design, pin_net, scan):
+        self.kind = {}
+        self.cluster = {}
+        for name in design["components"]:
+            match = SPARE_NAME.fullmatch(name)
+            if match:
+                self.cluster[name] = match.group(1)
+                self.kind[name] = match.group(2) or match.group(3)
+        self.clusters = {}
+        for name, cluster in sorted(self.cluster.items()):
+            self.clusters.setdefault(cluster, []).append(name)
+
+        pins = {name: [] for name in self.kind}
+        for net, members in design["nets"].items():
+            for comp, pin in members:
+                if comp in pins:
+                    pins[comp].append((pin, net))
+        self.tie_net = {cluster: pin_net.get((f"spare_{cluster}_tie", "L")) for cluster in self.clusters}
+
+        self.used = set()
+        for name, kind in self.kind.items():
+            tie = self.tie_net[self.cluster[name]]
+            if kind == "tie":
+                continue
+            if kind == "flop":
+                free = tie is not None and pin_net.get((name, "D")) == tie
+            else:
+                inputs = [net for pin, net in pins[name] if pin not in OUTPUT_PINS]
+                outputs = [net for pin, net in pins[name] if pin in OUTPUT_PINS]
+                free = (tie is not None and inputs and all(net == tie for net in inputs)
+                        and all(len(design["nets"][net]) == 1 for net in outputs))
+            if not free:
+                self.used.add(name)
+
+        self.flops = sorted(name for name, kind in self.kind.items() if kind == "flop")
+        self.logic = sorted(name for name, kind in self.kind.items() if kind not in ("flop", "tie"))
+        self.clocks = {flop: scan.clock_trace(flop) for flop in self.flops}

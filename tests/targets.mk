@@ -32,8 +32,20 @@ check-rf-ports-bad:
 # rules, and its bad copies, among them fill cells given a logic master
 .PHONY: check-floorplan-final check-floorplan-final-bad
 
+FLOORPLAN_ARGS ?=
+
 check-floorplan-final:
-	python3 tests/check_floorplan.py $(OUT)/final.def
+	python3 tests/check_floorplan.py $(FLOORPLAN_ARGS) $(OUT)/final.def
 
 check-floorplan-final-bad:
-	python3 tests/check_floorplan_bad.py --final $(OUT)/final.def $(OUT)/floorplan_bad_final
+	python3 tests/check_floorplan_bad.py --final $(FLOORPLAN_ARGS) $(OUT)/final.def $(OUT)/floorplan_bad_final
+
+# The spare cells of a final layout alone, and the spare cases of the bad
+# copies against them
+.PHONY: check-spares check-spares-bad
+
+check-spares:
+	python3 tests/check_spares.py $(OUT)/final.def
+
+check-spares-bad:
+	python3 tests/check_floorplan_bad.py --spares-only $(OUT)/final.def $(OUT)/spares_bad
