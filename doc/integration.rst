@@ -237,9 +237,13 @@ Software configures the block over AHB and then commits:
 
 ``ahb_irq`` is a level from a register on ``hclk``. It is high while
 ``STATUS.SLOT_DONE`` and ``CTRL.IRQ_EN`` are both set, until software
-clears ``STATUS.SLOT_DONE`` by writing 1 to it. An interrupt controller on
-``hclk`` can sample it directly, and one on another clock must synchronize
-it.
+clears ``STATUS.SLOT_DONE`` by writing 1 to it. From release 1.4 it is also
+high while ``STATUS.LAST_ERR`` and ``CTRL.ERR_IRQ_EN`` are both set, so a
+handler must read ``STATUS`` to find which flag raised it and clear each
+flag it has handled, because the line stays high until no set flag has its
+enable set. Releases 1.1 to 1.3 have no ``ERR_IRQ_EN``, and a ``pil_last``
+error never raises the line there. An interrupt controller on ``hclk`` can
+sample ``ahb_irq`` directly, and one on another clock must synchronize it.
 
 Scan
 ----

@@ -35,7 +35,7 @@ Port                Dir   Width  Clock   Function
 ``ahb_hreadyout``   out   1      hclk    slave ready
 ``ahb_hrdata``      out   32     hclk    read data
 ``ahb_hresp``       out   1      hclk    ERROR when high
-``ahb_irq``         out   1      hclk    slot-done interrupt, level
+``ahb_irq``         out   1      hclk    interrupt, level
 ``scan_en``         in    1      --      shift enable, 0 in ``func``
 ``scan_mode``       in    1      --      test mode, 0 in ``func``
 ``scan_in``         in    16     --      chain inputs
@@ -141,12 +141,19 @@ no ``NOISE``, and ``0x024`` is unmapped there.
 
 ``CTRL``
 
-======== ============ ===============================================
-Bits     Field        Meaning
-======== ============ ===============================================
-0        ``ENABLE``   slots are processed (committed)
-1        ``IRQ_EN``   ``ahb_irq`` follows ``STATUS.SLOT_DONE``
-======== ============ ===============================================
+======== ============== ===============================================
+Bits     Field          Meaning
+======== ============== ===============================================
+0        ``ENABLE``     slots are processed (committed)
+1        ``IRQ_EN``     ``ahb_irq`` follows ``STATUS.SLOT_DONE``
+2        ``ERR_IRQ_EN`` ``ahb_irq`` follows ``STATUS.LAST_ERR``
+======== ============== ===============================================
+
+Release 1.4 adds ``ERR_IRQ_EN``. In releases 1.1 to 1.3, ``CTRL`` bit 2
+reads 0 and ignores writes. ``IRQ_EN`` and ``ERR_IRQ_EN`` act from the edge
+of their write and are not part of the committed configuration. A write of
+any size that includes byte 0 of ``CTRL`` writes both of them, and a write
+to bytes 1 to 3 alone leaves them as they are.
 
 ``COMMIT``
 
@@ -233,7 +240,41 @@ Bits     Field            Meaning
                           slot, rounded by three bits
 ======== ================ ===============================================
 
-``ahb_irq`` is ``STATUS.SLOT_DONE`` and ``CTRL.IRQ_EN``, from a register.
+Interrupt
+---------
+
+``ahb_irq`` comes straight from a register on ``hclk``. At every ``hclk``
+edge the register takes
+
+``(SLOT_DONE and IRQ_EN) or (LAST_ERR and ERR_IRQ_EN)``
+
+in which each flag and each enable is the value that it takes at that same
+edge, not the one it had before it. Releases 1.1 to 1.3 have the first term
+alone. Because of this, ``ahb_irq`` changes at the edge at which the flag
+or the enable changes, with no cycle of delay. In the table a write ends at
+edge N when its data phase ends there, which is the edge at which the
+register takes its data.
+
+=============================================================== ==============
+At ``hclk`` edge N                                              ``ahb_irq``
+=============================================================== ==============
+a status transfer sets ``SLOT_DONE`` and ``IRQ_EN`` is set      rises at N
+a status transfer sets ``LAST_ERR`` and ``ERR_IRQ_EN`` is set   rises at N
+a ``CTRL`` write sets an enable whose flag is set               rises at N
+a W1C write clears the last set flag whose enable is set        falls at N
+a ``CTRL`` write clears the enable of the last such flag        falls at N
+=============================================================== ==============
+
+An enable written at the same edge as its flag is set counts as set, and so
+does a flag that is set at the edge of the write of its enable. For example,
+with both enables set and both flags set, a W1C of ``SLOT_DONE`` alone
+leaves ``ahb_irq`` high, because ``LAST_ERR`` still holds it, and the W1C
+of ``LAST_ERR`` that follows brings it low at its own edge. A handler should
+therefore read ``STATUS`` and clear every flag that it has handled.
+
+A core reset leaves both flags and both enables as they are, so
+``ahb_irq`` keeps its level through it. A fabric reset clears them, and
+``ahb_irq`` is low from edge E+2 (see resets).
 
 Configuration and commit
 ------------------------
@@ -310,11 +351,13 @@ Core reset alone (``rst_n``)
   and ``STATUS.CORE_RESET`` reads 1 while the reset is seen there. A commit in
   flight is abandoned, and a commit that is pending, or is written while the
   core reset is seen, stays pending and starts when it is no longer seen. The
-  other registers keep their values.
+  other registers keep their values, ``CTRL`` with both interrupt enables
+  and the two flags of ``STATUS`` among them.
 
 Fabric reset alone (``hrst_n``)
   The registers, the pending commit and the status return to their reset
-  values, ``NOISE`` and ``PASSES`` included. The core's end of both
+  values, ``NOISE`` and ``PASSES`` included, and with them ``CTRL.IRQ_EN``,
+  ``CTRL.ERR_IRQ_EN``, ``SLOT_DONE`` and ``LAST_ERR``. The core's end of both
   handshakes is held clear, so a commit or status transfer in flight is
   dropped, and the core never sees a commit from it. The core keeps running
   with the configuration copies it holds, and its slot count and published
@@ -337,6 +380,10 @@ Where requests meet
 Case                                                 Outcome
 ==================================================== =======================================================
 ``STATUS`` W1C write and a new slot-done at one edge the flag is set
+``STATUS`` W1C and a new ``LAST_ERR`` at one edge    the flag is set, and ``ahb_irq`` is high if
+                                                     ``ERR_IRQ_EN`` is set
+Write of an enable and its flag's event at one edge  ``ahb_irq`` follows the enable as written
+W1C of one flag while the other is set and enabled   ``ahb_irq`` stays high
 Two commits before the next slot start               the second replaces the first in the *next* copy
 ``COMMIT.GO`` written while a commit is in flight    one commit is pending and follows
 Commit written while the core reset is seen          held pending, sent after

@@ -530,6 +530,16 @@ and under the same enable as ``SLOT_COUNT``. They return to 0 with
 ``SLOT_COUNT`` whenever the core reset is seen on ``hclk``, and on a fabric
 reset.
 
+The register block on ``hclk`` holds the flags ``SLOT_DONE`` and
+``LAST_ERR`` and the interrupt enables ``CTRL.IRQ_EN`` and, from release
+1.4, ``CTRL.ERR_IRQ_EN``. The interrupt register takes
+``(SLOT_DONE and IRQ_EN) or (LAST_ERR and ERR_IRQ_EN)`` from the values
+that the flags and enables take at the same edge, so ``ahb_irq`` changes at
+the edge of the event or the write that changes them. A status take sets a
+flag even when a W1C write of it ends at that edge. The enables are not
+part of the commit snapshot, and only the fabric reset clears them and the
+flags.
+
 Test
 ----
 
@@ -569,3 +579,8 @@ ECO on release 1.1's routed layout. Release 1.1's RTL, testbench and scripts
 stay in the repository unchanged. The change is kept as a patch
 (``eco/noise/``) that the build applies to a copy of the RTL. No port, clock,
 mode or memory changes.
+
+Release 1.4 adds ``CTRL.ERR_IRQ_EN``, so that a ``pil_last`` error can
+raise ``ahb_irq`` too (interface document, Interrupt). The change is
+confined to ``chest_ahb``, and no port, clock, mode, memory or reset value
+changes.
