@@ -4,6 +4,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/noise.mk
 include flow/fast.mk
+include flow/error_irq.mk
 include tests/targets.mk
 
 SIGNOFF_JOBS ?= 4
@@ -13,7 +14,7 @@ SIGNOFF_JOBS ?= 4
 # The README's test command, and what CI runs: the groups three at a time,
 # each with its own build folders
 CHECK_GROUPS = check-model check-units check-bench check-function ci-flow check-rf-ports check-rf-ports-bad check-scan \
-  check-noise check-fast
+  check-noise check-fast check-eirq
 
 check:
 	$(MAKE) -j3 $(CHECK_GROUPS)
@@ -77,19 +78,22 @@ check-feed-points-bad: feed-points
 	! python3 flow/feed_points.py --compare $(OUT)/feed_points_bad.toml $(OUT)/feed_points.toml
 
 # Everything from a clean build: release 1.1's layout to GDS, the noise
-# report ECO on it, the 1.25 GHz grade built anew, the hand-off views of
-# each, the sign-off command on all three levels and our own checks of what
-# it does not measure
+# report ECO on it, the 1.25 GHz grade built anew with spare cells, the error
+# interrupt as a metal-only ECO on the grade, the hand-off views of each, the
+# sign-off command on all four levels and our own checks of what it does not
+# measure
 .PHONY: signoff check-scan-final check-feed-points check-feed-points-bad
 signoff:
-	rm -rf $(OUT) $(NOISE_OUT) $(FAST_OUT) build/scan build/scan-final build/scan-noise build/scan-fast \
-	  build/bench-noise build/bench-fast
-	$(MAKE) final handoff noise-final fast-final
+	rm -rf $(OUT) $(NOISE_OUT) $(FAST_OUT) $(EIRQ_OUT) build/scan build/scan-final build/scan-noise build/scan-fast \
+	  build/scan-eirq build/bench-noise build/bench-fast build/bench-eirq build/eirq-mutants build/eirq-mutants-bad
+	$(MAKE) final handoff noise-final fast-final eirq-final
 	$(MAKE) -k check-feed-points check-feed-points-bad check-targets check-targets-bad check-handoff check-handoff-bad \
 	  check-rf-ports check-rf-ports-bad check-scan check-scan-final check-four-state check-clock-lead-bad \
 	  check-floorplan-final check-floorplan-final-bad signoff-run \
 	  noise-checks check-noise-bench noise-signoff-run \
-	  fast-checks check-fast-bench check-fast-four-state check-fast-rf-ports fast-signoff-run
+	  fast-checks check-fast-bench check-fast-four-state check-fast-rf-ports check-fast-spares fast-signoff-run \
+	  eirq-checks check-eirq-bench check-eirq-four-state check-eirq-mutants check-eirq-mutants-bad check-eirq-spares \
+	  eirq-signoff-run
 
 .PHONY: signoff-run check-four-state
 signoff-run:
@@ -99,14 +103,24 @@ check-four-state:
 	$(MAKE) -f tools/bench.mk build/bench/files.f
 	bash tools/xcheck.sh
 
-# The floorplan check on the final layout of each level. The ECO's and the
-# grade's final layouts both fill 55.2% of the L, over the check's
-# 52 +- 3% band, so this is a listed miss, kept out of make signoff, which
-# runs it on release 1.1's layout alone.
-.PHONY: check-floorplan-finals
+# The floorplan check on the final layout of each level. The final layouts of
+# the noise ECO, the grade and the error interrupt ECO fill more of the L
+# than the check's 52 +- 3% band, so this is a listed miss, kept out of make
+# signoff, which runs it on release 1.1's layout and the spare rules alone on
+# the grade's and the error interrupt ECO's.
+.PHONY: check-floorplan-finals check-fast-spares check-eirq-spares
 check-floorplan-finals:
 	status=0; \
-	for out in $(OUT) $(NOISE_OUT) $(FAST_OUT); do \
+	for out in $(OUT) $(NOISE_OUT); do \
 	  $(MAKE) -k OUT=$$out check-floorplan-final check-floorplan-final-bad || status=1; \
 	done; \
+	for out in $(FAST_OUT) $(EIRQ_OUT); do \
+	  $(MAKE) -k OUT=$$out FLOORPLAN_ARGS=--spares check-floorplan-final check-floorplan-final-bad || status=1; \
+	done; \
 	exit $$status
+
+check-fast-spares: fast-final
+	$(MAKE) OUT=$(FAST_OUT) check-spares check-spares-bad
+
+check-eirq-spares: eirq-eco
+	$(MAKE) OUT=$(EIRQ_OUT) check-spares check-spares-bad

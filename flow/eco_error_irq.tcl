@@ -360,12 +360,47 @@ foreach pin [list [$irq getName]/D [$flop getName]/D] {
 foreach {delay corner} {max ss min ff min ss} {
   report_checks -to [get_ports {ahb_hrdata[2]}] -path_delay $delay -corner $corner -format full_clock_expanded >> $out/eco_paths.txt
 }
+# Hold of the scan hops into and out of every spare flop, at both corners
+set stream [open $out/eco_scan_hops.txt w]
+puts $stream "# spare_flop hop pin hold_ff_ps hold_ss_ps"
+foreach inst [$block getInsts] {
+  if {![string match spare_c*_flop [$inst getName]]} continue
+  set hops [list into [$inst getName]/SI]
+  set nets [list [pin_net $inst QN]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend hops out_of "[$load getName]/SI"
+      } elseif {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        lappend nets [pin_net $load Y]
+      }
+    }
+  }
+  foreach {hop pin} $hops {
+    set slacks {}
+    foreach corner {ff ss} {
+      set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay min -corner $corner] 0]
+      lappend slacks [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    }
+    puts $stream [format "%s %s %s %s %s" [$inst getName] $hop $pin {*}$slacks]
+  }
+}
+close $stream
+
 report_stage_slack
 set limits [limit_violations]
 puts "eco: $limits slew and load violations left"
 drt::check_drc -output_file $out/final_drc.rpt
 
-# Copy of the netlist for the equivalence check, without the scan outputs
+# Copy of the netlist for the equivalence check, without the scan outputs.
+# There the used spare flop takes the name that synthesis gives the new
+# register, because the equivalence pairs registers by name and found no
+# partner for the spare's; the layout keeps the spare's name.
+$flop rename {u_ahb.err_irq_enable$_DFF_P_}
 suppress_message STA 3470
 foreach port [$block getBTerms] {
   if {[string match scan_out* [$port getName]]} {
