@@ -80,7 +80,7 @@ check-eirq-scan: eirq-handoff
 check-eirq-lef: eirq-handoff fast-handoff
 	python3 tests/compare_lef.py $(EIRQ_OUT)/handoff/$(DESIGN).lef $(FAST_OUT)/handoff/$(DESIGN).lef
 
-eirq-checks: eirq-handoff check-eirq-lef check-eirq-scan
+eirq-checks: eirq-handoff check-eirq-lef check-eirq-scan check-eirq-equivalence-bad
 	$(EIRQ_SUB) -k check-handoff check-handoff-bad check-targets check-targets-bad
 
 eirq-signoff-run:
