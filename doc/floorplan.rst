@@ -280,40 +280,54 @@ SRAM clock taps at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 aims every SRAM tap 40 ps ahead of the flops that launch the
-macro's inputs. At 800 ps the repairs after the tree moved those flops'
-arrivals by up to 20 ps, and hold RAM 0 came out of the repair 14.5 ps
-ahead. The grade's clock stage therefore taps each macro at 40 ps first,
-repairs, and then reads each macro's worst setup slacks at SS: its inputs,
-its clock gate's enable and the paths that its read data starts. A
-picosecond more lead takes one from the inputs and the enable and gives it
-to the read data, so the lead that evens them out is the current lead plus
-half of (the worse of input and enable, less the read slack). The stage
-aims each tap at that lead, and at no less than the 30 ps floor plus 10 ps,
-because taps come in steps and the next repair moves the arrivals again.
-Each macro's buffer then moves to the tree net whose arrival gives that
-lead, counting a lead short of the aim three times, and setup and hold are
-repaired once more. The walk for tap nets stops at the other SRAMs' own
-buffers, after the PDP RAM had been chained behind hold RAM 0's in a first
-trial. The stage's report (``clock_taps.txt``) gives each lead beside the
-slacks at the end of the stage, and the stage fails on a lead under 30 ps:
+macro's inputs. At 800 ps the repairs after the tree move those flops'
+arrivals by up to 20 ps, so the grade's clock stage taps each macro at
+40 ps first, repairs, and then reads each macro's worst setup slacks at SS:
+its inputs, its clock gate's enable and the paths that its read data
+starts. A picosecond more lead takes one from the inputs and the enable
+and gives it to the read data. The lead may therefore lie anywhere in a
+window from the lead that leaves the read data 10 ps, but never under the
+30 ps floor plus a 10 ps guard, up to the lead that leaves the inputs and
+the enable 10 ps. Taps come in steps and the next repair moves the
+arrivals again, which the guards allow for.
 
-================== ======== ======== ========= ========= ============
-Macro              Lead     Inputs   Enable    Read      Tap
-================== ======== ======== ========= ========= ============
-``u_hold0``        80.6 ps  83.2 ps  52.7 ps   44.7 ps   root
-``u_hold1``        46.0 ps  52.4 ps  41.0 ps   18.4 ps   root
-``u_pdp.u_ram``    62.5 ps  220.7 ps 159.8 ps  512.6 ps  root
-``u_bank0``        61.2 ps  45.9 ps  83.3 ps   92.6 ps   root
-``u_bank1``        36.5 ps  71.6 ps  101.1 ps  56.0 ps   leaf
-``u_bank2``        37.3 ps  94.3 ps  100.9 ps  83.4 ps   level 2
-``u_bank3``        40.5 ps  89.6 ps  131.6 ps  73.8 ps   level 2
-================== ======== ======== ========= ========= ============
+Release 1.3 aimed each tap at the middle of that window and took whatever
+tree net came closest. Four macros then hung on the root net with up to
+200 um of wire. The tree is deep (the root buffer's output arrives at
+about 60 ps, the second level at 120 to 160 ps and the leaves at 260 to
+285 ps), and a macro's own buffer and gate (BUFx12 and ICGx4 in LVT) take
+about 97 ps, two levels of the tree. A lead of 40 ps or more thus needed a
+driver at about 135 ps or earlier, and only the root and the second level
+qualified, while the search had no cost for distance. The long root stubs
+also slowed the tree: hold RAM 0 on the root moved its own launching flops
+by 19 ps, and the root's worst slew was 173 ps.
 
-Hold RAM 1, whose tap release 1.1 took at the root for about 75 ps of lead,
-now leads by 46 ps, because its read data into the interpolation slice is
-its tightest path at 800 ps. Four taps hang on the root net with up to
-200 um of wire, since no lower net arrives early enough for them. No enable
-missed, so no unit supplies its enable a cycle early.
+Release 1.4 takes all SRAM buffers off the tree, then gives each macro the
+tree net with the least added wire whose lead falls inside its window,
+trying its own buffer and gate from the slowest pair to the fastest (97 to
+68 ps through BUFx6f and ICGx5 in SLVT), with the root net last. The stage
+reports a macro that ends on the root, outside its window or on more than
+60 um of wire, and fails on a lead under 30 ps. On the grade's layout no
+macro ends on the root:
+
+================== ======== ======== ========= ========= ====================== =======
+Macro              Lead     Inputs   Enable    Read      Tap                    Wire
+================== ======== ======== ========= ========= ====================== =======
+``u_hold0``        39.3 ps  123.3 ps 119.3 ps  21.8 ps   second level           39 um
+``u_hold1``        40.5 ps  50.3 ps  66.6 ps   41.4 ps   second level           33 um
+``u_pdp.u_ram``    40.7 ps  239.0 ps 204.9 ps  491.6 ps  fourth level           14 um
+``u_bank0``        43.0 ps  75.6 ps  139.3 ps  87.2 ps   fourth level           19 um
+``u_bank1``        46.4 ps  68.7 ps  106.5 ps  71.2 ps   leaf                   15 um
+``u_bank2``        53.7 ps  98.2 ps  125.3 ps  94.9 ps   second level           5 um
+``u_bank3``        52.6 ps  84.7 ps  151.7 ps  84.2 ps   second level           18 um
+================== ======== ======== ========= ========= ====================== =======
+
+Leads and slacks are from the clock stage's report (``clock_taps.txt``),
+the wire from the tap net's nearest other pin. Release 1.3's taps had
+leads of 36.5 to 80.6 ps, four of them on the root. With the spare cells
+in place as well, the clock stage ends at 17.0 ps of setup against 3.8 ps
+in release 1.3, with 1,163 hold buffers against 1,642. No enable missed,
+so no unit supplies its enable a cycle early.
 
 Clock gating of the noise report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,6 +359,77 @@ fabric ``NOISE`` and ``PASSES``             36     not gated: their enable and r
 The ``clk`` strobe stays, because shift mode needs it, so the fabric copies
 would need an RTL change or another exception to be gated. Releases 1.1 and
 1.2 keep both strobes and their netlists.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.4 gives the grade spare cells, so that a fix found after the base
+layers are made needs new metal masks only. ``flow/spares.tcl`` places them
+after the first global placement and before the chains are stitched, in
+clusters of 14 cells: two INVx1, two BUFx2, two NAND2xp5, two NOR2xp33, an
+AOI22xp5, an OAI22xp5, an XOR2xp5, a hold buffer (HB1xp67), one SDFHx1 and
+the cluster's TIELOx1, all RVT. The logic's inputs and the flop's D sit on
+the tie cell and the outputs are open. Logic and ties are marked so that no
+repair sizes, buffers or removes them. The flop is left free, because a
+fixed flop stops the tree builder, and takes its clock's root net, so the
+tree puts it on an ungated leaf, and ``scan_en``, so the stitch puts it on a
+chain of that clock like any other flop.
+
+The clusters sit on a 20 um grid over the L, and on an 8 um grid over the
+AHB slave and the crossing at the south edge, where register-map fixes
+land. A point is dropped where it lies within 5 um of the knot's region or
+within 2 um of a macro's halo, or within 5 um of the core's edge. A grid
+cluster's flop takes the clock of most of its twenty nearest flops, and the
+dense clusters take ``hclk``. On the grade's layout:
+
+=========================================== ==========================
+Spare cells                                 Grade, release 1.4
+=========================================== ==========================
+Clusters                                    41 (35 on ``clk``, 6 on
+                                            ``hclk``)
+Cells                                       574, 1.10% of 52,104
+Area                                        50.8 um2, 0.63% of 8,107 um2
+Free logic spares within 30 um of the AHB   132
+slave's cells
+Free ``hclk`` spare flops within 30 um      6
+Utilization of the L with spares, without   55.1%, 54.9%
+=========================================== ==========================
+
+One grid flop (cluster ``c33``) came out of hold repair as SDFHx2, since
+flops are free. The spare flops lengthen the ``clk`` chains to 566 or 567
+flops and the ``hclk`` chain to 231. The floorplan check's utilization band
+of 52 +- 3% still fails on the final layout, as it did in release 1.3
+(55.2%). The spare cells add 0.2 points, and the shorter SRAM taps took
+about 0.3 points of hold buffers away.
+
+The error interrupt ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Level ``chest_error_irq`` adds ``CTRL.ERR_IRQ_EN`` and the error term of
+``ahb_irq`` to the grade's final database (``build/chest_fast/final.odb``,
+after its own hold repair and fill) in metal alone. ``flow/eco_error_irq.tcl``
+writes the change against the base's own nets, found by query:
+
+- the new register's D is (select and ``ahb_hwdata[2]``) or (its own output
+  and keep), where select and keep are the nets of ``IRQ_EN``'s load gate
+  (the decoded write of ``CTRL`` byte 0, and low on that write and in
+  reset), so the reset term comes with them,
+- ``ahb_irq``'s new D is its old D net or (``LAST_ERR``'s D net and the new
+  register's D), both flops being ungated, so their D nets carry the next
+  values,
+- ``ahb_hrdata[2]`` is the old read mux's output or (the ``CTRL`` index,
+  decoded from the four ``data_index`` flops, and the new register).
+
+That is twelve gates and one flop. The script takes for each gate the
+nearest free spare of its kind to the cells that it connects, and for the
+register the ``hclk`` spare flop nearest ``IRQ_EN``, which keeps its name,
+place and chain position. It moves the changed pins from the tie cells and
+old nets, removes the wires of the nets whose pins changed, and routes
+them again, with no detailed placement and no change to fill or ties.
+``build/chest_error_irq/eco.png`` shows the used spares in red and blue,
+the free ones in green and the new wires in orange, and the run record
+``eco-error-irq-1`` gives the spares, the nets and the timing of the new
+paths.
 
 Checks
 ------

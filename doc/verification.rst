@@ -201,9 +201,97 @@ The cycle budget does not change with the clock: the workload's second
 slot takes 60,832 cycles at two lanes, as in releases 1.1 and 1.2, which
 is 48.7 us of the slot's 125 us at 800 ps.
 
-``make check`` runs all of these except the final netlist's scan shift and
-the clock lead check, which ``make signoff`` adds, and the activity count.
-Of the sign-off command's function checks it runs lock, design and bench
-on all three levels. Coverage and the mutants take most of a sign-off run's
-function time and run in the whole sign-off of each level in ``make
-signoff``.
+The error interrupt
+-------------------
+
+Release 1.4's change is a patch as well (``eco/error_irq/``), applied after
+the grade's to a copy under ``build/chest_error_irq/src``. The patched
+testbench keeps every earlier check bit for bit and adds a monitor of
+``ahb_irq`` to every run. The monitor keeps its own copy of both enables
+and both flags, taken from the bus (``CTRL`` writes that include byte 0,
+W1C writes, ERROR responses, the reset pins) and from the streams (each
+last estimate taken and each ``pil_last`` that disagrees with the beat
+count), and judges ``ahb_irq`` at every ``hclk`` edge. Where a flag's
+report is still crossing from ``clk``, its edge is not known to the bench,
+so the flag is left open for a window of 24 ``hclk`` edges after the
+event, and the directed cases below check those edges exactly. Every
+``CTRL`` and ``STATUS`` read is compared with the copy too.
+
+================ =============================================================
+Run              What it adds for the error interrupt
+================ =============================================================
+``ahb``          ``ERR_IRQ_EN`` set and cleared by byte, halfword and word
+                 writes, left alone by writes to bytes 1 to 3 and the upper
+                 halfword, read back at each size; a ``pil_last`` mismatch
+                 with the enable clear (``ahb_irq`` stays low); the enable
+                 written 1 while ``LAST_ERR`` is set (rises at that edge) and
+                 written 0 (falls at that edge), each by word, byte and
+                 halfword
+``requests``     an error and a W1C of ``LAST_ERR`` at the same edge, forced
+                 to the edge at which the error's report lands (the source
+                 lets one beat go right after a known edge, and a trial
+                 without W1C finds the landing edge); a W1C one edge before
+                 and after; both flags set with both enables and each cleared
+                 alone by W1C, in both orders (high until the second clear,
+                 which brings it low at its own edge)
+``reset_core``   a core reset in mid-traffic with ``LAST_ERR`` and
+                 ``ERR_IRQ_EN`` set keeps ``ahb_irq`` high; ``CTRL`` read,
+                 written and read in the first cycles after the release
+``reset_fabric`` the same set-up cleared by a fabric reset, ``ahb_irq`` low
+                 from E+2; the first access after each release writes
+                 ``CTRL`` = 7 and reads it back
+``reset_both``   the same before both resets; ``CTRL`` = 7 written and read
+                 in the first cycles after both releases
+================ =============================================================
+
+Against release 1.3's RTL the patched testbench fails five runs (``ahb``,
+``requests``, ``reset_core``, ``reset_fabric``, ``reset_both``) in both
+simulators, on the read-back of ``CTRL`` and on ``ahb_irq``. Thirteen
+mutants of the new lines (``tests/error_irq_mutants/``) each fail their run
+in the four-state simulator at 0.800 ns: the wrong data bit or byte lane,
+an enable set by any write or reset to 1, the read-back at another bit,
+the error term behind ``IRQ_EN``, the interrupt from the current instead
+of the next values (three ways), the error term from ``SLOT_DONE``, a W1C
+that wins over the event, the fabric reset left out of the enable and the
+core reset added to it. ``model/test_interrupt.py`` checks the rule in the
+model on the same-edge combinations.
+
+================================== ==========================================
+Command                            What it does
+================================== ==========================================
+``make check-eirq-bench``          the twelve patched runs at 0.800 ns in both
+                                   simulators, with the RTL's assertions
+``make check-eirq-four-state``     no control output unknown after both
+                                   resets, ``ahb_irq`` among them
+``make check-eirq-mutants``        the thirteen mutants, each caught by its run
+``make check-eirq-mutants-bad``    a comment-only change, which no run can
+                                   catch, reported as a survivor
+``make check-eirq-function``       the sign-off's lock, design and bench checks
+                                   of ``chest_error_irq``
+``make eirq-early``                the sign-off's early check of the patched
+                                   copy's synthesized netlist
+``make eirq-equivalence``          the ECO's final netlist proved equal to the
+                                   patched RTL; ``check-eirq-equivalence-bad``
+                                   must not prove a copy with one wrong input
+``make check-eirq-scan``           shift through every chain of the ECO's
+                                   final netlist, spare flops included
+``make check-fast-spares``,        the spare rules on the grade's and the
+``check-eirq-spares``              ECO's final layouts, with bad copies (a
+                                   spare in the knot, a cluster without its
+                                   hold buffer, the AHB slave's spare flops
+                                   moved away)
+``check-targets`` of both levels   chains, hold buffers, SLVT share and
+                                   utilization, with a spare flop taken off its
+                                   chain as a bad copy
+================================== ==========================================
+
+The ECO's netlist is also the sign-off's: its gate simulation runs the
+patched testbench on it, and its ``equiv`` and ``rtl`` checks compare it with
+the patched copy's netlist and RTL.
+
+``make check`` runs all of these except the final netlists' checks (scan
+shift, equivalence, spares, targets) and the clock lead check, which ``make
+signoff`` adds, and the activity count. Of the sign-off command's function
+checks it runs lock, design and bench on all four levels. Coverage and the
+mutants take most of a sign-off run's function time and run in the whole
+sign-off of each level in ``make signoff``.
