@@ -10,7 +10,8 @@ document. Figures that depend on the layout come from run ``signoff-5``,
 the sign-off of release 1.2, whose layout is release 1.1's with the noise
 report built in by an ECO. What changed for the top level is listed under
 Release 1.2 below, and release 1.3, the 1.25 GHz grade of the same design,
-has a section of its own with the figures of run ``signoff-6``.
+has a section of its own with the figures of run ``signoff-6``, as has
+release 1.4, the grade with spare cells and the error interrupt ECO.
 
 Outline and pins
 ----------------
@@ -378,9 +379,9 @@ Figure                              1.3, SS           1.3, FF
 ``clk``, flops, insertion           229 to 268 ps     134 to 167 ps
 ``clk``, SRAM clock pins            161 to 213 ps     97 to 131 ps
 ``hclk``, flops, insertion          94 to 101 ps      55 to 61 ps
-Minimum period, ``clk``             782.6 ps        546.5 ps
-Minimum period, ``hclk``            866.1 ps       467.8 ps
-``clk`` to ``est_data[0]``, 5 fF    377.4 ps           207.2 ps
+Minimum period, ``clk``             782.6 ps          546.5 ps
+Minimum period, ``hclk``            866.1 ps          467.8 ps
+``clk`` to ``est_data[0]``, 5 fF    377.4 ps          207.2 ps
 Largest AHB input hold              27.6 ps           24.1 ps
 =================================== ================= =================
 
@@ -404,6 +405,61 @@ than the 2.15% and 1.79% that release 1.2 leaves. A chip that keeps release
 
 Scan chains, supply pins and the hand-off files are as for release 1.2
 (``make fast-handoff`` builds them under ``build/chest_fast/handoff/``).
+
+Release 1.4, spare cells and the error interrupt
+------------------------------------------------
+
+Release 1.4 lays the grade out again with spare cells (level
+``chest_fast``) and adds ``CTRL.ERR_IRQ_EN`` and the error term of
+``ahb_irq`` to that layout as a metal-only ECO (level ``chest_error_irq``).
+Both keep release 1.2's ports, pins, pin order, outline, supply pins and
+power grid, and ``tests/compare_lef.py`` finds the size, the L and all 325
+pins of both abstracts equal to release 1.2's. Against the grade's, the
+ECO's abstract differs only in its obstruction shapes on M4, M5 and M7
+(2,471, 2,929 and 1,018 against 2,472, 2,934 and 1,019), where the
+rerouted wires run. The ECO changes no cell, so its base layers are those of the grade with
+spares, and a chip that has made those masks needs new metal masks only.
+
+For the top level:
+
+- Software sees ``CTRL`` bit 2 and an interrupt on a ``pil_last`` error
+  (interface, ``CTRL`` and Interrupt). With ``ERR_IRQ_EN`` at its reset
+  value 0 the block behaves as release 1.3, so firmware that never writes
+  bit 2 needs no change. A handler that enables both sources must clear
+  each flag it has handled, because ``ahb_irq`` stays high while either
+  flag is set with its enable.
+- The ``hclk`` tree has 231 sinks (225 in release 1.3), six of them spare
+  flops by the AHB slave, and one more level. Its insertion at SS is 120 to
+  123 ps (release 1.3: 94 to 101 ps, release 1.2: 115 to 121 ps), 70 to
+  74 ps at FF, and the largest AHB input hold at ideal edges is 70.5 ps at
+  SS and 46.6 ps at FF, back near release 1.2's 59.7 and 44.7 ps. The
+  ``clk`` tree's flops take 224 to 251 ps at SS and 132 to 149 ps at FF,
+  its SRAM clock pins 184 to 202 ps and 104 to 121 ps.
+- The models of both levels give a minimum period of 781.8 ps for ``clk``
+  and 871 ps for ``hclk`` at SS (541.4 and 464.5 ps at FF), and 376.3 ps
+  (205.1 ps at FF) from ``clk`` to ``est_data[0]`` at 5 fF.
+- Scan chains 0 to 14 hold 566 or 567 flops and chain 15 holds 231, the
+  spare flops included, so a test program must be built from the release
+  1.4 netlist.
+
+Spare cells left for later fixes. The grade has 41 clusters of 14 cells
+(574 cells, 50.8 um2). The ECO took twelve logic spares and one ``hclk``
+flop, all in clusters ``c36``, ``c37`` and ``c02`` by the AHB slave and the
+crossing:
+
+=========================== ======================== ===================================
+Clusters                    Where                    Left after the ECO
+=========================== ======================== ===================================
+``c36``                     AHB slave, (103, 10)     4 of 12 logic spares, flop used
+``c37``                     AHB slave, (104, 18)     9 of 12, flop free
+``c03``, ``c38`` to ``c40`` AHB slave and crossing   all 12 and the ``hclk`` flop each
+``c02``                     south edge, (71, 12)     11 of 12, ``clk`` flop free
+the other 35                20 um grid over the L    all 12 and the ``clk`` flop each
+=========================== ======================== ===================================
+
+Within 30 um of the AHB slave's cells 120 free logic spares and five free
+``hclk`` flops remain. The error interrupt's figures are in the README and
+the run record of the release run.
 
 Estimates and what was not judged
 ---------------------------------
