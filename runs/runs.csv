@@ -44,3 +44,7 @@ fast-trial-1-D,2026-12-24,52fbaa9,place,24.4,0.0,-3.4,,,48941,7742
 signoff-6-chest,2026-12-24,547f884,signoff,26.2,0.0,9.9,1,0,52752,8012
 signoff-6-chest_noise,2026-12-24,547f884,signoff,23.7,0.0,9.9,18,0,53885,8152
 signoff-6-chest_fast,2026-12-24,547f884,signoff,24.3,0.0,12.1,1,0,52667,8134
+signoff-7-chest,2026-12-24,e0309d9,signoff,26.2,0.0,9.9,1,0,52752,8012
+signoff-7-chest_noise,2026-12-24,e0309d9,signoff,23.7,0.0,9.9,18,0,53885,8152
+signoff-7-chest_fast,2026-12-24,e0309d9,signoff,23.5,0.0,9.7,1,0,52104,8107
+signoff-7-chest_error_irq,2026-12-24,e0309d9,signoff,23.5,0.0,9.7,1,0,52104,8107

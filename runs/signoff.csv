@@ -15,22 +15,38 @@ chest,slot_lane_cycles,121664
 chest,synth_cells,47845
 chest,timed_endpoints,36973
 chest,wire_length_um,378425
+chest_error_irq,bench_lanes,2
+chest_error_irq,bench_slot_cycles,60832
+chest_error_irq,cell_area_um2,8107.25
+chest_error_irq,core_area_um2,37927.9
+chest_error_irq,die_area_um2,38809
+chest_error_irq,excepted_endpoints,558
+chest_error_irq,exceptions,11
+chest_error_irq,hold_slack_ns,0.00969
+chest_error_irq,max_delays_ns,7.65
+chest_error_irq,period_ns,0.8
+chest_error_irq,power_mw,43.0652
+chest_error_irq,setup_slack_ns,0.023532
+chest_error_irq,slot_lane_cycles,121664
+chest_error_irq,synth_cells,46506
+chest_error_irq,timed_endpoints,37836
+chest_error_irq,wire_length_um,371401
 chest_fast,bench_lanes,2
 chest_fast,bench_slot_cycles,60832
-chest_fast,cell_area_um2,8134.36
+chest_fast,cell_area_um2,8107.25
 chest_fast,core_area_um2,37927.9
 chest_fast,die_area_um2,38809
 chest_fast,excepted_endpoints,558
 chest_fast,exceptions,11
-chest_fast,hold_slack_ns,0.012107
+chest_fast,hold_slack_ns,0.009682
 chest_fast,max_delays_ns,7.65
 chest_fast,period_ns,0.8
-chest_fast,power_mw,42.6261
-chest_fast,setup_slack_ns,0.024279
+chest_fast,power_mw,43.0651
+chest_fast,setup_slack_ns,0.023532
 chest_fast,slot_lane_cycles,121664
 chest_fast,synth_cells,46200
-chest_fast,timed_endpoints,37752
-chest_fast,wire_length_um,370051
+chest_fast,timed_endpoints,37834
+chest_fast,wire_length_um,371271
 chest_noise,bench_lanes,2
 chest_noise,bench_slot_cycles,60832
 chest_noise,cell_area_um2,8151.59
