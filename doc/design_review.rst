@@ -639,6 +639,73 @@ the kit's SS Liberty.
        integration notes
      - pass
 
+Spare-cell and metal-only ECO amendment
+---------------------------------------
+
+The plan was amended after release 1.3 with spare cells in the grade and
+the error interrupt as a metal-only ECO on it (level ``chest_error_irq``),
+and the amendment was reviewed against the requirements, the new locked
+limits, the AHB slave's RTL, the noise patch, the interface document, the
+scan, clock, tap and ECO scripts, the grade's settings and sign-off
+configurations, the release 1.3 run records and the sign-off command's help
+on frozen layouts, equivalence and ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+     - Result
+   * - M1
+     - The plan took the change list as the noise ECO did, which writes
+       every cone behind a changed endpoint back to registers and ports and
+       never reuses a base gate. The ``ahb_irq`` cone has 19 inputs and bit
+       2 of the read mux five more, so the rebuilt cones take 35 gates or
+       more while the old cones stay, and the spares by the AHB slave run
+       out on the first fix.
+     - high
+     - ``flow/eco_error_irq.tcl`` writes the change against the base's own
+       nets: ``ahb_irq``'s old D or (``LAST_ERR``'s D and the new flop's
+       D), ``ahb_hrdata[2]``'s old read mux or (the decoded ``CTRL`` index
+       and the new flop), and the new flop's load on ``IRQ_EN``'s select
+       and keep nets. Twelve gates and one flop, each the nearest free
+       spare of its kind.
+     - the sign-off's ``equiv`` and ``rtl`` checks and our own equivalence
+       job of ``chest_error_irq``'s final netlist against the patched copy
+       (run ``signoff-7``); the ECO's list of used spares
+       (``eco_spares.txt``, twelve gates and one flop); the spare report of
+       the grade by cluster, 132 free logic spares and six ``hclk`` flops
+       within 30 um of the AHB slave
+     - pass
+   * - M2
+     - The plan had the ECO read the grade's routed database, which is
+       written before the grade's own ECO stage repairs hold and refills,
+       so the ``[frozen]`` check against ``final.def`` with ``base_layers``
+       kept would fail and the hold repairs would be lost.
+     - medium
+     - The ECO stage reads ``build/chest_fast/final.odb``, the same layout
+       as the frozen start.
+     - the ``frozen`` check of ``chest_error_irq`` in run ``signoff-7``
+       (base layers, ports, pins, pin order and outline unchanged; cells
+       added, removed, moved and resized 0); hold at FF on the ECO's
+       layout in the same run
+     - pass
+   * - M3
+     - "The grade keeps every target" left out that the floorplan check's
+       52 +- 3% band already fails on release 1.3's final layout (55.2%),
+       and spares add to it.
+     - low
+     - The listed miss carries over with its new figure, from our own
+       report of utilization with and without spares.
+     - the floorplan check on both final layouts (``make
+       check-floorplan-finals``): 55.1% with spares and 54.9% without, on
+       both; the README's open items
+     - listed miss
+
 Findings during design
 ----------------------
 

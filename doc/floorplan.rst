@@ -308,7 +308,7 @@ trying its own buffer and gate from the slowest pair to the fastest (97 to
 68 ps through BUFx6f and ICGx5 in SLVT), with the root net last. The stage
 reports a macro that ends on the root, outside its window or on more than
 60 um of wire, and fails on a lead under 30 ps. On the grade's layout no
-macro ends on the root:
+macro ends on the root (run ``signoff-7``, the same as the main checkout's build):
 
 ================== ======== ======== ========= ========= ====================== =======
 Macro              Lead     Inputs   Enable    Read      Tap                    Wire
@@ -380,7 +380,7 @@ AHB slave and the crossing at the south edge, where register-map fixes
 land. A point is dropped where it lies within 5 um of the knot's region or
 within 2 um of a macro's halo, or within 5 um of the core's edge. A grid
 cluster's flop takes the clock of most of its twenty nearest flops, and the
-dense clusters take ``hclk``. On the grade's layout:
+dense clusters take ``hclk``. On the grade's layout of run ``signoff-7``:
 
 =========================================== ==========================
 Spare cells                                 Grade, release 1.4

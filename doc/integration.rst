@@ -459,7 +459,13 @@ the other 35                20 um grid over the L    all 12 and the ``clk`` flop
 
 Within 30 um of the AHB slave's cells 120 free logic spares and five free
 ``hclk`` flops remain. The error interrupt's figures are in the README and
-the run record of the release run.
+in run ``signoff-7``, whose views these figures come from.
+
+Power and drop. The grade with spares draws 43.07 mW on the workload at
+1.25 GHz (estimate, run ``signoff-7``), the ECO the same within 0.2 uW, against
+42.63 mW in release 1.3. Its static drop is 1.10% on ``VDD`` and 1.27% on
+``VSS``, so the chip's own share down to the feed points is 1.90% and
+1.73%.
 
 Estimates and what was not judged
 ---------------------------------

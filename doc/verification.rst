@@ -134,9 +134,10 @@ Run              What it adds for the noise report
                  ends at that edge returns the slot before, and ``NOISE``
                  and ``SLOT_COUNT`` change at the same edge; figures read 0
                  after a core reset
-``reset_core``,  each reset alone and both together, at minimum length, in
-``reset_fabric``, mid-slot, 0 to 15 cycles into a status transfer and
-``reset_both``   during a commit transfer: the figures read 0 after it, and
+``reset_core``   each reset alone and both together (``reset_core``,
+                 ``reset_fabric``, ``reset_both``), at minimum length, in
+                 mid-slot, 0 to 15 cycles into a status transfer and
+                 during a commit transfer: the figures read 0 after it, and
                  the next slot's own figures follow
 ================ ==========================================================
 
