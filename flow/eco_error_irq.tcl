@@ -132,22 +132,28 @@ puts "eco: ahb_irq D [$irq_d getName], LAST_ERR D [$last_err_d getName], IRQ_EN 
 puts "eco: select [lmap net $select {$net getName}], keep [$keep getName], ahb_hwdata\[2\] [$data_bit2 getName], read mux [$read_old getName]"
 
 # Spares: the nearest free one of a kind, free meaning its inputs are all on
-# its cluster's tie net
+# its cluster's tie net (a flop's D alone, since its clock and scan pins are
+# wired), and among the given names where a list is given
 proc spare_free {inst} {
-  foreach iterm [$inst getITerms] {
+  set pins [$inst getITerms]
+  if {[string match *_flop [$inst getName]]} {
+    set pins [list [$inst findITerm D]]
+  }
+  foreach iterm $pins {
     if {[$iterm isInputSignal] && ![string match spare_*_low [[$iterm getNet] getName]]} {
       return 0
     }
   }
   return 1
 }
-proc take_spare {kind x y} {
+proc take_spare {kind x y {among {}}} {
   global block taken
   set best ""
   set best_distance 1e30
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp "^spare_c\\d+_${kind}(_\\d+)?\$" $name] || [info exists taken($name)] || ![spare_free $inst]} continue
+    if {[llength $among] && $name ni $among} continue
     lassign [inst_xy $inst] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$distance < $best_distance} {
@@ -183,24 +189,10 @@ set hclk_flops {}
 foreach cell [all_registers -clock hclk -cells -edge_triggered] {
   lappend hclk_flops [get_full_name $cell]
 }
-set best ""
-set best_distance 1e30
 lassign [inst_xy $irq_enable] ex ey
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match spare_c*_flop $name] || $name ni $hclk_flops} continue
-  lassign [inst_xy $inst] sx sy
-  set distance [expr {abs($sx - $ex) + abs($sy - $ey)}]
-  if {$distance < $best_distance} {
-    set best $inst
-    set best_distance $distance
-  }
-}
-if {$best eq ""} {
-  error "eco: no hclk spare flop"
-}
-set flop $best
-set taken([$flop getName]) 1
+set flop [take_spare flop $ex $ey $hclk_flops]
+lassign [inst_xy $flop] fx fy
+set flop_distance [expr {abs($fx - $ex) + abs($fy - $ey)}]
 set flop_qn [pin_net $flop QN]
 
 proc clock_gated {pin} {
@@ -307,7 +299,7 @@ $tie setDoNotTouch 1
 dict set touched [$tie getName] $tie
 dict set touched [$flop_qn getName] $flop_qn
 lappend used [list [$flop getName] [[$flop getMaster] getName] err_irq_enable \
-  [ord::dbu_to_microns [expr {$best_distance}]]]
+  [ord::dbu_to_microns $flop_distance]]
 
 # The two endpoints move to the new nets
 [$irq findITerm D] disconnect
