@@ -31,7 +31,9 @@ figures and both levels' views' checksums, and ``eco-error-irq-1`` the ECO's
 change list and estimate.
 
 The commits after the release commit add documents, run records and
-pictures only.
+pictures, and one change of ``flow/eco_error_irq.tcl`` that picks the spare
+flop with the gates' own search; the ECO's final DEF rebuilt byte for byte
+after it (MD5 ``6c6795e79d6c037f069672e94b140947``).
 
 Rebuilding a release
 --------------------
