@@ -19,55 +19,53 @@ sys.path.insert(0, os.path.join(here, "..", "tests"))
 from congestion_map import die_outline, inside, write_png  # noqa: E402
 from def_reader import footprints, lef_sizes, settings  # noqa: E402
 
+FREE = (30, 160, 60)
 
-def components(def_path):
+
+def section(def_path, name):
+    """Lines of a DEF section, each with the file's units per um."""
     units = 1000.0
-    cells = {}
     active = False
     with open(def_path) as stream:
         for line in stream:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
-            elif line.startswith("COMPONENTS"):
+            elif line.startswith(name):
                 active = True
-            elif line.startswith("END COMPONENTS"):
-                break
+            elif line.startswith("END " + name):
+                return
             elif active:
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", line)
-                if match:
-                    name, master, x, y, orient = match.groups()
-                    cells[name] = (master, (int(x) / units, int(y) / units, orient))
+                yield units, line
+
+
+def components(def_path):
+    cells = {}
+    for units, line in section(def_path, "COMPONENTS"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", line)
+        if match:
+            name, master, x, y, orient = match.groups()
+            cells[name] = (master, (int(x) / units, int(y) / units, orient))
     return cells
 
 
 def wires(def_path, names):
     """Segments of the listed nets' routes, in um."""
-    units = 1000.0
     segments = []
-    active = False
     current = None
-    with open(def_path) as stream:
-        for line in stream:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("NETS"):
-                active = True
-            elif line.startswith("END NETS"):
-                break
-            elif active:
-                start = re.match(r"\s*-\s+(\S+)", line)
-                if start:
-                    current = start.group(1).replace("\\", "")
-                if current not in names:
-                    continue
-                points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", line)
-                previous = None
-                for x, y in points:
-                    x = previous[0] if x == "*" else int(x) / units
-                    y = previous[1] if y == "*" else int(y) / units
-                    if previous is not None:
-                        segments.append((previous, (x, y)))
-                    previous = (x, y)
+    for units, line in section(def_path, "NETS"):
+        start = re.match(r"\s*-\s+(\S+)", line)
+        if start:
+            current = start.group(1).replace("\\", "")
+        if current not in names:
+            continue
+        points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", line)
+        previous = None
+        for x, y in points:
+            x = previous[0] if x == "*" else int(x) / units
+            y = previous[1] if y == "*" else int(y) / units
+            if previous is not None:
+                segments.append((previous, (x, y)))
+            previous = (x, y)
     return segments
 
 
@@ -111,25 +109,24 @@ def main():
             marked.append((box, colour))
             continue
         if net_names and name.startswith("spare_"):
-            marked.append((box, (30, 160, 60)))
+            marked.append((box, FREE))
             continue
         colour = (90, 90, 90) if master.startswith("fakeram") else (180, 180, 180)
         draw(image, box, colour, scale, width)
     # free spares, then the wires, then the listed cells, each at least two
     # pixels wide
-    free = (30, 160, 60)
     for box, colour in marked:
-        if colour == free:
+        if colour == FREE:
             draw(image, box, colour, scale, width, least=2)
     segments = wires(def_path, net_names) if net_names else []
     for (xa, ya), (xb, yb) in segments:
         box = moved((min(xa, xb), min(ya, yb), max(xa, xb), max(ya, yb)), shift)
         draw(image, box, (240, 140, 0), scale, width, least=2)
     for box, colour in marked:
-        if colour != free:
+        if colour != FREE:
             draw(image, box, colour, scale, width, least=3 if net_names else 2)
     write_png(png_path, image)
-    print(f"picture_eco: {sum(colour != (30, 160, 60) for _, colour in marked)} cells marked, {len(segments)} wire segments, {png_path}")
+    print(f"picture_eco: {sum(colour != FREE for _, colour in marked)} cells marked, {len(segments)} wire segments, {png_path}")
 
 
 def moved(box, shift):
