@@ -52,14 +52,15 @@ eirq-equivalence: eirq-eco eirq-synth
 	  --inputs $(EIRQ_OUT)/final_eq.v $(EIRQ_OUT)/synth/hints $(EIRQ_SRC)/rtl $(EQUIV_FILES) flow/setup.tcl -- \
 	  sh -c 'env THREADS=$(THREADS) $(EQUIV_RUN) $(EIRQ_OUT)/final_eq.v $(EIRQ_OUT)/synth/hints $(EIRQ_OUT)/equivalence $(EIRQ_RTL)'
 
-# The layout with the used spares marked
+# The layout with the used spares, the free ones and the new wires marked
 eirq-picture: eirq-eco
 	@$(STAGE) --stamp $(EIRQ_OUT)/picture.sha --log $(EIRQ_OUT)/picture.log \
 	  --outputs $(EIRQ_OUT)/eco.png \
-	  --inputs $(EIRQ_OUT)/final.def $(EIRQ_OUT)/eco_spares.txt flow/picture_eco.py flow/congestion_map.py \
-	    tests/def_reader.py flow/setup.tcl flow/outline.tcl -- \
+	  --inputs $(EIRQ_OUT)/final.def $(EIRQ_OUT)/eco_spares.txt $(EIRQ_OUT)/eco_nets.txt flow/picture_eco.py \
+	    flow/congestion_map.py tests/def_reader.py flow/setup.tcl flow/outline.tcl -- \
 	  sh -c "grep -v '^#' $(EIRQ_OUT)/eco_spares.txt | cut -d' ' -f1 > $(EIRQ_OUT)/eco_used.txt && \
-	    python3 flow/picture_eco.py $(EIRQ_OUT)/final.def $(EIRQ_OUT)/eco_used.txt $(EIRQ_OUT)/eco.png 600"
+	    python3 flow/picture_eco.py $(EIRQ_OUT)/final.def $(EIRQ_OUT)/eco_used.txt $(EIRQ_OUT)/eco.png 600 \
+	      --nets $(EIRQ_OUT)/eco_nets.txt"
 
 eirq-final: eirq-eco eirq-gds eirq-equivalence eirq-picture
 

@@ -151,9 +151,11 @@ Hand-off views
 
 Pictures: ``signoff-7-fast-routed.png`` (M6 and M7),
 ``signoff-7-fast-routed_corner.png``, ``signoff-7-fast-congestion.png``,
-``signoff-7-eco.png`` and ``signoff-7-eco-ahb.png`` (the latter drawn after
-the run by ``flow/picture_eco.py --area 60 0 130 50`` from the run's final
-DEF and lists).
+``signoff-7-eco.png`` and ``signoff-7-eco-ahb.png``. Both ECO pictures
+were drawn after the run by ``flow/picture_eco.py --nets`` from the run's
+final DEF and lists (the second with ``--area 60 0 130 50``): the run's own
+picture stage marked the used spares only, and the stage passes ``--nets``
+since a later commit.
 
 Not checked
 -----------
