@@ -33,7 +33,9 @@ change list and estimate.
 The commits after the release commit add documents, run records and
 pictures, and one change of ``flow/eco_error_irq.tcl`` that picks the spare
 flop with the gates' own search; the ECO's final DEF rebuilt byte for byte
-after it (MD5 ``6c6795e79d6c037f069672e94b140947``).
+after it (MD5 ``6c6795e79d6c037f069672e94b140947``). Later commits also
+made the picture script read DEF sections once (pictures redrawn byte for
+byte) and had the ECO's picture stage draw the new wires and free spares.
 
 Rebuilding a release
 --------------------

@@ -40,9 +40,10 @@ signoff` on a clean worktree of that commit with an empty build (run
 passed on each. The final DEFs of releases 1.1 and 1.2 are byte for byte
 those of run `signoff-6`, and release 1.3's commit rebuilds its grade byte
 for byte as well (run `release-1.4`). The commits after the release commit
-add documents and run records, and one change of the ECO script that picks
-the spare flop with the gates' own search; the ECO's final DEF rebuilt
-byte for byte after it.
+add documents and run records, one change of the ECO script that picks
+the spare flop with the gates' own search (the ECO's final DEF rebuilt
+byte for byte after it), and a change of the ECO's picture stage that
+draws the new wires and free spares, as described above.
 
 Releases are named by their full commit hash (`runs/release-1.4.rst` says
 how to rebuild one):
