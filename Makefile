@@ -5,6 +5,7 @@ include flow/handoff.mk
 include flow/noise.mk
 include flow/fast.mk
 include flow/error_irq.mk
+include flow/compact.mk
 include tests/targets.mk
 
 SIGNOFF_JOBS ?= 4

@@ -60,7 +60,7 @@ set away [expr {$pin_channel + $macro_halo}]
 lassign [macro_size [macro_named u_tpose.u_bank0*]] bank_w bank_h
 set west_bank_x [expr {$knot_x0 - $away - $bank_w}]
 set east_bank_x [expr {$knot_x1 + $away}]
-set upper_bank_y [expr {$floor_y + $bank_h + 2 * $macro_halo + $bank_channel}]
+set upper_bank_y [expr {$floor_y + $bank_h + $bank_gap}]
 place_macro -macro_name [macro_named u_tpose.u_bank0*] -location [list $west_bank_x $upper_bank_y] -orientation MY
 place_macro -macro_name [macro_named u_tpose.u_bank1*] -location [list $west_bank_x $floor_y] -orientation MY
 place_macro -macro_name [macro_named u_tpose.u_bank2*] -location [list $east_bank_x $upper_bank_y] -orientation R0
@@ -188,7 +188,9 @@ foreach {layer_name axis} {M4 x M5 y} {
 }
 
 # Pins where a reference layout has them, for a level that must take the
-# same place in the chip, else placed along the edges by their logic
+# same place in the chip, else placed along the edges by their logic. A pin
+# off the west and south edges moves by pin_shift towards the origin, which
+# keeps each pin's edge and order in a smaller L.
 proc place_pins_as {def} {
   set stream [open $def]
   set text [read $stream]
@@ -204,6 +206,12 @@ proc place_pins_as {def} {
     }
     set x [expr {($px + ($x0 + $x1) / 2.0) / $units}]
     set y [expr {($py + ($y0 + $y1) / 2.0) / $units}]
+    if {$px + $x0 > 0} {
+      set x [expr {$x - $::pin_shift}]
+    }
+    if {$py + $y0 > 0} {
+      set y [expr {$y - $::pin_shift}]
+    }
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
     incr count
   }
@@ -219,6 +227,71 @@ if {[info exists ::env(FLOW_PINS_DEF)]} {
 # Scan flops in place of the plain ones, and every clock gate open in shift
 scan_swap
 scan_gates
+
+# Register file fence inside the knot, between the banks that feed its
+# write bus and the lanes that read its operands. Its read muxes carry no
+# unit name, so every cell whose inputs all come from the fence's cells
+# joins it too, or the muxes are kept outside and congest its edges. It
+# follows the scan swap, which builds the flops anew.
+proc rf_fence_cells {block} {
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match u_rf.* [$inst getName]]} {
+      dict set members $inst 1
+    }
+  }
+  while 1 {
+    set added {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $members $inst] || [[$inst getMaster] isBlock]} continue
+      set inputs 0
+      set inside 1
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        incr inputs
+        set driver {}
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq {} || ![dict exists $members $driver]} {
+          set inside 0
+          break
+        }
+      }
+      if {$inside && $inputs} {
+        lappend added $inst
+      }
+    }
+    if {![llength $added]} break
+    foreach inst $added {
+      dict set members $inst 1
+    }
+  }
+  dict keys $members
+}
+
+if {[llength $rf_fence]} {
+  lassign $rf_fence fence_x0 fence_y0 fence_x1 fence_y1
+  set region [odb::dbRegion_create $block rf_fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region \
+    [ord::microns_to_dbu [expr {$knot_x0 + $fence_x0}]] [ord::microns_to_dbu [expr {$knot_y0 + $fence_y0}]] \
+    [ord::microns_to_dbu [expr {$knot_x0 + $fence_x1}]] [ord::microns_to_dbu [expr {$knot_y0 + $fence_y1}]]
+  set group [odb::dbGroup_create $region rf_fence]
+  set area 0
+  set cells [rf_fence_cells $block]
+  foreach inst $cells {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set fence_area [expr {($fence_x1 - $fence_x0) * ($fence_y1 - $fence_y0)}]
+  puts [format "floorplan: register file fence %.1f x %.1f um, %d cells of %.0f um2, %.0f%% of the fence" \
+    [expr {$fence_x1 - $fence_x0}] [expr {$fence_y1 - $fence_y0}] [llength $cells] $area [expr {100 * $area / $fence_area}]]
+}
 
 source flow/pdn.tcl
 

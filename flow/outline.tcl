@@ -3,13 +3,7 @@
 # Die: an L, its bounding box less the northeast quarter (the notch)
 set die_width 197.0
 set die_height 197.0
-set notch_width [expr {$die_width / 2}]
-set notch_height [expr {$die_height / 2}]
 set core_margin 1.08
-
-# Inner corner of the L
-set corner_x [expr {$die_width - $notch_width}]
-set corner_y [expr {$die_height - $notch_height}]
 
 # Knot of register file, lanes and sequencer, its northeast corner short of
 # the inner corner so that wires pass it on all sides
@@ -29,7 +23,7 @@ set pin_channel 2.0
 # Routing channel between the two banks of each column, over their halos.
 # The wires from the knot to the east arm cross the east column there, and
 # with the halos alone global routing overflowed by a track.
-set bank_channel 4.0
+set bank_gap 8.0
 
 # Estimate pins on both notch edges, from this far off the inner corner
 set est_start 3.0
@@ -48,7 +42,20 @@ set target_utilization 52
 # SRAM clock taps at one lead for all macros, or each from its slacks
 set sram_leads_by_slack 0
 
+# Pins taken from a reference layout move along their edges by this much
+set pin_shift 0.0
+
+# Register file fence in the knot (x0 y0 x1 y1 from the knot's southwest
+# corner), none when empty
+set rf_fence {}
+
 # A level's own settings, read after these
 if {[info exists ::env(FLOW_LEVEL_TCL)]} {
   source $::env(FLOW_LEVEL_TCL)
 }
+
+# Notch and the inner corner of the L
+set notch_width [expr {$die_width / 2}]
+set notch_height [expr {$die_height / 2}]
+set corner_x [expr {$die_width - $notch_width}]
+set corner_y [expr {$die_height - $notch_height}]

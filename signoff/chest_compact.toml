@@ -1,0 +1,82 @@
+# Release 1.5: release 1.4's function in a 185 um L at the grade's 800 ps
+include = "signoff/chest_compact.limits.toml"
+design = "compact/design.json"
+patience = 3
+
+[files]
+synth = "build/chest_compact/synth/synth.v"
+def = "build/chest_compact/final.def"
+gds = "build/chest_compact/final.gds"
+
+# Static drop: M9 feed points every 50 um on each rail, for the chip's bumps,
+# each on a crossing of its rail's M9 and M8 straps
+# (written by flow/feed_points.py, make feed-points)
+[power]
+sources.VDD = [["M9", 22.955, 22.955], ["M9", 72.955, 22.955], ["M9", 122.955, 22.955], ["M9", 172.955, 22.955], ["M9", 22.955, 72.955], ["M9", 72.955, 72.955], ["M9", 122.955, 72.955], ["M9", 172.955, 72.955], ["M9", 22.955, 122.955], ["M9", 72.955, 122.955], ["M9", 22.955, 172.955], ["M9", 72.955, 172.955]]
+sources.VSS = [["M9", 41.705, 29.205], ["M9", 91.705, 29.205], ["M9", 141.705, 29.205], ["M9", 41.705, 79.205], ["M9", 91.705, 79.205], ["M9", 141.705, 79.205], ["M9", 41.705, 129.205], ["M9", 79.205, 129.205], ["M9", 41.705, 179.205], ["M9", 79.205, 179.205]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chest.sdc"]
+vars = { SIGNOFF_MODE = "func", CHEST_CLK_PS = "800", CHEST_FUNC_SCAN_HCLK = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chest.sdc"]
+vars = { SIGNOFF_MODE = "shift", CHEST_CLK_PS = "800", CHEST_FUNC_SCAN_HCLK = "0" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tests/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tests/models/fakeram7_256x256.sv"]
+
+# Scan is stitched in the layout; functional mode holds it off
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# The address-phase valid flop and the commit pending flag take the fabric
+# reset pin itself, so that nothing is captured while the pin is low; at
+# release HTRANS is IDLE and the flop's input is 0 whichever way it samples.
+# This entry stands ahead of the reset scheme so that it takes these two.
+[[crossing]]
+scheme = "other"
+from = ["hrst_n"]
+to = ["u_ahb.data_valid", "u_ahb.commit_pending"]
+modes = ["func"]
+reason = "the pin only forces these flops to 0 while low; at release the bus is idle, so their input does not change"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hrst_n"]
+modes = ["func"]
+reason = "each reset pin enters both domains through a two-flop synchronizer"
+
+# Configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.u_commit_send.req", "u_cdc.u_commit_receive.ack", "u_cdc.u_status_send.req", "u_cdc.u_status_receive.ack"]
+reason = "toggle handshakes between clk and hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.u_commit_send.data", "u_cdc.u_status_send.data"]
+reason = "snapshot and status words, held stable until the receiving end's synchronized toggle takes them"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "HTRANS[1] alone tells a transfer from IDLE and BUSY, and no register has a writable bit above 24"
+
+# Release 1.4's final layout: the same ports, and pins in the same order on
+# the same edges. Their shapes and the outline change by design, since the
+# derivative's L is 12 um smaller each way.
+[frozen]
+start = "build/chest_error_irq/final.def"
+keep = ["ports", "pin_order"]
