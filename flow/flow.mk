@@ -52,10 +52,10 @@ picture: place
 	  openroad -exit -no_init flow/picture.tcl
 
 check-floorplan: place
-	python3 tests/check_floorplan.py $(OUT)/placed.def
+	env $(LEVEL_ENV)python3 tests/check_floorplan.py --placed $(OUT)/placed.def
 
 check-floorplan-bad: place
-	python3 tests/check_floorplan_bad.py $(OUT)/placed.def $(OUT)/bad
+	env $(LEVEL_ENV)python3 tests/check_floorplan_bad.py $(OUT)/placed.def $(OUT)/bad
 
 feed-points: place
 	python3 flow/feed_points.py $(OUT)/placed.def > $(OUT)/feed_points.toml

@@ -39,6 +39,11 @@ set feed_pitch 50.0
 # Target utilization over the L: cells, taps and macros over the core
 set target_utilization 52
 
+# Band around the target at placement, and the bound of a final layout. The tree,
+# repairs and ECOs added up to 1.4 points after placement, so the bound is the band's top plus 2
+set utilization_band 3
+set final_utilization 57
+
 # SRAM clock taps at one lead for all macros, or each from its slacks
 set sram_leads_by_slack 0
 

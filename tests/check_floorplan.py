@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Holds a placed or final DEF and the flow's settings to the floorplan and scan targets.
 
-    python3 tests/check_floorplan.py build/chest/placed.def
-    python3 tests/check_floorplan.py [--spares] build/chest/final.def
+    python3 tests/check_floorplan.py --placed build/chest/placed.def
+    python3 tests/check_floorplan.py --final [--spares] build/chest/final.def
 
-Spare cells are checked whenever the DEF has them, and --spares requires them.
+The stage decides the utilization rule. A placed DEF must lie within the band
+around the target, and a final DEF at or under the final bound, both from the
+level's settings. Spare cells are checked whenever the DEF has them, and
+--spares requires them.
 """
 
 import os
@@ -110,10 +113,13 @@ def check_spares(checks, design, conf, sizes, boxes, macros, scan, pin_net):
 
 
 def main():
-    required = "--spares" in sys.argv[1:]
-    args = [arg for arg in sys.argv[1:] if arg != "--spares"]
-    if len(args) != 1:
+    options = [arg for arg in sys.argv[1:] if arg.startswith("--")]
+    args = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
+    stages = [arg for arg in options if arg in ("--placed", "--final")]
+    if len(args) != 1 or len(stages) != 1 or set(options) - {"--placed", "--final", "--spares"}:
         sys.exit(__doc__)
+    final = stages == ["--final"]
+    required = "--spares" in options
     conf = settings()
     design = read_def(args[0])
     sizes = lef_sizes(conf["lefs"].split())
@@ -142,14 +148,18 @@ def main():
     used = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items() if n not in fill)
     filled = sum((b[2] - b[0]) * (b[3] - b[1]) for n, b in boxes.items() if n in fill)
     utilization = 100 * used / core
-    target = conf["target_utilization"]
+    target, band, bound = conf["target_utilization"], conf["utilization_band"], conf["final_utilization"]
     spare_boxes = [b for n, b in boxes.items() if SPARE_NAME.fullmatch(n)]
     spare_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in spare_boxes)
     without = (f", {100 * (used - spare_area) / core:.1f}% without the {len(spare_boxes)} spare cells "
                f"of {spare_area:.0f} um2" if spare_boxes else "")
-    checks.check("utilization", abs(utilization - target) <= 3,
+    if final:
+        rule = f"final layout, at most {bound:g}% (placement band {target:g} +- {band:g}%)"
+    else:
+        rule = f"placement, within {target:g} +- {band:g}% (final bound {bound:g}%)"
+    checks.check("utilization", utilization <= bound if final else abs(utilization - target) <= band,
                  f"{utilization:.1f}% of the L core ({used:.0f} of {core:.0f} um2, "
-                 f"{len(fill)} fill cells of {filled:.0f} um2 left out){without}, target {target:.0f}%")
+                 f"{len(fill)} fill cells of {filled:.0f} um2 left out){without}, {rule}")
 
     # Notch and halos
     in_notch = [n for n, b in boxes.items() if b[2] > cx + 1e-6 and b[3] > cy + 1e-6]
@@ -163,6 +173,19 @@ def main():
             if name not in macros and b[0] < x1 - 1e-6 and x0 < b[2] - 1e-6 and b[1] < y1 - 1e-6 and y0 < b[3] - 1e-6:
                 in_halo.append(name)
     checks.check("halos", not in_halo, f"{len(in_halo)} cells within {halo} um of a macro {in_halo[:3]}")
+
+    # Halos inside the L core, whose notch corner also lies a margin inward
+    margin = conf["core_margin"]
+    off_core = []
+    for macro in sorted(macros):
+        x0, y0, x1, y1 = boxes[macro]
+        x0, y0, x1, y1 = x0 - halo, y0 - halo, x1 + halo, y1 + halo
+        if (x0 < margin - 1e-6 or y0 < margin - 1e-6 or x1 > width - margin + 1e-6 or y1 > height - margin + 1e-6
+                or (x1 > cx - margin + 1e-6 and y1 > cy - margin + 1e-6)):
+            off_core.append(f"{macro} ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})")
+    checks.check("macro halos in core", not off_core,
+                 f"{len(macros)} macros grown by {halo} um within the L core ({margin} um inside the die); "
+                 f"outside: {off_core}")
 
     # Knot density
     kx0, ky0, kx1, ky1 = knot_box(conf)

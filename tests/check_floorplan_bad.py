@@ -5,9 +5,10 @@
     python3 tests/check_floorplan_bad.py --final [--spares] build/chest/final.def build/chest/floorplan_bad_final
     python3 tests/check_floorplan_bad.py --spares-only build/chest_fast/final.def build/chest_fast/spares_bad
 
-Spare cases run when the DEF has spare cells or --spares is given, which is
-passed on to the check. With --spares-only, the spare cases alone run against
-tests/check_spares.py.
+The check runs at the placed stage, or at the final one with --final, which
+also adds the cases marked final. Spare cases run when the DEF has spare cells
+or --spares is given, which is passed on to the check. With --spares-only, the
+spare cases alone run against tests/check_spares.py.
 """
 
 import json
@@ -34,7 +35,8 @@ def rename_fill(text, case):
     conf = settings()
     width, height = lef_sizes(conf["lefs"].split())[case["fill"]]
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
-    box = knot_box(conf) if case.get("region") == "knot" else None
+    inside = case.get("region") == "knot"
+    box = knot_box(conf) if "region" in case else None
     pattern = re.compile(r"^(    - \S+ )" + re.escape(case["fill"]) + r"( .*?\( (-?\d+) (-?\d+) \) \S+ ;)$", re.M)
     count = 0
 
@@ -42,7 +44,7 @@ def rename_fill(text, case):
         nonlocal count
         x = int(match.group(3)) / units + width / 2
         y = int(match.group(4)) / units + height / 2
-        if box and not (box[0] <= x <= box[2] and box[1] <= y <= box[3]):
+        if box and (box[0] <= x <= box[2] and box[1] <= y <= box[3]) != inside:
             return match.group(0)
         count += 1
         return match.group(1) + case["master"] + match.group(2)
@@ -50,8 +52,8 @@ def rename_fill(text, case):
     return pattern.sub(swap, text), count
 
 
-def component_line(name):
-    return re.compile(r"^(    - " + re.escape(name) + r" \S+ .*?\( )(-?\d+) (-?\d+)( \) \S+ ;)$", re.M)
+def component_line(name, tail=""):
+    return re.compile(r"^(    - " + re.escape(name) + tail + r" \S+ .*?\( )(-?\d+) (-?\d+)( \) \S+ ;)$", re.M)
 
 
 def first_spare(text, kind):
@@ -109,6 +111,11 @@ def edit(text, case, source):
         text, count = remove_spare(text, case)
     elif "north" in case:
         text, count = shift_ahb_flops(text, case, source)
+    elif "move" in case:
+        units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+        dx, dy = (round(step * units) for step in case["move"])
+        text, count = component_line(case["component"], r"\S*").subn(
+            lambda m: f"{m.group(1)}{int(m.group(2)) + dx} {int(m.group(3)) + dy}{m.group(4)}", text)
     elif "component" in case:
         pattern = re.compile(r"^(    - " + re.escape(case["component"]) + r"\S* \S+ .*?\( -?\d+ -?\d+ \) )(\S+)( ;)$", re.M)
         text, count = pattern.subn(lambda m: m.group(1) + case["orient"] + m.group(3), text)
@@ -139,7 +146,8 @@ def main():
     args = sys.argv[1:]
     final = "--final" in args
     only_spares = "--spares-only" in args
-    options = ["--spares-only"] if only_spares else ["--spares"] if "--spares" in args else []
+    with_spares = "--spares" in args
+    options = ["--spares-only"] if only_spares else ["--final" if final else "--placed"] + ["--spares"] * with_spares
     args = [arg for arg in args if arg not in ("--final", "--spares", "--spares-only")]
     if len(args) != 2:
         sys.exit(__doc__)
@@ -147,7 +155,7 @@ def main():
     os.makedirs(folder, exist_ok=True)
     with open(source) as stream:
         text = stream.read()
-    spares = bool(options) or re.search(r"^    - spare_c\d+_", text, re.M) is not None
+    spares = with_spares or only_spares or re.search(r"^    - spare_c\d+_", text, re.M) is not None
     with open(os.path.join(HERE, "cases", "floorplan_bad.json")) as stream:
         cases = [case for case in json.load(stream)["cases"] if final or not case.get("final")]
     if only_spares:

@@ -8,7 +8,8 @@ source flow/setup.tcl
 source flow/outline.tcl
 foreach name {die_width die_height corner_x corner_y core_margin macro_halo
               knot_gap knot_width knot_height knot_density est_reach
-              target_utilization signal_layers clock_layers supply_pin_layers
+              target_utilization utilization_band final_utilization
+              signal_layers clock_layers supply_pin_layers
               async_inputs} {
   puts "$name=[set $name]"
 }

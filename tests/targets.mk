@@ -35,10 +35,10 @@ check-rf-ports-bad:
 FLOORPLAN_ARGS ?=
 
 check-floorplan-final:
-	python3 tests/check_floorplan.py $(FLOORPLAN_ARGS) $(OUT)/final.def
+	env $(LEVEL_ENV)python3 tests/check_floorplan.py --final $(FLOORPLAN_ARGS) $(OUT)/final.def
 
 check-floorplan-final-bad:
-	python3 tests/check_floorplan_bad.py --final $(FLOORPLAN_ARGS) $(OUT)/final.def $(OUT)/floorplan_bad_final
+	env $(LEVEL_ENV)python3 tests/check_floorplan_bad.py --final $(FLOORPLAN_ARGS) $(OUT)/final.def $(OUT)/floorplan_bad_final
 
 # The spare cells of a final layout alone, and the spare cases of the bad
 # copies against them
