@@ -78,12 +78,21 @@ check-feed-points-bad: feed-points
 	sed -E '/^sources.VDD/s/\["M9", ([0-9.]+),/["M9", 1\1,/' $(SIGNOFF_CONFIG) > $(OUT)/feed_points_bad.toml
 	! python3 flow/feed_points.py --compare $(OUT)/feed_points_bad.toml $(OUT)/feed_points.toml
 
+# The feed points at the worst offset of the bump lattice against the count
+# of every offset, and doctored counts and the best offset's points, which
+# must fail
+check-feed-offsets: place
+	python3 tests/check_feed_offsets.py $(OUT)/placed.def $(OUT)/feed_offsets
+
+check-feed-offsets-bad: place
+	python3 tests/check_feed_offsets_bad.py $(OUT)/placed.def $(OUT)/feed_offsets_bad
+
 # Everything from a clean build: release 1.1's layout to GDS, the noise
 # report ECO on it, the 1.25 GHz grade built anew with spare cells, the error
 # interrupt as a metal-only ECO on the grade, the hand-off views of each, the
 # sign-off command on all four levels and our own checks of what it does not
 # measure
-.PHONY: signoff check-scan-final check-feed-points check-feed-points-bad
+.PHONY: signoff check-scan-final check-feed-points check-feed-points-bad check-feed-offsets check-feed-offsets-bad
 signoff:
 	rm -rf $(OUT) $(NOISE_OUT) $(FAST_OUT) $(EIRQ_OUT) build/scan build/scan-final build/scan-noise build/scan-fast \
 	  build/scan-eirq build/bench-noise build/bench-fast build/bench-eirq build/eirq-mutants build/eirq-mutants-bad

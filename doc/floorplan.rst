@@ -143,6 +143,31 @@ that crossing's via array. ``make feed-points`` writes them, and
 ``make check-feed-points`` fails when the sign-off configuration's
 ``[power]`` sources differ from those of the built grid.
 
+The chip's bump grid can sit at any offset to the block, and a derivative's
+drop is signed off at the offset that leaves the rails the fewest points.
+``flow/feed_points.py --offset DX,DY`` moves the lattice of both rails by DX
+and DY um, with ``VSS`` still 12.5 um east of ``VDD``, and offset 0,0 is the
+lattice above. ``--offset worst`` and ``--offset best`` search DX and DY from
+0 to 49 um on a 1 um step. The offsets rank by the smaller of the two rails'
+counts, then by the sum of both, then by DX and DY, so the worst is the first
+in that order and the best the first with the largest counts. ``--offsets
+FILE`` writes the counts of every offset, and the script prints how many
+offsets leave each smaller count. ``make check-feed-offsets`` fails when the
+worst offset's points differ from the first row of that ranking, and
+``make check-feed-offsets-bad`` makes sure doctored counts and the best
+offset's points fail.
+
+On release 1.4's grade the smaller count is 12 at 1,716 of the 2,500
+offsets, fewer at 564 and 14 at 220. A rail loses a column where its lattice
+starts 47 um or more from the die's west edge, because its fourth column then
+falls off the 197 um box. A point must also lie on the span of an M9 strap,
+which covers the core from 1.07 to 195.76 um in y, so a rail loses a row where
+its lattice starts 46 um or more from the south edge or less than 2 um from it.
+The worst offset is DX 10 um, DY 23 um, with 8 points on ``VDD`` and 7 on
+``VSS``. A lattice point over the notch or just west of the core still counts
+when its nearest crossing is inside the L and within 25 um of it, which is how
+an offset can give 14 points, as at the best offset (DX 25 um, DY 0 um).
+
 The grid's two upper layers set the drop. The kit gives M8 and M9 0.4 ohm a
 square, so a 1.6 um strap has 0.25 ohm per um, and the first grid (1.6 um
 straps every 25 um, points on the lattice between crossings) dropped 7.8% on
