@@ -82,10 +82,10 @@ check-feed-points-bad: feed-points
 # of every offset, and doctored counts and the best offset's points, which
 # must fail
 check-feed-offsets: place
-	python3 tests/check_feed_offsets.py $(OUT)/placed.def $(OUT)/feed_offsets
+	env $(LEVEL_ENV)python3 tests/check_feed_offsets.py $(OUT)/placed.def $(OUT)/feed_offsets
 
 check-feed-offsets-bad: place
-	python3 tests/check_feed_offsets_bad.py $(OUT)/placed.def $(OUT)/feed_offsets_bad
+	env $(LEVEL_ENV)python3 tests/check_feed_offsets_bad.py $(OUT)/placed.def $(OUT)/feed_offsets_bad
 
 # Everything from a clean build: release 1.1's layout to GDS, the noise
 # report ECO on it, the 1.25 GHz grade built anew with spare cells, the error

@@ -22,3 +22,8 @@ set spare_cells 1
 
 # Register file and its read muxes in a fence across the knot
 set rf_fence {0.0 10.0 46.0 60.0}
+
+# Starting utilization of the derivative's L core, and its final bound
+# (the band's top plus the 2 points that the tree and repairs may add)
+set target_utilization 62
+set final_utilization 67

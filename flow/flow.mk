@@ -57,8 +57,10 @@ check-floorplan: place
 check-floorplan-bad: place
 	env $(LEVEL_ENV)python3 tests/check_floorplan_bad.py $(OUT)/placed.def $(OUT)/bad
 
+FEED_POINTS_ARGS ?=
+
 feed-points: place
-	python3 flow/feed_points.py $(OUT)/placed.def > $(OUT)/feed_points.toml
+	env $(LEVEL_ENV)python3 flow/feed_points.py $(FEED_POINTS_ARGS) $(OUT)/placed.def > $(OUT)/feed_points.toml
 
 equivalence: place
 	@$(STAGE) --stamp $(OUT)/equivalence.sha --log $(OUT)/equivalence.log \
