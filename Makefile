@@ -15,7 +15,7 @@ SIGNOFF_JOBS ?= 4
 # The README's test command, and what CI runs: the groups three at a time,
 # each with its own build folders
 CHECK_GROUPS = check-model check-units check-bench check-function ci-flow check-rf-ports check-rf-ports-bad check-scan \
-  check-noise check-fast check-eirq
+  check-noise check-fast check-eirq check-compact
 
 check:
 	$(MAKE) -j3 $(CHECK_GROUPS)
@@ -89,21 +89,29 @@ check-feed-offsets-bad: place
 
 # Everything from a clean build: release 1.1's layout to GDS, the noise
 # report ECO on it, the 1.25 GHz grade built anew with spare cells, the error
-# interrupt as a metal-only ECO on the grade, the hand-off views of each, the
-# sign-off command on all four levels and our own checks of what it does not
-# measure
+# interrupt as a metal-only ECO on the grade, the compact derivative, the
+# hand-off views of each, the sign-off command on all five levels and our own
+# checks of what it does not measure. The layouts are built two at a time.
+# The five sign-off runs then go side by side at SIGNOFF_LEVEL_JOBS jobs each,
+# started first, and our own checks run one at a time beside them.
+SIGNOFF_LEVEL_JOBS ?= 3
+
 .PHONY: signoff check-scan-final check-feed-points check-feed-points-bad check-feed-offsets check-feed-offsets-bad
 signoff:
-	rm -rf $(OUT) $(NOISE_OUT) $(FAST_OUT) $(EIRQ_OUT) build/scan build/scan-final build/scan-noise build/scan-fast \
-	  build/scan-eirq build/bench-noise build/bench-fast build/bench-eirq build/eirq-mutants build/eirq-mutants-bad
-	$(MAKE) final handoff noise-final fast-final eirq-final
-	$(MAKE) -k check-feed-points check-feed-points-bad check-targets check-targets-bad check-handoff check-handoff-bad \
+	rm -rf $(OUT) $(NOISE_OUT) $(FAST_OUT) $(EIRQ_OUT) $(COMPACT_OUT) build/scan build/scan-final build/scan-noise \
+	  build/scan-fast build/scan-eirq build/scan-compact build/bench-noise build/bench-fast build/bench-eirq \
+	  build/bench-compact build/eirq-mutants build/eirq-mutants-bad
+	$(MAKE) -j2 final handoff noise-final noise-handoff fast-final fast-handoff eirq-final eirq-handoff \
+	  compact-final compact-handoff
+	$(MAKE) -k -j6 SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) \
+	  signoff-run noise-signoff-run fast-signoff-run eirq-signoff-run compact-signoff-run \
+	  check-feed-points check-feed-points-bad check-targets check-targets-bad check-handoff check-handoff-bad \
 	  check-rf-ports check-rf-ports-bad check-scan check-scan-final check-four-state check-clock-lead-bad \
-	  check-floorplan-final check-floorplan-final-bad signoff-run \
-	  noise-checks check-noise-bench noise-signoff-run \
-	  fast-checks check-fast-bench check-fast-four-state check-fast-rf-ports check-fast-spares fast-signoff-run \
+	  check-floorplan-levels \
+	  noise-checks check-noise-bench \
+	  fast-checks check-fast-bench check-fast-four-state check-fast-rf-ports check-fast-spares \
 	  eirq-checks check-eirq-bench check-eirq-four-state check-eirq-mutants check-eirq-mutants-bad check-eirq-spares \
-	  eirq-signoff-run
+	  compact-checks check-compact-bench check-compact-four-state check-compact-rf-ports compact-drop-best
 
 .PHONY: signoff-run check-four-state
 signoff-run:
@@ -113,24 +121,26 @@ check-four-state:
 	$(MAKE) -f tools/bench.mk build/bench/files.f
 	bash tools/xcheck.sh
 
-# The floorplan check on the final layout of each level. The final layouts of
-# the noise ECO, the grade and the error interrupt ECO fill more of the L
-# than the check's 52 +- 3% band, so this is a listed miss, kept out of make
-# signoff, which runs it on release 1.1's layout and the spare rules alone on
-# the grade's and the error interrupt ECO's.
-.PHONY: check-floorplan-finals check-fast-spares check-eirq-spares
-check-floorplan-finals:
+# The floorplan check on each level of the 197 um L: the starting band on
+# the placements of release 1.1 and the grade (the ECO levels have none of
+# their own), the final bound on all four final layouts, with bad copies.
+# The derivative's are in compact-checks.
+.PHONY: check-floorplan-levels check-fast-spares check-eirq-spares
+check-floorplan-levels: final noise-eco fast-final eirq-eco
 	status=0; \
+	$(MAKE) -k check-floorplan check-floorplan-bad || status=1; \
+	$(FAST_SUB) -k check-floorplan check-floorplan-bad || status=1; \
 	for out in $(OUT) $(NOISE_OUT); do \
 	  $(MAKE) -k OUT=$$out check-floorplan-final check-floorplan-final-bad || status=1; \
 	done; \
 	for out in $(FAST_OUT) $(EIRQ_OUT); do \
-	  $(MAKE) -k OUT=$$out FLOORPLAN_ARGS=--spares check-floorplan-final check-floorplan-final-bad || status=1; \
+	  $(MAKE) -k OUT=$$out LEVEL_TCL=flow/fast.tcl FLOORPLAN_ARGS=--spares check-floorplan-final check-floorplan-final-bad \
+	    || status=1; \
 	done; \
 	exit $$status
 
 check-fast-spares: fast-final
-	$(MAKE) OUT=$(FAST_OUT) check-spares check-spares-bad
+	$(MAKE) OUT=$(FAST_OUT) LEVEL_TCL=flow/fast.tcl check-spares check-spares-bad
 
 check-eirq-spares: eirq-eco
-	$(MAKE) OUT=$(EIRQ_OUT) check-spares check-spares-bad
+	$(MAKE) OUT=$(EIRQ_OUT) LEVEL_TCL=flow/fast.tcl check-spares check-spares-bad

@@ -87,8 +87,8 @@ handoff-sdc: $(HANDOFF_LAYOUT)
 	  $(PNR_RUN) flow/handoff.tcl
 
 check-handoff: handoff handoff-lef-read
-	python3 tests/check_handoff.py $(HANDOFF) --read $(OUT)/handoff_lef_read.txt
+	env $(LEVEL_ENV)python3 tests/check_handoff.py $(HANDOFF) --read $(OUT)/handoff_lef_read.txt
 
 # The views against bad copies of them, which the check must refuse
 check-handoff-bad: handoff handoff-lef-read
-	python3 tests/check_handoff_bad.py $(HANDOFF) $(OUT)/handoff_bad --read $(OUT)/handoff_lef_read.txt
+	env $(LEVEL_ENV)python3 tests/check_handoff_bad.py $(HANDOFF) $(OUT)/handoff_bad --read $(OUT)/handoff_lef_read.txt

@@ -9,11 +9,12 @@ def = "build/chest_compact/final.def"
 gds = "build/chest_compact/final.gds"
 
 # Static drop: M9 feed points every 50 um on each rail, for the chip's bumps,
-# each on a crossing of its rail's M9 and M8 straps
-# (written by flow/feed_points.py, make feed-points)
+# each on a crossing of its rail's M9 and M8 straps, with the bump lattice at
+# the offset that leaves the rails the fewest points in the 185 um L (dx 10,
+# dy 17 um: 7 on each rail; written by flow/feed_points.py --offset worst)
 [power]
-sources.VDD = [["M9", 22.955, 22.955], ["M9", 72.955, 22.955], ["M9", 122.955, 22.955], ["M9", 172.955, 22.955], ["M9", 22.955, 72.955], ["M9", 72.955, 72.955], ["M9", 122.955, 72.955], ["M9", 172.955, 72.955], ["M9", 22.955, 122.955], ["M9", 72.955, 122.955], ["M9", 22.955, 172.955], ["M9", 72.955, 172.955]]
-sources.VSS = [["M9", 41.705, 29.205], ["M9", 91.705, 29.205], ["M9", 141.705, 29.205], ["M9", 41.705, 79.205], ["M9", 91.705, 79.205], ["M9", 141.705, 79.205], ["M9", 41.705, 129.205], ["M9", 79.205, 129.205], ["M9", 41.705, 179.205], ["M9", 79.205, 179.205]]
+sources.VDD = [["M9", 35.455, 47.955], ["M9", 85.455, 47.955], ["M9", 135.455, 47.955], ["M9", 35.455, 97.955], ["M9", 85.455, 97.955], ["M9", 35.455, 147.955], ["M9", 85.455, 147.955]]
+sources.VSS = [["M9", 41.705, 41.705], ["M9", 91.705, 41.705], ["M9", 141.705, 41.705], ["M9", 41.705, 91.705], ["M9", 79.205, 91.705], ["M9", 41.705, 141.705], ["M9", 79.205, 141.705]]
 
 [[mode]]
 name = "func"

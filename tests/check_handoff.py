@@ -13,6 +13,8 @@ import re
 import sys
 import tempfile
 
+from def_reader import settings
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 TOP = "chest"
 VIEWS = ["chest.gds", "chest.lef", "chest_ss.lib", "chest_ff.lib", "chest.v", "chest.spef", "chest.sdc"]
@@ -21,11 +23,13 @@ SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SUPPLY_LAYERS = {"M8", "M9"}
 PHYSICAL_CELLS = re.compile(r"^\s*(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_\w+\s", re.M)
 
-# Outline, frozen with the RTL: the bounding box's side and the inner corner
-# of the L, in um, and how far along the notch edges the estimate pins reach
-DIE = 197.0
-CORNER = 98.5
-EST_REACH = 60.0
+# Outline from the level's settings: the bounding box's side and the inner
+# corner of the L, in um, and how far along the notch edges the estimate pins
+# reach
+OUTLINE = settings()
+DIE = OUTLINE["die_width"]
+CORNER = OUTLINE["corner_x"]
+EST_REACH = OUTLINE["est_reach"]
 L_AREA = DIE * DIE - (DIE - CORNER) ** 2
 L_CORNERS = {(0.0, 0.0), (DIE, 0.0), (DIE, CORNER), (CORNER, CORNER), (CORNER, DIE), (0.0, DIE)}
 NEAR = 0.0005

@@ -11,6 +11,8 @@ import shutil
 import subprocess
 import sys
 
+from check_handoff import CORNER, DIE
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 VIEWS = ["chest.gds", "chest.lef", "chest_ss.lib", "chest_ff.lib", "chest.v", "chest.spef", "chest.sdc"]
 DROPPED_PORT = "est_data[5]"
@@ -167,7 +169,7 @@ def main():
         return re.subn(pattern, replacement, text, count=1, flags=flags)
 
     overlap = re.compile(r"^    LAYER OVERLAP ;\n\s+POLYGON [^;]*;\n", re.M)
-    notch = "    LAYER OVERLAP ;\n      POLYGON\\g<1>;\n    LAYER M4 ;\n     RECT  98.5 98.5 197 197 ;\n"
+    notch = f"    LAYER OVERLAP ;\n      POLYGON\\g<1>;\n    LAYER M4 ;\n     RECT  {CORNER:g} {CORNER:g} {DIE:g} {DIE:g} ;\n"
     cases = [
         ("spef_missing", "chest.spef", (None, 1), "FAIL chest.spef: missing"),
         ("lef_without_port", "chest.lef", drop_port(lef), f"FAIL chest.lef: no pin {DROPPED_PORT}"),
@@ -208,7 +210,7 @@ def main():
         bad_report = os.path.join(folder, "router_rectangle.txt")
         os.makedirs(folder, exist_ok=True)
         with open(bad_report, "w") as stream:
-            stream.write(re.sub(r"(^overlap .*\n)+", "overlap 0 0 197000 197000\n", report, flags=re.M))
+            stream.write(re.sub(r"(^overlap .*\n)+", f"overlap 0 0 {DIE * 1000:.0f} {DIE * 1000:.0f}\n", report, flags=re.M))
     cases.append(("router_reads_rectangle", None, (None, 1 if bad_report else 0), "FAIL chest.lef: the router read"))
 
     for name, view, (content, edits), expected in cases:

@@ -5,10 +5,10 @@ OUT ?= build/chest
 .PHONY: check-targets check-targets-bad
 
 check-targets:
-	python3 tests/check_targets.py $(OUT)/final.def
+	env $(LEVEL_ENV)python3 tests/check_targets.py $(OUT)/final.def
 
 check-targets-bad:
-	python3 tests/check_targets_bad.py $(OUT)/final.def $(OUT)/bad
+	env $(LEVEL_ENV)python3 tests/check_targets_bad.py $(OUT)/final.def $(OUT)/bad
 
 # Read and write ports of the register file in the synthesized netlist, and a
 # register file with the C reads and the L write tied off, which must fail the
@@ -45,7 +45,7 @@ check-floorplan-final-bad:
 .PHONY: check-spares check-spares-bad
 
 check-spares:
-	python3 tests/check_spares.py $(OUT)/final.def
+	env $(LEVEL_ENV)python3 tests/check_spares.py $(OUT)/final.def
 
 check-spares-bad:
-	python3 tests/check_floorplan_bad.py --spares-only $(OUT)/final.def $(OUT)/spares_bad
+	env $(LEVEL_ENV)python3 tests/check_floorplan_bad.py --spares-only $(OUT)/final.def $(OUT)/spares_bad
