@@ -5,6 +5,7 @@
 # its run must fail (and fire the named assertion, where one is named).
 #   tests/noise_mutants.sh SOURCE WORK [CATCH_LIST]
 set -u
+source tools/four_state.sh
 source=$1
 work=$2
 list=${3:-tests/noise_mutants/catch.txt}
@@ -26,11 +27,12 @@ while read -r name run scope; do
     continue
   fi
   rtl="$copy/rtl/chest_pkg.sv $(ls "$copy"/rtl/*.sv | grep -v chest_pkg.sv | tr '\n' ' ')"
+  results=$copy/bench/$four_state_folder
   make -s -f tools/bench.mk BENCH_BUILD="$copy/bench" RTL_FILES="$rtl" TB_FILES="$tb_files" \
-    "$copy/bench/poppy/$run.result" > "$copy/make.log" 2>&1
-  result=$(cat "$copy/bench/poppy/$run.result" 2>/dev/null)
+    "$results/$run.result" > "$copy/make.log" 2>&1
+  result=$(cat "$results/$run.result" 2>/dev/null)
   fired=yes
-  if [ -n "$scope" ] && ! grep -A1 'ProcAssertFail' "$copy/bench/poppy/$run.log" | grep -q "Scope: $scope\$"; then
+  if [ -n "$scope" ] && ! four_state_fired "$results/$run.log" "$scope"; then
     fired=no
   fi
   if [ "${result%% *}" = FAIL ] && [ "$fired" = yes ]; then
