@@ -584,3 +584,14 @@ Release 1.4 adds ``CTRL.ERR_IRQ_EN``, so that a ``pil_last`` error can
 raise ``ahb_irq`` too (interface document, Interrupt). The change is
 confined to ``chest_ahb``, and no port, clock, mode, memory or reset value
 changes.
+
+Release 1.5 adds a second outline for the same function, level
+``chest_compact``: release 1.4's patched copy (both patches) built again at
+800 ps in an L whose bounding box is 185 x 185 um (``die_area_um2`` at most
+34,225 um2) with the notch its northeast quarter. Its ports, pin edges and
+pin order are release 1.4's, each pin moved 6 um along its edge with the
+inner corner. It starts at 62% utilization of its L core, where this
+specification's block starts at 52%. The 52% start fixes the 197 um outline
+of releases 1.1 to 1.4, which do not change, and the derivative is offered
+beside them (floorplan document, The compact derivative). No RTL, port,
+clock, mode or memory changes.
