@@ -514,15 +514,15 @@ knot's wires to the east arm cross the east column on M5 and above, which
 the banks leave free. Global routing ends with two tracks of overflow and
 detailed routing with none.
 
-======================= ====== ==================================== ====================
-Instance                Orient Place (lower left)                   Halo's top or end
-======================= ====== ==================================== ====================
-``u_bank0``, ``u_bank1`` MY    (19.14, 47.14), (19.14, 3.12)         y 91.14
-``u_bank2``, ``u_bank3`` R0    (81.50, 47.14), (81.50, 3.12)         y 91.14
-``u_pdp.u_ram``          MY    (69.14, 81.50)                        x 79.50
-``u_hold1``              MY    (3.08, 97.92)                         y 183.92, the core
-``u_hold0``              R0    (148.67, 3.12)                        x 183.92, the core
-======================= ====== ==================================== ====================
+======================== ====== ============================= ==================
+Instance                 Orient Place (lower left)            Halo's top or end
+======================== ====== ============================= ==================
+``u_bank0``, ``u_bank1`` MY     (19.14, 47.14), (19.14, 3.12) y 91.14
+``u_bank2``, ``u_bank3`` R0     (81.50, 47.14), (81.50, 3.12) y 91.14
+``u_pdp.u_ram``          MY     (69.14, 81.50)                x 79.50
+``u_hold1``              MY     (3.08, 97.92)                 y 183.92, the core
+``u_hold0``              R0     (148.67, 3.12)                x 183.92, the core
+======================== ====== ============================= ==================
 
 The register file's registers sit between the banks inside the knot, where
 their write bus from the banks and their operand buses to the lanes go. A

@@ -26,10 +26,10 @@ edge. Coordinates are the pins' centres along their edge.
 ============================================= ================= ====== ==========================
 Ports                                         Edge              Layer  Along the edge (um)
 ============================================= ================= ====== ==========================
-``pil_*``                                     west              M4     y 17.6 to 65.4
+``pil_*``                                     west              M4     y 17.6 to 63.0
 ``ahb_*``                                     south             M5     x 37.5 to 83.4
-``hclk``, ``hrst_n``, ``rst_n``, ``clk``      south             M5     x 83.5 to 83.8
-``scan_*``                                    south             M5     x 98.5 to 107.4
+``clk``, ``rst_n``, ``hclk``, ``hrst_n``      south             M5     x 89.3 to 98.4
+``scan_*``                                    south             M5     x 98.5 to 111.5
 ``est_data[127:64]``                          notch west        M4     y 101.5 to 152.9
 ``est_valid``, ``est_ready``, ``est_last``    notch south       M5     x 101.5 to 103.1
 ``est_data[63:0]``                            notch south       M5     x 103.9 to 155.3
@@ -466,6 +466,90 @@ Power and drop. The grade with spares draws 43.07 mW on the workload at
 42.63 mW in release 1.3. Its static drop is 1.10% on ``VDD`` and 1.27% on
 ``VSS``, so the chip's own share down to the feed points is 1.90% and
 1.73%.
+
+Release 1.5, the compact derivative
+-----------------------------------
+
+Release 1.5 offers release 1.4's function in a smaller L, level
+``chest_compact``, beside the 197 um block of releases 1.1 to 1.4, which do
+not change. Its netlist closes at 800 ps, so one netlist serves both of the
+SoC's bins. The function, ports, registers, reset values and the testbench
+are release 1.4's, and so are the clocks, modes and macros. The figures
+below come from the build of the release 1.5 commit and the sign-off run
+named in the README.
+
+Outline and pins. The bounding box is 185 by 185 um with its northeast
+quarter (92.5 by 92.5 um) the notch, so the inner corner is at (92.5, 92.5)
+and the L covers 25,668.75 um2. Every pin keeps its edge, layer, size and
+order and stands 6 um nearer the origin along its edge than in release 1.4
+(``tests/compare_lef.py --moved 6`` on both abstracts):
+
+============================================================== =========== ===== ================ ===============
+Ports                                                          Edge        Layer Release 1.4      Release 1.5
+============================================================== =========== ===== ================ ===============
+``pil_*``                                                      west        M4    y 17.6 to 63.0   y 11.6 to 57.0
+``ahb_*``                                                      south       M5    x 37.5 to 83.4   x 31.5 to 77.4
+``clk``, ``rst_n``, ``hclk``, ``hrst_n``                       south       M5    x 89.3 to 98.4   x 83.3 to 92.4
+``scan_*``                                                     south       M5    x 98.5 to 111.5  x 92.5 to 105.5
+``est_data[127:64]``                                           notch west  M4    y 101.5 to 152.9 y 95.5 to 146.9
+``est_valid``, ``est_ready``, ``est_last``, ``est_data[63:0]`` notch south M5    x 101.5 to 155.3 x 95.5 to 149.3
+============================================================== =========== ===== ================ ===============
+
+The estimate pins still start 3 um from the inner corner, one every
+0.816 um, and all lie within 60 um of it. The supply pins are the same M8
+and M9 straps at the same pitch and offset from the origin, clipped to the
+smaller L. The abstract's size and its L on the overlap layer are the only
+other changes the comparison names.
+
+Area. An instance's L shrinks from 29,106.75 to 25,668.75 um2, 3,438 um2
+less, and its bounding box by 4,584 um2, so an SoC with eight instances
+saves 27,504 um2 of block area (36,672 um2 of bounding boxes). The notch
+the equalizer's SRAMs fill is 92.5 um square instead of 98.5.
+
+For the top level:
+
+- The block starts at 62% utilization of its L core, where the
+  specification's starts at 52%, and its final layout fills 63.0%. There is
+  less room for a later fix by placement, and late fixes go through the
+  spare cells.
+- The ``clk`` tree's flops take 205 to 244 ps at SS and 119 to 149 ps at FF
+  (release 1.4: 224 to 251 and 132 to 149 ps), its SRAM clock pins 179 to
+  190 ps and 103 to 112 ps. The ``hclk`` tree's 232 flops take 123 to
+  125 ps at SS and 72 to 76 ps at FF.
+- The models give a minimum period of 756.3 ps for ``clk`` and 773.1 ps for
+  ``hclk`` at SS (539.3 and 411.2 ps at FF), against release 1.4's 781.8
+  and 871 ps.
+- Scan chains 0 to 14 hold 565 or 566 flops and chain 15 holds 232, so a
+  test program must be built from the release 1.5 netlist.
+
+Spare cells. The derivative has 27 clusters of 14 cells (378 cells,
+33.5 um2) under the same rules as release 1.4: 21 on the 20 um grid and
+six by the AHB slave and the crossing. The grid has fewer points than the
+grade's 35 because the arms are smaller and more of them lies within a
+macro's halo or the knot's keep-out. Within 30 um of the AHB slave's cells
+120 logic spares and six ``hclk`` flops are free.
+
+Power and drop. The derivative draws 43.56 mW on the workload at 1.25 GHz
+(estimate), 0.5 mW more than release 1.4's grade, because its wires are
+6% longer (394,800 against 371,300 um) and more of its cells are SLVT. The
+chip's bumps can sit at any offset to an instance, and the derivative's
+static drop is signed off with the bump lattice at the offset that leaves
+the rails the fewest feed points (dx 10 um, dy 17 um from the grade's
+lattice, 7 points on each rail). At the offset with the most points (dx
+25 um, dy 0 um, 14 on ``VDD`` and 12 on ``VSS``) it drops less:
+
+======= ======================= ================= ========================
+Rail    Worst offset (7 points) Best offset       Chip's share, any offset
+======= ======================= ================= ========================
+``VDD`` 1.88%                   1.17% (14 points) 1.12%
+``VSS`` 1.86%                   1.34% (12 points) 1.14%
+======= ======================= ================= ========================
+
+The share is what the 3% leaves above the block's drop at the worst
+offset. The offsets are ranked by their count of feed points, and the
+drop was run at the worst and the best only, so an offset with the same
+count as the worst but a worse spread of points was not judged. No offset
+is restricted.
 
 Estimates and what was not judged
 ---------------------------------

@@ -290,9 +290,53 @@ The ECO's netlist is also the sign-off's: its gate simulation runs the
 patched testbench on it, and its ``equiv`` and ``rtl`` checks compare it with
 the patched copy's netlist and RTL.
 
+The compact derivative
+----------------------
+
+Level ``chest_compact`` has release 1.4's patched copy and testbench, so its
+function is checked by the same runs on its own copy and its own netlist.
+Its layout is new, so every layout check runs again on it.
+
+==================================== ==========================================
+Command                              What it does
+==================================== ==========================================
+``make check-compact-bench``         the twelve patched runs at 0.800 ns in
+                                     both simulators on the derivative's copy
+``make check-compact-four-state``    no control output unknown after both
+                                     resets
+``make check-compact-function``      the sign-off's lock, design and bench
+                                     checks of ``chest_compact``
+``make compact-early``               the sign-off's early check of its
+                                     synthesized netlist
+``make compact-final``               our own equivalence of its final netlist
+                                     against the patched copy
+``make compact-checks``              floorplan check at placement (62 +- 3%)
+                                     and on the final layout (at most 67%),
+                                     spares, targets, feed points at the worst
+                                     offset with the count by offset, the
+                                     clock lead check, the hand-off views, the
+                                     abstract against release 1.4's with pins
+                                     moved 6 um, and the shift through every
+                                     chain of the final netlist, each with its
+                                     bad copies
+``make compact-drop-best``           the sign-off's power and drop with the
+                                     bump lattice at the best offset
+==================================== ==========================================
+
+The bad copies that the derivative's new rules must fail are a hold RAM
+moved 1 um so that its halo crosses the core's edge, a bank rotated by 90
+degrees, a spare cell in the knot's region, fill given a logic master (the
+final bound), doctored rows of the count by offset and the best offset's
+points against the worst's, and abstracts with one pin moved 96 nm further,
+two pins swapped and one pin on M6. The sign-off's gate simulation runs the
+patched testbench on the derivative's final netlist in its own simulator,
+and its ``equiv`` and ``rtl`` checks compare that netlist with the patched
+copy's. The testbench is not run on the final netlist in our two
+simulators.
+
 ``make check`` runs all of these except the final netlists' checks (scan
 shift, equivalence, spares, targets) and the clock lead check, which ``make
 signoff`` adds, and the activity count. Of the sign-off command's function
-checks it runs lock, design and bench on all four levels. Coverage and the
+checks it runs lock, design and bench on all five levels. Coverage and the
 mutants take most of a sign-off run's function time and run in the whole
 sign-off of each level in ``make signoff``.
