@@ -66,15 +66,15 @@ Equivalence
 -----------
 
 Our own equivalence job (its scripts are in ``tools/``) first ended
-INCONCLUSIVE on the trial, with the hints of the patched copy's synthesis
+undecided on the trial, with the hints of the patched copy's synthesis
 and with those of the grade's, and without hints: the spare flop has no
 partner by name for ``err_irq_enable``, and with one register unpaired the
 search found no relation between the registers at all. With the spare flop
 renamed to the synthesized register's name in the equivalence copy of the
 netlist (``final_eq.v`` only, after the layout is written), the job proved
-the ECO equal to the patched RTL (EQUIVALENT, certificate accepted, about
+the ECO equal to the patched RTL (its proof checked, in about
 a minute). A copy with the read term's gate fed from the wrong decode net
-ends NOT-EQUIVALENT (``make check-eirq-equivalence-bad``). The sign-off's
+is refuted (``make check-eirq-equivalence-bad``). The sign-off's
 ``equiv`` check on the trial passed 6 of 6 items with the spare's own name
 (8,731 registers' next states, 166 outputs).
 

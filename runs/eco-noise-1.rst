@@ -25,9 +25,9 @@ decode flop (``data_error``), whose change shows only for one index in
    eco_netlist: 148 new and 1 changed registers, 32 changed outputs, 765 cone cells, 0 new gates
 
 The flow's equivalence job then proved the ECO's final netlist equal to the
-patched RTL (EQUIVALENT, certificate accepted), so the list is complete. On
+patched RTL (proved, with its proof checked), so the list is complete. On
 an ECO built from a copy of the list without the decode flop, as the 256
-words gave it, the same job ended NOT-EQUIVALENT, with its first difference
+words gave it, the same job refuted it, with its first difference
 at ``ahb_hreadyout`` (the ERROR response that the decode drives).
 No new register came with a clock gate: each has a synchronous reset beside
 its enable, and synthesis keeps such an enable as a multiplexer, as it does

@@ -152,8 +152,8 @@ The sign-off's RTL comparison passed, with the note
 so the lanes' product bits are compared by simulation only there. Our own
 equivalence job (``make final``'s final-netlist job, tools README,
 Equivalence) proves the final netlist equal to a reference written from the
-RTL, the product bits included: it ended EQUIVALENT with its checker's
-certificate accepted, with ``scan_en`` held at 0, clock gates read as the
+RTL, the product bits included: it ended proved, with its proof
+checked, with ``scan_en`` held at 0, clock gates read as the
 enables of their flops, and glitches on clocks and resets not looked for.
 
 Lines from the report

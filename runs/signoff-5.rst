@@ -100,7 +100,7 @@ the patched copy's synthesized netlist. The ``rtl`` check passed with the
 note "not a full proof: 427 of 26986 compare points rest on 20000 random
 cycles" (the lanes' product bits, as in release 1.1), and the flow's own
 equivalence job proved the ECO's netlist equal to the patched RTL in full
-(``make noise-equivalence``, EQUIVALENT, certificate accepted).
+(``make noise-equivalence``, proved, with its proof checked).
 
 The sign-off's mutant check drew over the patched RTL and caught 27 of 30
 and 18 of 20; its survivors are release 1.1's 12, 23, 25, 96 and 108, and

@@ -106,7 +106,7 @@ scan hops into and out of every spare flop hold at least 12.0 ps at FF
 (``spare_c15_flop`` to ``u_pdp.square[2][15]``) and 40.4 ps at SS. The
 sign-off's gate simulation ran the patched testbench on the ECO's final
 netlist, and its ``equiv`` and ``rtl`` checks compared that netlist with
-the patched copy's netlist and RTL; our own job proved it EQUIVALENT.
+the patched copy's netlist and RTL; our own job proved it equal.
 
 Our own checks
 --------------
@@ -118,7 +118,7 @@ chain as a bad copy, the views and their 22 bad copies, the scan shift
 through all 16 chains of both final netlists in both simulators, the
 abstract comparisons (the grade against release 1.2's: size, L and 325
 pins equal; the ECO against the grade's: equal but for obstruction shapes
-on M4, M5 and M7), the ECO equivalence's bad copy (NOT-EQUIVALENT), the
+on M4, M5 and M7), the ECO equivalence's bad copy (refuted), the
 patched testbench in both simulators, its four-state runs, and its
 thirteen mutants, each caught.
 
