@@ -92,9 +92,11 @@ check-feed-offsets-bad: place
 # interrupt as a metal-only ECO on the grade, the compact derivative, the
 # hand-off views of each, the sign-off command on all five levels and our own
 # checks of what it does not measure. The layouts are built two at a time.
-# The five sign-off runs then go side by side at SIGNOFF_LEVEL_JOBS jobs each,
-# started first, and our own checks run one at a time beside them.
-SIGNOFF_LEVEL_JOBS ?= 3
+# The sign-off runs then go in three chains side by side, each run at
+# SIGNOFF_LEVEL_JOBS jobs, and our own checks one at a time beside them.
+# A sign-off run holds up to 7 GB and its tools more, and five side by side
+# ran the machine's 47 GB out of memory.
+SIGNOFF_LEVEL_JOBS ?= 4
 
 .PHONY: signoff check-scan-final check-feed-points check-feed-points-bad check-feed-offsets check-feed-offsets-bad
 signoff:
@@ -103,15 +105,27 @@ signoff:
 	  build/bench-compact build/eirq-mutants build/eirq-mutants-bad
 	$(MAKE) -j2 final handoff noise-final noise-handoff fast-final fast-handoff eirq-final eirq-handoff \
 	  compact-final compact-handoff
-	$(MAKE) -k -j6 SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) \
-	  signoff-run noise-signoff-run fast-signoff-run eirq-signoff-run compact-signoff-run \
+	$(MAKE) -k -j4 SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) \
+	  signoff-chain-base signoff-chain-grade signoff-chain-compact \
 	  check-feed-points check-feed-points-bad check-targets check-targets-bad check-handoff check-handoff-bad \
 	  check-rf-ports check-rf-ports-bad check-scan check-scan-final check-four-state check-clock-lead-bad \
 	  check-floorplan-levels \
 	  noise-checks check-noise-bench \
 	  fast-checks check-fast-bench check-fast-four-state check-fast-rf-ports check-fast-spares \
 	  eirq-checks check-eirq-bench check-eirq-four-state check-eirq-mutants check-eirq-mutants-bad check-eirq-spares \
-	  compact-checks check-compact-bench check-compact-four-state check-compact-rf-ports compact-drop-best
+	  compact-checks check-compact-bench check-compact-four-state check-compact-rf-ports
+
+# Release 1.1 and its ECO, the grade and its ECO, and the derivative with
+# its drop at the best offset, one run after the other
+.PHONY: signoff-chain-base signoff-chain-grade signoff-chain-compact
+signoff-chain-base:
+	$(MAKE) -j1 -k signoff-run noise-signoff-run
+
+signoff-chain-grade:
+	$(MAKE) -j1 -k fast-signoff-run eirq-signoff-run
+
+signoff-chain-compact:
+	$(MAKE) -j1 -k compact-signoff-run compact-drop-best
 
 .PHONY: signoff-run check-four-state
 signoff-run:
