@@ -570,11 +570,11 @@ above stands in for it there.
 Rebuilding the block
 --------------------
 
-``make signoff`` rebuilds everything from an empty ``build/``: release
-1.1's layout to GDS and its views, the noise report ECO on it and release
-1.2's views, our own checks of both (``check-handoff`` and
-``check-handoff-bad`` among them) and then the whole sign-off of both
-levels. ``make noise-handoff`` builds release 1.2's views and ``make
-handoff`` release 1.1's, each with its layout first wherever it is out of
-date. Each view is redone only when its inputs change. The tools folder's
+``make signoff`` rebuilds everything from an empty ``build/``: the five
+levels' layouts to GDS with their views, our own checks of each
+(``check-handoff`` and ``check-handoff-bad`` among them) and then the whole
+sign-off of every level. ``make handoff``, ``make noise-handoff``, ``make
+fast-handoff``, ``make eirq-handoff`` and ``make compact-handoff`` build
+each level's views, with its layout first wherever it is out of date. Each
+view is redone only when its inputs change. The tools folder's
 own page (Tools, steps) lists which tool runs each step.
