@@ -43,7 +43,7 @@ Release          Commit
 1.0              ec4e8d8685a3aa66d531607c1e8582ef962a5e16
 ================ ==========================================
 
-A worktree of the commit beside the project's shared folder, with an empty
+A worktree of the commit, with an empty
 ``build/``, rebuilds a release with ``make signoff``::
 
     git worktree add ../chest-1.3 547f884eeca05c3db876d1ab1edc42138e52cca0

@@ -50,7 +50,7 @@ Release          Commit
 1.0              ec4e8d8685a3aa66d531607c1e8582ef962a5e16
 ================ ==========================================
 
-A worktree of the commit beside the project's shared folder, with an empty
+A worktree of the commit, with an empty
 ``build/``, rebuilds a release with ``make signoff``::
 
     git worktree add ../chest-1.4 e0309d97af0d7b8bc529588cfda99ea5c5021deb

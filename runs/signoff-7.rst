@@ -3,8 +3,7 @@ Run signoff-7: release 1.4 from a clean checkout
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=8 FAST_SIGNOFF_ARGS=--record
 EIRQ_SIGNOFF_ARGS=--record`` ran on a clean worktree of commit
-e0309d97af0d7b8bc529588cfda99ea5c5021deb beside the project's shared
-folder, with an empty build, from 15:38 to 18:54 (195 minutes). It rebuilt
+e0309d97af0d7b8bc529588cfda99ea5c5021deb with an empty build, from 15:38 to 18:54 (195 minutes). It rebuilt
 release 1.1's layout, the noise report ECO on it, the 1.25 GHz grade with
 spare cells and the error interrupt ECO on the grade, ran every check of
 our own on each, and ended with make's exit 0 and
