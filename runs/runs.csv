@@ -48,3 +48,12 @@ signoff-7-chest,2026-12-24,e0309d9,signoff,26.2,0.0,9.9,1,0,52752,8012
 signoff-7-chest_noise,2026-12-24,e0309d9,signoff,23.7,0.0,9.9,18,0,53885,8152
 signoff-7-chest_fast,2026-12-24,e0309d9,signoff,23.5,0.0,9.7,1,0,52104,8107
 signoff-7-chest_error_irq,2026-12-24,e0309d9,signoff,23.5,0.0,9.7,1,0,52104,8107
+compact-1-A,2026-12-24,uncommitted,signoff,50.2,0.0,12.0,6,0,53579,8273
+compact-1-B,2026-12-24,uncommitted,route,22.7,0.0,11.7,46,0,,
+compact-1-C,2026-12-24,uncommitted,place,20.4,0.0,-3.1,,,,
+compact-1-D,2026-12-24,ee03297,signoff,47.4,0.0,12.0,2,0,53043,8226
+signoff-8-chest,2026-12-25,e22da89,signoff,26.2,0.0,9.9,1,0,52752,8012
+signoff-8-chest_noise,2026-12-25,e22da89,signoff,23.7,0.0,9.9,18,0,53885,8152
+signoff-8-chest_fast,2026-12-25,e22da89,signoff,23.5,0.0,9.7,1,0,52104,8107
+signoff-8-chest_error_irq,2026-12-25,e22da89,signoff,23.5,0.0,9.7,1,0,52104,8107
+signoff-8-chest_compact,2026-12-25,e22da89,signoff,47.4,0.0,12.0,0,0,53043,8226

@@ -15,6 +15,22 @@ chest,slot_lane_cycles,121664
 chest,synth_cells,47845
 chest,timed_endpoints,36973
 chest,wire_length_um,378425
+chest_compact,bench_lanes,2
+chest_compact,bench_slot_cycles,60832
+chest_compact,cell_area_um2,8226.05
+chest_compact,core_area_um2,33412.2
+chest_compact,die_area_um2,34225
+chest_compact,excepted_endpoints,558
+chest_compact,exceptions,11
+chest_compact,hold_slack_ns,0.012015
+chest_compact,max_delays_ns,7.65
+chest_compact,period_ns,0.8
+chest_compact,power_mw,43.5647
+chest_compact,setup_slack_ns,0.04735
+chest_compact,slot_lane_cycles,121664
+chest_compact,synth_cells,46506
+chest_compact,timed_endpoints,37810
+chest_compact,wire_length_um,394791
 chest_error_irq,bench_lanes,2
 chest_error_irq,bench_slot_cycles,60832
 chest_error_irq,cell_area_um2,8107.25
