@@ -119,25 +119,29 @@ IDLE and BUSY transfers get a zero-wait OKAY.
 Registers
 ---------
 
-=========== =============== ====== ===========================================
-Offset      Name            Access Reset
-=========== =============== ====== ===========================================
-``0x000``   ``ID``          RO     ``0x4348_4553``
-``0x004``   ``CTRL``        RW     ``0x0000_0000``
-``0x008``   ``COMMIT``      RW     ``0x0000_0000``
-``0x00C``   ``STATUS``      RO/W1C ``0x0000_00A0``
-``0x010``   ``BAND``        RW     ``0x0000_0042``
-``0x014``   ``SCRAMBLE``    RW     ``0x0000_0000``
-``0x018``   ``DMRS``        RW     ``0x0000_0400``
-``0x01C``   ``PDP``         RW     ``0x0020_0820``
-``0x020``   ``DOPPLER``     RW     ``0x0000_0204``
-``0x024``   ``NOISE``       RO     ``0x0000_0000``
-=========== =============== ====== ===========================================
+=========== ================== ====== ===========================================
+Offset      Name               Access Reset
+=========== ================== ====== ===========================================
+``0x000``   ``ID``             RO     ``0x4348_4553``
+``0x004``   ``CTRL``           RW     ``0x0000_0000``
+``0x008``   ``COMMIT``         RW     ``0x0000_0000``
+``0x00C``   ``STATUS``         RO/W1C ``0x0000_00A0``
+``0x010``   ``BAND``           RW     ``0x0000_0042``
+``0x014``   ``SCRAMBLE``       RW     ``0x0000_0000``
+``0x018``   ``DMRS``           RW     ``0x0000_0400``
+``0x01C``   ``PDP``            RW     ``0x0020_0820``
+``0x020``   ``DOPPLER``        RW     ``0x0000_0204``
+``0x024``   ``NOISE``          RO     ``0x0000_0000``
+``0x028``   ``MBIST``          RW     ``0x0000_7F00``
+``0x02C``   ``MBIST_RESULT``   RO     ``0x0000_0000``
+=========== ================== ====== ===========================================
 
-Fields not listed read 0 and ignore writes. A write to ``NOISE`` gets a
-zero-wait OKAY and changes nothing. The map ends at ``0x024``, so
-``0x028`` and every address above it get the ERROR response. Release 1.1 has
-no ``NOISE``, and ``0x024`` is unmapped there.
+Fields not listed read 0 and ignore writes. A write to ``NOISE`` or
+``MBIST_RESULT`` gets a zero-wait OKAY and changes nothing. The map ends at
+``0x02C``, so ``0x030`` and every address above it get the ERROR response.
+Release 1.1 has no ``NOISE``, and its map ends at ``0x020``. Releases 1.2 to
+1.5 have no ``MBIST`` and ``MBIST_RESULT``, and their map ends at ``0x024``.
+Only release 1.6 has the memory self-test.
 
 ``CTRL``
 
@@ -239,6 +243,37 @@ Bits     Field            Meaning
 31:0     ``NOISE``        sum of the noise floors of the last finished
                           slot, rounded by three bits
 ======== ================ ===============================================
+
+``MBIST``
+
+======== ============ ====================================================
+Bits     Field        Meaning
+======== ============ ====================================================
+0        ``START``    write 1: test the memories in ``SELECT``; reads 1
+                      from the write until ``MBIST_RESULT`` holds the
+                      answer
+14:8     ``SELECT``   one bit for each memory: bits 8 to 11 transpose
+                      banks 0 to 3, bit 12 the PDP RAM, bits 13 and 14
+                      hold RAMs 0 and 1
+======== ============ ====================================================
+
+``MBIST_RESULT``
+
+======== ====================== ==============================================
+Bits     Field                  Meaning
+======== ====================== ==============================================
+0        ``DONE``               the last start ran a test to its end
+1        ``REFUSED``            the last start was refused and nothing ran
+2        ``ABORTED``            the last test was stopped by a core reset
+7        ``FAILED``             at least one memory failed
+14:8     ``FAIL``               one bit for each memory, in ``SELECT``'s order
+18:16    ``FIRST_MEMORY``       memory of the first failing read, 0 to 6
+22:20    ``FIRST_ELEMENT``      march element of that read, 1 to 5
+23       ``FIRST_BACKGROUND``   0 solid, 1 checkerboard
+31:24    ``FIRST_ADDRESS``      word address of that read
+======== ====================== ==============================================
+
+The fields of the first failure read 0 when ``FAILED`` is 0.
 
 Interrupt
 ---------
@@ -373,6 +408,125 @@ The fabric reset and AHB
   states until edge X+2, after which it completes as usual. A transfer that
   was in its data phase when ``hrst_n`` fell is dropped.
 
+Memory self-test
+----------------
+
+Release 1.6 can test its seven SRAMs at speed. Software selects the memories
+in ``MBIST.SELECT`` and writes 1 to ``MBIST.START``. The core then runs a March
+C- test with a solid and a checkerboard background on every selected memory
+and returns the result to ``MBIST_RESULT``. ``START`` reads 1 until the result
+is there. The test itself is described in the specification (Memory
+self-test). A tester reaches it through the configuration bus like any other
+register, and it needs no port.
+
+A typical sequence at start-up is:
+
+#. write ``CTRL.ENABLE`` 0 and ``COMMIT.GO`` 1 (or leave the block as it
+   comes out of reset),
+#. write ``MBIST`` with ``SELECT`` and ``START`` 1 in one word, for example
+   ``0x0000_7F01`` for all seven memories,
+#. read ``MBIST`` until ``START`` reads 0,
+#. read ``MBIST_RESULT``: ``DONE`` 1 and ``FAILED`` 0 is a pass.
+
+A test of all seven memories takes about 10,260 ``clk`` cycles from the write
+to the result. After a complete test every tested memory holds the
+checkerboard background (``0x5555...`` at even and ``0xAAAA...`` at odd
+addresses). No slot relies on what a memory holds before it, so software may
+process slots straight after a test.
+
+Start rule
+~~~~~~~~~~
+
+A write to ``MBIST`` while ``START`` reads 1 changes nothing, ``SELECT``
+included. Otherwise the write sets ``SELECT`` from byte 1, and a write that
+includes byte 0 with bit 0 set makes ``START`` read 1 from the edge at which
+the write ends (edge N).
+
+The slave sends the start to the core by a toggle handshake at the first
+``hclk`` edge after N at which
+
+* no commit is pending that was written before the start, and no commit is in
+  flight,
+* the previous start's handshake has been acknowledged, and
+* the fabric end of the handshakes is not held clear (either reset seen on
+  ``hclk``).
+
+A start written while a commit is pending or in flight therefore reaches the
+core after that commit has been taken into the *next* copy. A ``COMMIT.GO``
+written while ``START`` reads 1 stays pending, and its transfer starts at the
+edge at which ``START`` falls or later, so the order of the writes holds.
+
+Let T be the ``clk`` edge at which the core takes the start. The core runs the
+test only if, at T,
+
+* the *next* copy's ``ENABLE`` is 0 (the newest committed one, not the copy
+  in force),
+* no slot is in flight, that is no beat of a slot has been taken whose last
+  estimate beat has not yet been delivered, and
+* no test runs.
+
+Otherwise it refuses the start and changes nothing, and ``MBIST_RESULT`` gets
+``REFUSED`` 1 and every other field 0.
+
+While a test runs, the committed ``ENABLE`` stays 0 (no commit can reach the
+core) and no slot is in flight, so ``pil_ready`` and ``est_valid`` stay low.
+
+Timing of a test
+~~~~~~~~~~~~~~~~
+
+The selected memories are tested in two groups, first the hold RAMs and then
+the transpose banks with the PDP RAM, and a group with no selected memory is
+skipped. A group takes 5,120 accesses, one in every ``clk`` cycle. With K
+accesses in all (0, 5,120 or 10,240),
+
+=================================================== ============================
+Event                                               ``clk`` edge
+=================================================== ============================
+the core takes the start                            T
+first access of a taken test                        T + 3
+last access                                         T + K + 2
+result transfer of a taken test starts              T + K + 6
+result transfer of a refused start starts           T + 1
+=================================================== ============================
+
+A start with ``SELECT`` 0 is taken if the rule allows it, makes no access and
+returns ``DONE`` 1 with no failure. ``MBIST_RESULT`` is loaded, and ``START``
+falls, at the ``hclk`` edge at which the result transfer is taken, two or
+three ``hclk`` edges after it starts. ``MBIST_RESULT`` keeps the last result
+until the next one arrives.
+
+What a test changes
+~~~~~~~~~~~~~~~~~~~
+
+A test changes the contents of the selected memories and ``MBIST_RESULT``,
+and nothing else. ``NOISE``, ``STATUS`` with ``PASSES``, ``SLOT_COUNT`` and
+the Doppler classes, both configuration copies and both ends of the commit and
+status handshakes keep their values, and the core is left in the idle state in
+which the test found it. A status transfer that was in flight when the test
+started completes as usual. The next slot's estimates, ``NOISE`` and
+``PASSES`` are those of the same slot without a test.
+
+Resets during a test
+~~~~~~~~~~~~~~~~~~~~
+
+Either reset stops a running test in the core from the ``clk`` edge at which
+the core sees it, edge E + 1 counted on ``clk`` for either pin. Every memory is back on its
+function's inputs at that edge, and the reset then does what it does without a
+test (see resets).
+
+* Core reset alone: at the first ``hclk`` edge after ``STATUS.CORE_RESET``
+  reads 1, a start that was sent is dropped, ``START`` reads 0 and
+  ``MBIST_RESULT`` gets ``ABORTED`` 1 and every other field 0. A start that
+  was written but not yet sent stays pending and is sent when the core reset is
+  no longer seen. The core then takes it, because the core reset leaves
+  ``ENABLE`` 0.
+* Fabric reset alone: ``MBIST`` and ``MBIST_RESULT`` return to their reset
+  values with the other registers. The core drops the test and keeps running
+  with the copies that it holds, as for any fabric reset.
+* Both resets: everything returns to its reset state.
+
+The selected memories then hold a mix of the test's words.
+
 Where requests meet
 -------------------
 
@@ -396,4 +550,15 @@ Error-only status transfer before a slot's done      the previous slot's ``NOISE
 Band change committed in mid-slot                    ``NOISE`` and ``PASSES`` follow the running slot's
                                                      own band, not ``BAND``
 Write to ``NOISE``                                   zero-wait OKAY, no change
+Write to ``MBIST`` while ``START`` reads 1           ignored, ``SELECT`` included
+``START`` while a commit is pending or in flight     sent after the commit is taken, judged on its
+                                                     ``ENABLE``
+``COMMIT.GO`` while ``START`` reads 1                pending until ``START`` falls
+``START`` with the committed ``ENABLE`` 1            ``REFUSED``, even while the copy in force has 0
+``START`` with a slot in flight                      ``REFUSED``, the slot is not disturbed
+``START`` with ``SELECT`` 0                          ``DONE`` with no failure, no access
+Core reset during a test                             test stopped, ``ABORTED``, ``START`` reads 0
+Fabric reset during a test                           test stopped, ``MBIST`` and ``MBIST_RESULT`` reset
+Start pending but not sent at a core reset           sent after the reset, then taken
+Write to ``MBIST_RESULT``                            zero-wait OKAY, no change
 ==================================================== =======================================================

@@ -549,6 +549,105 @@ pins, ``scan_en`` selects the scan path and opens every clock gate through its
 test enable, the SRAMs' gates included, so every macro is clocked in
 ``shift``. No test relies on SRAM contents across a shift.
 
+Memory self-test
+----------------
+
+Release 1.6 adds a built-in self-test of the seven SRAMs (level
+``chest_mbist``). Scan covers the logic but not the 168 kbit in the macros,
+so a March C- test writes and reads every cell at ``clk`` on the tester and
+when a base station checks itself at start-up. Software starts it through
+``MBIST`` and reads the answer in ``MBIST_RESULT`` (interface, Memory
+self-test). Releases 1.1 to 1.5 have none of it.
+
+The test
+~~~~~~~~
+
+Each memory gets six march elements with a solid background and then the same
+six with a checkerboard background, one word-wide access a cycle.
+
+======= =========== ================ =====================================
+Element Addresses   Accesses          Detects, with the others
+======= =========== ================ =====================================
+0       0 to 255    write 0          initialisation
+1       0 to 255    read 0, write 1  stuck-at, rising transition
+2       0 to 255    read 1, write 0  falling transition, couplings
+3       255 to 0    read 0, write 1  couplings from higher addresses
+4       255 to 0    read 1, write 0  couplings from higher addresses
+5       0 to 255    read 0           the last write of element 4
+======= =========== ================ =====================================
+
+Value 0 at word address ``a`` is the background word ``B(a)`` and value 1 its
+complement. The solid background is all zeros. The checkerboard has bit ``i``
+set when ``i`` and ``a`` are both even or both odd, so it reads ``0x5555...``
+at even and ``0xAAAA...`` at odd addresses, and every pair of neighbouring
+bits and every pair of neighbouring words holds opposite values at some point.
+A background takes 2 x 256 + 4 x 512 = 2,560 accesses, a memory 5,120.
+
+A read that differs from its expected word fails its memory. The first
+failure is the earliest failing read of the whole test. Where several memories
+fail on the same access, the lowest memory number wins (banks 0 to 3 are 0 to
+3, the PDP RAM 4, the hold RAMs 5 and 6). The test goes on to the end after a
+failure, so ``FAIL`` shows every failing memory. The reference model
+(``model/mbist.py``) gives the access sequence and the result for a memory
+with a stuck-at cell, a transition fault, an inversion coupling inside a word
+or between two words, or two addresses that reach one word.
+
+Groups and power
+~~~~~~~~~~~~~~~~
+
+Every selected macro is accessed and clocked in every cycle of its group,
+which the workload never does. The hold RAMs run first and then the banks
+with the PDP RAM, so at most five macros are accessed at once, and a test of
+all seven takes 10,240 accesses. The macros' own powers alone come to about
+43 mW with all seven at once, near the block's 50 mW with the clock tree on
+top, so we run two groups. The test's power, from our own estimate on the
+test's activity, is in the integration notes.
+
+Structure
+~~~~~~~~~
+
+One controller on ``clk`` (``u_mbist``, in the south beside the crossing)
+runs the sequence. Each cycle it sends a small command to every wrapper:
+valid, write, the word address, the value of the even and the odd bits, and a
+select line for each memory. Each ``chest_sram`` wrapper registers the
+command once (its command stage), builds the write data and the expected word
+from the two bit values, and puts them on the macro's inputs through the test
+multiplexer. The 256-bit words never leave their arms. The read word is
+compared in two register stages (an XOR and an OR over 16-bit groups, then
+the OR of the groups), and the wrapper returns one fail bit a cycle through
+one register. The controller matches it to the access by a fixed latency of
+five cycles, accumulates ``FAIL`` and keeps the first failure.
+
+==================== ==============================================================
+``clk`` edge         Register
+==================== ==============================================================
+0                    the controller's command register
+1                    the wrapper's command stage and select flop
+2                    the macro (access), and the expected word's two bits beside it
+3                    XOR of read and expected word, ORed over 16-bit groups
+4                    the wrapper's fail bit
+5                    the controller's fail bit, matched to the command of edge 0
+==================== ==============================================================
+
+The test multiplexer's select is a flop in each wrapper. Either reset clears
+it, and it takes the controller's select line, which falls in the cycle after
+the group's last command. Its clock gate is open while the line or the flop is
+high and in reset, so it always falls in the cycle after the last command.
+The multiplexer never follows the command's valid bit, because a command
+register left holding a valid command would keep the macro on the test path
+and its clock running. An assertion in the controller checks that no select
+flop is high while the controller is idle. The controller, the command
+stages and the comparators are clock gated off outside a test, so the
+workload's power does not change, and every new flop is on a scan chain.
+
+The start and the result cross between ``hclk`` and ``clk`` by toggle
+handshakes of the same kind as the commit and the status, with the 7-bit
+select and the 32-bit result held stable until taken. Both ends of both are
+cleared while either reset is seen, and the controller and the select flops
+are cleared by either reset in ``clk``. The start rule (interface, Memory
+self-test) reads the *next* copy's ``ENABLE``, the slot-idle flag of the
+sequencer and the controller's own state at the edge of the take.
+
 RTL freeze
 ----------
 
