@@ -6,6 +6,7 @@ include flow/noise.mk
 include flow/fast.mk
 include flow/error_irq.mk
 include flow/compact.mk
+include flow/mbist.mk
 include tests/targets.mk
 
 SIGNOFF_JOBS ?= 4
@@ -15,7 +16,7 @@ SIGNOFF_JOBS ?= 4
 # The README's test command, and what CI runs: the groups three at a time,
 # each with its own build folders
 CHECK_GROUPS = check-model check-units check-bench check-function ci-flow check-rf-ports check-rf-ports-bad check-scan \
-  check-noise check-fast check-eirq check-compact
+  check-noise check-fast check-eirq check-compact check-mbist
 
 check:
 	$(MAKE) -j3 $(CHECK_GROUPS)
@@ -89,8 +90,9 @@ check-feed-offsets-bad: place
 
 # Everything from a clean build: release 1.1's layout to GDS, the noise
 # report ECO on it, the 1.25 GHz grade built anew with spare cells, the error
-# interrupt as a metal-only ECO on the grade, the compact derivative, the
-# hand-off views of each, the sign-off command on all five levels and our own
+# interrupt as a metal-only ECO on the grade, the compact derivative, its
+# memory self-test level, the hand-off views of each, the sign-off command on
+# all six levels and our own
 # checks of what it does not measure. The layouts are built two at a time.
 # The sign-off runs then go in three chains side by side, each run at
 # SIGNOFF_LEVEL_JOBS jobs, and our own checks one at a time beside them.
@@ -100,11 +102,11 @@ SIGNOFF_LEVEL_JOBS ?= 4
 
 .PHONY: signoff check-scan-final check-feed-points check-feed-points-bad check-feed-offsets check-feed-offsets-bad
 signoff:
-	rm -rf $(OUT) $(NOISE_OUT) $(FAST_OUT) $(EIRQ_OUT) $(COMPACT_OUT) build/scan build/scan-final build/scan-noise \
-	  build/scan-fast build/scan-eirq build/scan-compact build/bench-noise build/bench-fast build/bench-eirq \
-	  build/bench-compact build/eirq-mutants build/eirq-mutants-bad
+	rm -rf $(OUT) $(NOISE_OUT) $(FAST_OUT) $(EIRQ_OUT) $(COMPACT_OUT) $(MBIST_OUT) build/scan build/scan-final \
+	  build/scan-noise build/scan-fast build/scan-eirq build/scan-compact build/scan-mbist build/bench-noise \
+	  build/bench-fast build/bench-eirq build/bench-compact build/bench-mbist build/eirq-mutants build/eirq-mutants-bad
 	$(MAKE) -j2 final handoff noise-final noise-handoff fast-final fast-handoff eirq-final eirq-handoff \
-	  compact-final compact-handoff
+	  compact-final compact-handoff mbist-final mbist-handoff
 	$(MAKE) -k -j4 SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) \
 	  signoff-chain-base signoff-chain-grade signoff-chain-compact \
 	  check-feed-points check-feed-points-bad check-targets check-targets-bad check-handoff check-handoff-bad \
@@ -113,10 +115,12 @@ signoff:
 	  noise-checks check-noise-bench \
 	  fast-checks check-fast-bench check-fast-four-state check-fast-rf-ports check-fast-spares \
 	  eirq-checks check-eirq-bench check-eirq-four-state check-eirq-mutants check-eirq-mutants-bad check-eirq-spares \
-	  compact-checks check-compact-bench check-compact-four-state check-compact-rf-ports
+	  compact-checks check-compact-bench check-compact-four-state check-compact-rf-ports \
+	  mbist-checks check-mbist-bench check-mbist-four-state check-mbist-rf-ports check-mbist-faults
 
 # Release 1.1 and its ECO, the grade and its ECO, and the derivative with
-# its drop at the best offset, one run after the other
+# its drop at the best offset and then the self-test level, one run after
+# the other
 .PHONY: signoff-chain-base signoff-chain-grade signoff-chain-compact
 signoff-chain-base:
 	$(MAKE) -j1 -k signoff-run noise-signoff-run
@@ -125,7 +129,7 @@ signoff-chain-grade:
 	$(MAKE) -j1 -k fast-signoff-run eirq-signoff-run
 
 signoff-chain-compact:
-	$(MAKE) -j1 -k compact-signoff-run compact-drop-best
+	$(MAKE) -j1 -k compact-signoff-run compact-drop-best mbist-signoff-run
 
 .PHONY: signoff-run check-four-state
 signoff-run:

@@ -50,6 +50,9 @@ set sram_leads_by_slack 0
 # Pins taken from a reference layout move along their edges by this much
 set pin_shift 0.0
 
+# Setup repair on the global routes: all cells, or only those of failing paths
+set groute_setup_repair all
+
 # Register file fence in the knot (x0 y0 x1 y1 from the knot's southwest
 # corner), none when empty
 set rf_fence {}

@@ -41,7 +41,12 @@ estimate_parasitics -global_routing
 report_stage_slack
 global_route -start_incremental
 scan_controls_free {repair_design}
-repair_timing -setup -setup_margin 0
+set setup_repair_args {}
+if {$groute_setup_repair eq "failing"} {
+  source tools/repair.tcl
+  set setup_repair_args [failing_paths_repair_args]
+}
+repair_timing -setup -setup_margin 0 {*}$setup_repair_args
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt

@@ -1,0 +1,102 @@
+# Release 1.6: the compact derivative's function with a memory self-test, a
+# full implementation at the grade's 800 ps in build/chest_mbist, in the
+# derivative's outline and with its pins. Its sources are the derivative's
+# patched copy with the self-test patch on top.
+
+MBIST := chest_mbist
+MBIST_OUT := build/$(MBIST)
+MBIST_SRC := $(MBIST_OUT)/src
+MBIST_DESIGN := mbist/design.json
+MBIST_CONFIG := signoff/chest_mbist.toml
+MBIST_PATCHES := $(EIRQ_PATCHES) eco/mbist/mbist.patch
+MBIST_RTL = $(MBIST_SRC)/rtl/chest_pkg.sv $(filter-out $(MBIST_SRC)/rtl/chest_pkg.sv,$(sort $(wildcard $(MBIST_SRC)/rtl/*.sv)))
+
+MBIST_SUB = $(MAKE) OUT=$(MBIST_OUT) RTL="$(MBIST_RTL)" SDC_VARS="$(FAST_SDC_VARS)" LEVEL_TCL=flow/mbist.tcl \
+  SYNTH_LEVEL_ENV="$(SYNTH_FAST_ENV)" SIGNOFF_CONFIG=$(MBIST_CONFIG) PINS_DEF=$(OUT)/floorplan.def
+
+.PHONY: mbist-src mbist-synth mbist-place mbist-cts mbist-route mbist-final mbist-early mbist-handoff
+
+mbist-src:
+	@mkdir -p $(MBIST_OUT)
+	@$(STAGE) --stamp $(MBIST_OUT)/src.sha --log $(MBIST_OUT)/src.log \
+	  --outputs $(MBIST_SRC)/rtl/chest.sv \
+	  --inputs rtl tb $(MBIST_PATCHES) -- \
+	  sh -c 'rm -rf $(MBIST_SRC) && mkdir -p $(MBIST_SRC) && cp -r rtl tb $(MBIST_SRC) && \
+	    for patch in $(MBIST_PATCHES); do patch -s -p1 -d $(MBIST_SRC) < $$patch || exit 1; done'
+
+mbist-synth: mbist-src
+	$(MBIST_SUB) synth
+
+mbist-place: mbist-src floorplan
+	$(MBIST_SUB) place picture
+
+mbist-cts: mbist-src floorplan
+	$(MBIST_SUB) cts
+
+mbist-route: mbist-src floorplan
+	$(MBIST_SUB) route picture-congestion
+
+mbist-final: mbist-src floorplan
+	$(MBIST_SUB) final
+
+mbist-early: mbist-synth
+	signoff run $(MBIST_CONFIG) --early $(MBIST_OUT)/synth/synth.v
+
+mbist-handoff: mbist-final
+	$(MBIST_SUB) handoff handoff-lef-read
+
+# CI: the sign-off's function checks on the level's copy, and its early
+# check on the synthesized netlist
+.PHONY: check-mbist check-mbist-function
+check-mbist: check-mbist-function mbist-early
+
+check-mbist-function: mbist-src
+	signoff run $(MBIST_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/mbist-function
+
+# The patched testbench at 0.800 ns in both simulators with the level's SRAM
+# models, its four-state runs, and the fault runs of the self-test
+MBIST_BENCH = build/bench-mbist
+MBIST_BENCH_FILES = BENCH_BUILD=$(MBIST_BENCH) BENCH_DESIGN=$(MBIST_DESIGN) \
+  RTL_FILES="$(MBIST_RTL)" RAM_MODELS="$(MBIST_SRC)/tb/models/fakeram7_256x32.sv $(MBIST_SRC)/tb/models/fakeram7_256x256.sv" \
+  TB_FILES="$(addprefix $(MBIST_SRC)/,tb/chest_tb_pkg.sv tb/chest_pil_src.sv tb/chest_est_sink.sv tb/chest_ahb_bfm.sv tb/chest_tb.sv)"
+
+.PHONY: check-mbist-bench check-mbist-four-state check-mbist-rf-ports
+
+check-mbist-bench: mbist-src
+	$(MAKE) -f tools/bench.mk $(MBIST_BENCH_FILES) bench-verilator bench-four-state -j4
+
+check-mbist-four-state: mbist-src
+	$(MAKE) -f tools/bench.mk $(MBIST_BENCH_FILES) $(MBIST_BENCH)/files.f
+	BENCH_BUILD=$(MBIST_BENCH) BENCH_DESIGN=$(MBIST_DESIGN) bash tools/xcheck.sh
+
+check-mbist-rf-ports: mbist-synth
+	python3 tests/check_rf_ports.py $(MBIST_OUT)/synth/synth.v
+
+# Our own checks of the level's layout, as for the derivative, and its
+# abstract against the derivative's: the same outline, pins and pin order
+.PHONY: mbist-checks mbist-signoff-run check-mbist-lef check-mbist-lef-bad
+mbist-checks: mbist-handoff check-mbist-lef check-mbist-lef-bad
+	$(MBIST_SUB) -k FLOORPLAN_ARGS=--spares FEED_POINTS_ARGS="--offset worst" \
+	  check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad \
+	  check-spares check-spares-bad check-targets check-targets-bad \
+	  check-feed-points check-feed-points-bad check-feed-offsets check-feed-offsets-bad \
+	  check-clock-lead-bad check-handoff check-handoff-bad
+	$(MAKE) -f tools/scan.mk scan-shift SCAN_NETLIST=$(MBIST_OUT)/handoff/$(DESIGN).v \
+	  SCAN_CHAINS=$(MBIST_OUT)/scan_chains.txt SCAN_BUILD=build/scan-mbist
+
+# The floorplan check on the placement alone, while trials run
+.PHONY: mbist-place-checks
+mbist-place-checks: mbist-place
+	$(MBIST_SUB) -k FLOORPLAN_ARGS=--spares check-floorplan
+
+check-mbist-lef: mbist-handoff compact-handoff
+	python3 tests/compare_lef.py $(MBIST_OUT)/handoff/$(DESIGN).lef $(COMPACT_OUT)/handoff/$(DESIGN).lef
+
+check-mbist-lef-bad: mbist-handoff compact-handoff
+	python3 tests/compare_lef_bad.py $(MBIST_OUT)/handoff/$(DESIGN).lef $(COMPACT_OUT)/handoff/$(DESIGN).lef \
+	  $(MBIST_OUT)/lef_bad
+
+# The level's first release run writes its figures (MBIST_SIGNOFF_ARGS=--record)
+MBIST_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+mbist-signoff-run:
+	signoff run $(MBIST_CONFIG) -j $(SIGNOFF_JOBS) $(MBIST_SIGNOFF_ARGS)

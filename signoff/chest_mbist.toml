@@ -1,0 +1,99 @@
+# Release 1.6: the compact derivative with a memory self-test, in its 185 um L
+include = "signoff/chest_mbist.limits.toml"
+design = "mbist/design.json"
+patience = 3
+
+[files]
+synth = "build/chest_mbist/synth/synth.v"
+def = "build/chest_mbist/final.def"
+gds = "build/chest_mbist/final.gds"
+
+# Static drop: M9 feed points every 50 um on each rail, for the chip's bumps,
+# each on a crossing of its rail's M9 and M8 straps, with the bump lattice at
+# the offset that leaves the rails the fewest points in the 185 um L (dx 10,
+# dy 17 um: 7 on each rail; written by flow/feed_points.py --offset worst)
+[power]
+sources.VDD = [["M9", 35.455, 47.955], ["M9", 85.455, 47.955], ["M9", 135.455, 47.955], ["M9", 35.455, 97.955], ["M9", 85.455, 97.955], ["M9", 35.455, 147.955], ["M9", 85.455, 147.955]]
+sources.VSS = [["M9", 41.705, 41.705], ["M9", 91.705, 41.705], ["M9", 141.705, 41.705], ["M9", 41.705, 91.705], ["M9", 79.205, 91.705], ["M9", 41.705, 141.705], ["M9", 79.205, 141.705]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chest.sdc"]
+vars = { SIGNOFF_MODE = "func", CHEST_CLK_PS = "800", CHEST_FUNC_SCAN_HCLK = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chest.sdc"]
+vars = { SIGNOFF_MODE = "shift", CHEST_CLK_PS = "800", CHEST_FUNC_SCAN_HCLK = "0" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/chest_mbist/src/tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["build/chest_mbist/src/tb/models/fakeram7_256x256.sv"]
+
+# Scan is stitched in the layout; functional mode holds it off
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# The address-phase valid flop and the commit and self-test pending flags take the fabric
+# reset pin itself, so that nothing is captured while the pin is low; at
+# release HTRANS is IDLE and the flop's input is 0 whichever way it samples.
+# This entry stands ahead of the reset scheme so that it takes these two.
+[[crossing]]
+scheme = "other"
+from = ["hrst_n"]
+to = ["u_ahb.data_valid", "u_ahb.commit_pending", "u_ahb.mbist_pending"]
+modes = ["func"]
+reason = "the pin only forces these flops to 0 while low; at release the bus is idle, so their input does not change"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hrst_n"]
+modes = ["func"]
+reason = "each reset pin enters both domains through a two-flop synchronizer"
+
+# Configuration, status and self-test handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.u_commit_send.req", "u_cdc.u_commit_receive.ack", "u_cdc.u_status_send.req", "u_cdc.u_status_receive.ack"]
+reason = "toggle handshakes between clk and hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.u_start_send.req", "u_cdc.u_start_receive.ack", "u_cdc.u_result_send.req", "u_cdc.u_result_receive.ack"]
+reason = "the self-test's start and result, toggle handshakes of the same kind as the commit and the status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.u_commit_send.data", "u_cdc.u_status_send.data"]
+reason = "snapshot and status words, held stable until the receiving end's synchronized toggle takes them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.u_start_send.data", "u_cdc.u_result_send.data"]
+reason = "the select and the result word, held stable until the receiving end's synchronized toggle takes them; the controller and the result register load them only at that take"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "HTRANS[1] alone tells a transfer from IDLE and BUSY, and no register has a writable bit above 24"
+
+# Fault runs of the self-test: a second bench of the same top, one planted
+# fault a run in the level's SRAM models
+[[extra_bench]]
+top = "chest_mbist_tb"
+files = ["build/chest_mbist/src/tb/chest_tb_pkg.sv", "build/chest_mbist/src/tb/chest_ahb_bfm.sv", "build/chest_mbist/src/tb/chest_mbist_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = []
+
+# Release 1.5's final layout: the same ports, pins, pin order and outline
+[frozen]
+start = "build/chest_compact/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
