@@ -84,10 +84,14 @@ mbist-checks: mbist-handoff check-mbist-lef check-mbist-lef-bad
 	$(MAKE) -f tools/scan.mk scan-shift SCAN_NETLIST=$(MBIST_OUT)/handoff/$(DESIGN).v \
 	  SCAN_CHAINS=$(MBIST_OUT)/scan_chains.txt SCAN_BUILD=build/scan-mbist
 
-# The floorplan check on the placement alone, while trials run
-.PHONY: mbist-place-checks
+# The floorplan check on the placement, and with the targets on the final
+# layout, while trials run
+.PHONY: mbist-place-checks mbist-final-checks
 mbist-place-checks: mbist-place
 	$(MBIST_SUB) -k FLOORPLAN_ARGS=--spares check-floorplan
+
+mbist-final-checks: mbist-final
+	$(MBIST_SUB) -k FLOORPLAN_ARGS=--spares check-floorplan-final check-spares check-targets
 
 check-mbist-lef: mbist-handoff compact-handoff
 	python3 tests/compare_lef.py $(MBIST_OUT)/handoff/$(DESIGN).lef $(COMPACT_OUT)/handoff/$(DESIGN).lef
@@ -100,3 +104,18 @@ check-mbist-lef-bad: mbist-handoff compact-handoff
 MBIST_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 mbist-signoff-run:
 	signoff run $(MBIST_CONFIG) -j $(SIGNOFF_JOBS) $(MBIST_SIGNOFF_ARGS)
+
+# Power in the test: the sign-off's power check on the window of the test of
+# all seven memories in run config, and our own estimate at the typical
+# corner on the same activity, which leaves out the macros' stated powers
+MBIST_POWER = $(MBIST_OUT)/test_power
+.PHONY: mbist-test-power
+mbist-test-power: mbist-final
+	@mkdir -p $(MBIST_POWER)
+	sed '/^\[power\]$$/a workload = "test=config +seed=1"\nfrom_ns = "mbist_start_ns"\nto_ns = "mbist_end_ns"' \
+	  $(MBIST_CONFIG) > $(MBIST_POWER)/chest_mbist.toml
+	signoff run $(MBIST_POWER)/chest_mbist.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/mbist-test-power
+	env $(FAST_SDC_VARS) FLOW_LEVEL_TCL=flow/mbist.tcl FLOW_OUT=$(MBIST_OUT) FLOW_SDC=$(SDC) POWER_STAGE=final \
+	  POWER_ACTIVITY=build/signoff/mbist-test-power/activity/activity.tcl POWER_REPORT=$(MBIST_POWER)/estimate.txt \
+	  $(PNR_RUN) flow/power_estimate.tcl > $(MBIST_POWER)/estimate.log 2>&1
+	grep -E '^power_estimate: activity|^Total' $(MBIST_POWER)/estimate.log
