@@ -221,3 +221,46 @@ bench-reset-random: $(BENCH_BUILD)/files.f
 	BENCH_BUILD=$(BENCH_BUILD) BENCH_DESIGN=$(BENCH_DESIGN) tools/reset_random.sh
 
 FORCE:
+
+# Fault runs of the memory self-test: the second bench of the same top, one
+# case of the fault table a run, its fault planted by plusargs in the level's
+# SRAM models. Only the self-test level sets FAULT_TB_FILES.
+FAULT_TABLE ?= tests/cases/mbist_faults.txt
+FAULT_TB_FILES ?=
+FAULT_CASES = $(shell awk '!/^#/ && NF {print $$1}' $(FAULT_TABLE))
+FAULT_FILES = $(RTL_FILES) $(RAM_MODELS) $(KIT_SEQ_MODEL) $(CHECKER_FILES) $(FAULT_TB_FILES)
+FAULT_BIN = $(BENCH_BUILD)/faults/verilator/Vchest_mbist_tb
+FAULT_PLUSARGS = $$(awk -v name=$* '$$1 == name && $$3 != "none" {n = split($$3, f, ","); \
+  for (i = 1; i <= n; i++) {split(f[i], kv, "="); printf "+fault_%s=%s ", kv[1], kv[2]}}' $(FAULT_TABLE))
+
+.PHONY: bench-faults-verilator bench-faults-four-state
+bench-faults-verilator: $(foreach c,$(FAULT_CASES),$(BENCH_BUILD)/faults/verilator/$(c).result)
+	$(call bench_count,$^)
+
+bench-faults-four-state: $(foreach c,$(FAULT_CASES),$(BENCH_BUILD)/faults/poppy/$(c).result)
+	$(call bench_count,$^)
+
+$(BENCH_BUILD)/faults/files.f: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(FAULT_TB_FILES)" || (echo "no fault bench: FAULT_TB_FILES is empty"; exit 1)
+	@printf '%s\n' $(FAULT_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FAULT_BIN): $(BENCH_BUILD)/faults/files.f $(FAULT_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module chest_mbist_tb -Mdir $(@D)/obj -o ../Vchest_mbist_tb \
+	  -f $(BENCH_BUILD)/faults/files.f > $(@D)/build.log 2>&1 || (tail -n 30 $(@D)/build.log; exit 1)
+
+$(BENCH_BUILD)/faults/verilator/%.result: $(FAULT_BIN) FORCE
+	@start=$$(date +%s.%N); \
+	$(FAULT_BIN) +case=$* $(FAULT_PLUSARGS) +table=$(FAULT_TABLE) +period_ns=$(BENCH_PERIOD) > $(@D)/$*.log 2>&1; rc=$$?; \
+	seconds=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN {print e - s}'); \
+	$(call bench_judge,$(@D)/$*.log,$* verilator,$@)
+
+$(BENCH_BUILD)/faults/poppy/%.result: $(BENCH_BUILD)/faults/files.f FORCE
+	@mkdir -p $(@D)
+	@start=$$(date +%s.%N); \
+	$(POPPY) sim -f $(BENCH_BUILD)/faults/files.f --top chest_mbist_tb --seed $(BENCH_SEED) \
+	  +case=$* $(FAULT_PLUSARGS) +table=$(FAULT_TABLE) +period_ns=$(BENCH_PERIOD) > $(@D)/$*.log 2>&1; rc=$$?; \
+	seconds=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN {print e - s}'); \
+	$(call bench_judge,$(@D)/$*.log,$* poppy,$@)
