@@ -59,11 +59,31 @@ MBIST_BENCH = build/bench-mbist
 MBIST_BENCH_FILES = BENCH_BUILD=$(MBIST_BENCH) BENCH_DESIGN=$(MBIST_DESIGN) \
   RTL_FILES="$(MBIST_RTL)" RAM_MODELS="$(MBIST_SRC)/tb/models/fakeram7_256x32.sv $(MBIST_SRC)/tb/models/fakeram7_256x256.sv" \
   TB_FILES="$(addprefix $(MBIST_SRC)/,tb/chest_tb_pkg.sv tb/chest_pil_src.sv tb/chest_est_sink.sv tb/chest_ahb_bfm.sv tb/chest_tb.sv)"
+MBIST_FAULT_TB = $(addprefix $(MBIST_SRC)/,tb/chest_tb_pkg.sv tb/chest_ahb_bfm.sv tb/chest_mbist_tb.sv)
 
-.PHONY: check-mbist-bench check-mbist-four-state check-mbist-rf-ports
+.PHONY: check-mbist-bench check-mbist-four-state check-mbist-rf-ports check-mbist-faults check-mbist-faults-bad
 
 check-mbist-bench: mbist-src
 	$(MAKE) -f tools/bench.mk $(MBIST_BENCH_FILES) bench-verilator bench-four-state -j4
+
+# Every case of the fault table in both simulators, and the sign-off's list
+# of fault runs against the table
+check-mbist-faults: mbist-src
+	$(MAKE) -f tools/bench.mk $(MBIST_BENCH_FILES) FAULT_TB_FILES="$(MBIST_FAULT_TB)" \
+	  bench-faults-verilator bench-faults-four-state -j4
+	python3 tests/check_fault_runs.py $(MBIST_CONFIG) tests/cases/mbist_faults.txt
+
+# A table with one expected field wrong, and a configuration whose fault runs
+# leave a case out, must both fail
+check-mbist-faults-bad: mbist-src
+	@mkdir -p $(MBIST_BENCH)/faults-bad
+	awk '$$1 == "sa0_bank0" {$$7 = 18} {print}' tests/cases/mbist_faults.txt > $(MBIST_BENCH)/faults-bad/table.txt
+	$(MAKE) -f tools/bench.mk $(MBIST_BENCH_FILES) FAULT_TB_FILES="$(MBIST_FAULT_TB)" \
+	  BENCH_BUILD=$(MBIST_BENCH)/faults-bad FAULT_TABLE=$(MBIST_BENCH)/faults-bad/table.txt \
+	  $(MBIST_BENCH)/faults-bad/faults/verilator/sa0_bank0.result
+	grep -q '^FAIL' $(MBIST_BENCH)/faults-bad/faults/verilator/sa0_bank0.result
+	grep -v '+case=tfd_hold0' $(MBIST_CONFIG) > $(MBIST_BENCH)/faults-bad/chest_mbist.toml
+	! python3 tests/check_fault_runs.py $(MBIST_BENCH)/faults-bad/chest_mbist.toml tests/cases/mbist_faults.txt
 
 check-mbist-four-state: mbist-src
 	$(MAKE) -f tools/bench.mk $(MBIST_BENCH_FILES) $(MBIST_BENCH)/files.f

@@ -91,7 +91,24 @@ reason = "HTRANS[1] alone tells a transfer from IDLE and BUSY, and no register h
 top = "chest_mbist_tb"
 files = ["build/chest_mbist/src/tb/chest_tb_pkg.sv", "build/chest_mbist/src/tb/chest_ahb_bfm.sv", "build/chest_mbist/src/tb/chest_mbist_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = []
+plusargs = [
+  "+case=clean_all",
+  "+case=sa0_bank0 +fault_kind=sa0 +fault_mem=u_bank0 +fault_addr=17 +fault_bit=5",
+  "+case=sa0_hold0 +fault_kind=sa0 +fault_mem=u_hold0 +fault_addr=0 +fault_bit=64",
+  "+case=sa1_ram +fault_kind=sa1 +fault_mem=u_ram +fault_addr=255 +fault_bit=31",
+  "+case=sa1_hold1_all +fault_kind=sa1 +fault_mem=u_hold1 +fault_addr=200 +fault_bit=131",
+  "+case=tfu_bank1 +fault_kind=tfu +fault_mem=u_bank1 +fault_addr=64 +fault_bit=30",
+  "+case=tfu_hold1 +fault_kind=tfu +fault_mem=u_hold1 +fault_addr=131 +fault_bit=0",
+  "+case=tfd_bank2 +fault_kind=tfd +fault_mem=u_bank2 +fault_addr=1 +fault_bit=12",
+  "+case=tfd_hold0 +fault_kind=tfd +fault_mem=u_hold0 +fault_addr=3 +fault_bit=254",
+  "+case=cfu_ram_word +fault_kind=cfu +fault_mem=u_ram +fault_addr=40 +fault_bit=7 +fault_addr2=40 +fault_bit2=8",
+  "+case=cfu_hold1_255 +fault_kind=cfu +fault_mem=u_hold1 +fault_addr=255 +fault_bit=200 +fault_addr2=12 +fault_bit2=9",
+  "+case=cfd_bank3_all +fault_kind=cfd +fault_mem=u_bank3 +fault_addr=9 +fault_bit=0 +fault_addr2=130 +fault_bit2=31",
+  "+case=cfd_hold0_word +fault_kind=cfd +fault_mem=u_hold0 +fault_addr=77 +fault_bit=128 +fault_addr2=77 +fault_bit2=127",
+  "+case=af_bank3_below +fault_kind=af +fault_mem=u_bank3 +fault_addr=100 +fault_addr2=30",
+  "+case=af_hold1_255 +fault_kind=af +fault_mem=u_hold1 +fault_addr=6 +fault_addr2=255",
+  "+case=sa1_hold0_unselected +fault_kind=sa1 +fault_mem=u_hold0 +fault_addr=10 +fault_bit=10",
+]
 
 # Release 1.5's final layout: the same ports, pins, pin order and outline
 [frozen]

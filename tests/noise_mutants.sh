@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
-# Mutants of the noise report logic against the patched testbench in the
+# Mutants of a patched level's new logic against its testbench in the
 # four-state simulator, which evaluates the RTL's assertions. Each mutant of
-# tests/noise_mutants/catch.txt is applied to a copy of the patched RTL, and
-# its run must fail (and fire the named assertion, where one is named).
+# the catch list is applied to a copy of the patched RTL, and its run must
+# fail (and fire the named assertion, where one is named). A run named
+# fault:CASE is that case of the self-test's fault bench. MUTANT_RAM_MODELS
+# names the level's own SRAM models, where it has them.
 #   tests/noise_mutants.sh SOURCE WORK [CATCH_LIST]
 set -u
 source tools/four_state.sh
@@ -28,11 +30,21 @@ while read -r name run scope; do
   fi
   rtl="$copy/rtl/chest_pkg.sv $(ls "$copy"/rtl/*.sv | grep -v chest_pkg.sv | tr '\n' ' ')"
   results=$copy/bench/$four_state_folder
-  make -s -f tools/bench.mk BENCH_BUILD="$copy/bench" RTL_FILES="$rtl" TB_FILES="$tb_files" \
-    "$results/$run.result" > "$copy/make.log" 2>&1
-  result=$(cat "$results/$run.result" 2>/dev/null)
+  target=$results/$run.result
+  case "$run" in
+    fault:*)
+      results=$copy/bench/faults/$four_state_folder
+      target=$results/${run#fault:}.result ;;
+  esac
+  models=()
+  if [ -n "${MUTANT_RAM_MODELS:-}" ]; then
+    models=(RAM_MODELS="$MUTANT_RAM_MODELS")
+  fi
+  make -s -f tools/bench.mk BENCH_BUILD="$copy/bench" RTL_FILES="$rtl" TB_FILES="$tb_files" "${models[@]}" \
+    FAULT_TB_FILES="$tb/chest_tb_pkg.sv $tb/chest_ahb_bfm.sv $tb/chest_mbist_tb.sv" "$target" > "$copy/make.log" 2>&1
+  result=$(cat "$target" 2>/dev/null)
   fired=yes
-  if [ -n "$scope" ] && ! four_state_fired "$results/$run.log" "$scope"; then
+  if [ -n "$scope" ] && ! four_state_fired "${target%.result}.log" "$scope"; then
     fired=no
   fi
   if [ "${result%% *}" = FAIL ] && [ "$fired" = yes ]; then

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""The sign-off's fault runs of the self-test are the fault table's cases.
+
+    python3 tests/check_fault_runs.py signoff/chest_mbist.toml tests/cases/mbist_faults.txt
+
+Each case of the table must stand once among the [[extra_bench]] plusargs, as
++case=NAME followed by its fault's plusargs, and nothing else may stand there.
+"""
+import sys
+import tomllib
+
+
+def table_runs(path):
+    runs = []
+    with open(path) as table:
+        for line in table:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            name, token = fields[0], fields[2]
+            words = [f"+case={name}"]
+            if token != "none":
+                for item in token.split(","):
+                    key, value = item.split("=")
+                    words.append(f"+fault_{key}={value}")
+            runs.append(" ".join(words))
+    return runs
+
+
+def main():
+    config, table = sys.argv[1], sys.argv[2]
+    with open(config, "rb") as stream:
+        benches = tomllib.load(stream).get("extra_bench", [])
+    listed = [" ".join(run.split()) for bench in benches if bench.get("top") == "chest_mbist_tb"
+              for run in bench.get("plusargs", [])]
+    expected = table_runs(table)
+    missing = [run for run in expected if run not in listed]
+    extra = [run for run in listed if run not in expected]
+    repeated = sorted({run for run in listed if listed.count(run) > 1})
+    ok = expected and not missing and not extra and not repeated
+    print(f"{'PASS' if ok else 'FAIL'} fault runs: {len(listed)} listed, {len(expected)} cases in the table; "
+          f"missing {missing}, not in the table {extra}, repeated {repeated}")
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
