@@ -4,7 +4,8 @@
 
 four_state_folder=poppy
 
-# Exit 0 when log $1 holds a failed assertion in scope $2
+# Exit 0 when log $1 holds a failed assertion in scope $2, as the
+# simulator's own report or as the assertion's $error line
 four_state_fired() {
-  grep -A1 'ProcAssertFail' "$1" | grep -q "Scope: $2\$"
+  grep -A1 'ProcAssertFail' "$1" | grep -q "Scope: $2\$" || grep -q "^ERROR: [^ ]*: $2: " "$1"
 }
