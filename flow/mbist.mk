@@ -45,10 +45,12 @@ mbist-early: mbist-synth
 mbist-handoff: mbist-final
 	$(MBIST_SUB) handoff handoff-lef-read
 
-# CI: the sign-off's function checks on the level's copy, and its early
-# check on the synthesized netlist
+# CI: the sign-off's function checks on the level's copy, its early check on
+# the synthesized netlist, the patched testbench and the fault runs in both
+# simulators, and the mutants of the self-test logic
 .PHONY: check-mbist check-mbist-function
-check-mbist: check-mbist-function mbist-early
+check-mbist: check-mbist-function mbist-early check-mbist-bench check-mbist-faults check-mbist-faults-bad \
+  check-mbist-mutants check-mbist-mutants-bad
 
 check-mbist-function: mbist-src
 	signoff run $(MBIST_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/mbist-function
@@ -139,3 +141,15 @@ mbist-test-power: mbist-final
 	  POWER_ACTIVITY=build/signoff/mbist-test-power/activity/activity.tcl POWER_REPORT=$(MBIST_POWER)/estimate.txt \
 	  $(PNR_RUN) flow/power_estimate.tcl > $(MBIST_POWER)/estimate.log 2>&1
 	grep -E '^power_estimate: activity|^Total' $(MBIST_POWER)/estimate.log
+
+# Mutants of the self-test logic, each against the run that must catch it in
+# the four-state simulator, and a comment-only change that must survive
+.PHONY: check-mbist-mutants check-mbist-mutants-bad
+MBIST_MUTANT_ENV = BENCH_DESIGN=$(MBIST_DESIGN) \
+  MUTANT_RAM_MODELS="$(MBIST_SRC)/tb/models/fakeram7_256x32.sv $(MBIST_SRC)/tb/models/fakeram7_256x256.sv"
+
+check-mbist-mutants: mbist-src
+	$(MBIST_MUTANT_ENV) bash tests/noise_mutants.sh $(MBIST_SRC) build/mbist-mutants tests/mbist_mutants/catch.txt
+
+check-mbist-mutants-bad: mbist-src
+	! $(MBIST_MUTANT_ENV) bash tests/noise_mutants.sh $(MBIST_SRC) build/mbist-mutants-bad tests/noise_mutants_bad/catch.txt
