@@ -108,8 +108,8 @@ class Fault:
         values = [f"kind={self.kind}", f"mem={self.memory}"]
         return ",".join(values + [f"{name}={getattr(self, name)}" for name in FIELDS[self.kind]])
 
-    def plusargs(self):
-        return ["+fault_" + item for item in self.token().split(",")]
+    def plusargs(self, prefix="fault"):
+        return [f"+{prefix}_" + item for item in self.token().split(",")]
 
     def check(self, width):
         bits = [self.bit] if self.kind == "af" else [self.bit, self.bit2]
@@ -122,29 +122,34 @@ class Fault:
 
 
 class Memory:
-    """One macro's 256 words, unknown until written, with at most one fault."""
+    """One macro's 256 words, unknown until written, with up to two faults.
 
-    def __init__(self, width, fault=None):
-        if fault:
+    The faults act in their given order: an address fault moves the address
+    that the one before it left, and of two stuck cells on one bit the second
+    wins. The SRAM models keep exactly this order.
+    """
+
+    def __init__(self, width, *faults):
+        self.faults = tuple(fault for fault in faults if fault)
+        for fault in self.faults:
             fault.check(width)
         self.width = width
-        self.fault = fault
         self.full = (1 << width) - 1
         self.value = [0] * WORDS
         self.known = [0] * WORDS  # bits that hold a known value
 
     def place(self, address):
-        fault = self.fault
-        if fault and fault.kind == "af" and address == fault.addr2:
-            return fault.addr
+        for fault in self.faults:
+            if fault.kind == "af" and address == fault.addr2:
+                address = fault.addr
         return address
 
     def stuck(self, place, value, known):
-        fault = self.fault
-        if fault and fault.kind in ("sa0", "sa1") and place == fault.addr:
-            mask = 1 << fault.bit
-            value = value | mask if fault.kind == "sa1" else value & ~mask
-            known |= mask
+        for fault in self.faults:
+            if fault.kind in ("sa0", "sa1") and place == fault.addr:
+                mask = 1 << fault.bit
+                value = value | mask if fault.kind == "sa1" else value & ~mask
+                known |= mask
         return value, known
 
     def read(self, address):
@@ -154,21 +159,26 @@ class Memory:
 
     def write(self, address, data):
         place = self.place(address)
-        fault = self.fault
+        before = self.value[place]
         stored, known = self.stuck(place, data, self.full)
 
-        # A cell of unknown value makes no transition
-        transition = None
-        if fault and place == fault.addr and self.known[place] >> fault.bit & 1:
-            before, after = self.value[place] >> fault.bit & 1, data >> fault.bit & 1
-            transition = {(0, 1): "u", (1, 0): "d"}.get((before, after))
-        if transition and fault.kind == "tf" + transition:
-            stored ^= 1 << fault.bit
+        # Transitions come from the old word and the data, never from what
+        # another fault stores. A cell of unknown value makes no transition.
+        victims = []
+        for fault in self.faults:
+            if fault.kind == "af" or place != fault.addr or not self.known[place] >> fault.bit & 1:
+                continue
+            mask = 1 << fault.bit
+            transition = {(0, 1): "u", (1, 0): "d"}.get((before >> fault.bit & 1, data >> fault.bit & 1))
+            if transition and fault.kind == "tf" + transition:
+                stored = stored & ~mask | before & mask
+            if transition and fault.kind == "cf" + transition:
+                victims.append((fault.addr2, 1 << fault.bit2))
         self.value[place], self.known[place] = stored, known
 
         # The victim inverts after the aggressor's word is stored
-        if transition and fault.kind == "cf" + transition:
-            self.value[fault.addr2] ^= 1 << fault.bit2
+        for victim, mask in victims:
+            self.value[victim] ^= mask
 
 
 # Test result
@@ -183,13 +193,13 @@ class Result(NamedTuple):
         return (1,) + self.first if self.first else (0, 0, 0, 0, 0)
 
 
-def memories(fault=None):
-    """A model of each memory, the fault planted in every one whose path contains fault.memory."""
-    return [Memory(width, fault if fault and fault.memory in path else None) for path, width in MEMORIES]
+def memories(*faults):
+    """A model of each memory, each fault planted in every one whose path contains its memory."""
+    return [Memory(width, *(fault for fault in faults if fault and fault.memory in path)) for path, width in MEMORIES]
 
 
-def run(select, fault=None):
-    models = memories(fault)
+def run(select, fault=None, fault2=None):
+    models = memories(fault, fault2)
     fail, first, count = 0, None, 0
     for operation in operations(select):
         count += 1
@@ -211,18 +221,28 @@ def run(select, fault=None):
 
 # Case table lines
 
-COLUMNS = ("name", "select", "fault", "fail", "failed", "memory", "address", "element", "background")
+# The second fault's column comes last, so that the columns before it keep their places
+COLUMNS = ("name", "select", "fault", "fail", "failed", "memory", "address", "element", "background", "fault2")
 
 
-def case_fields(name, select, fault=None):
-    result = run(select, fault)
-    return [name, f"{select:02x}", fault.token() if fault else "none", f"{result.fail:02x}"] + \
-        [str(field) for field in result.record()]
+def token(fault):
+    return fault.token() if fault else "none"
+
+
+def parse(text):
+    return None if text == "none" else Fault.parse(text)
+
+
+def case_fields(name, select, fault=None, fault2=None):
+    result = run(select, fault, fault2)
+    return [name, f"{select:02x}", token(fault), f"{result.fail:02x}"] + \
+        [str(field) for field in result.record()] + [token(fault2)]
 
 
 def check_case(line):
     """Names of the columns in which a case line differs from the model."""
     fields = line.split()
-    fault = None if fields[2] == "none" else Fault.parse(fields[2])
-    want = case_fields(fields[0], int(fields[1], 16), fault)
+    if len(fields) != len(COLUMNS):
+        return ["fields"]
+    want = case_fields(fields[0], int(fields[1], 16), parse(fields[2]), parse(fields[9]))
     return [column for column, got, expected in zip(COLUMNS, fields, want) if got != expected]

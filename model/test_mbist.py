@@ -164,6 +164,68 @@ class Faults(unittest.TestCase):
         self.assertEqual(result.first, (5, 0, 2, 0))
 
 
+class TwoFaults(unittest.TestCase):
+
+    def test_second_fault_plusargs(self):
+        fault = mbist.Fault("tfd", "u_bank0", addr=200, bit=3)
+        self.assertEqual(fault.plusargs("fault2"), ["+fault2_kind=tfd", "+fault2_mem=u_bank0", "+fault2_addr=200",
+                                                    "+fault2_bit=3"])
+
+    def test_descending_element_reaches_higher_fault_first(self):
+        low, high = mbist.Fault("tfd", "u_bank0", addr=1, bit=12), mbist.Fault("tfd", "u_bank0", addr=200, bit=3)
+        self.assertEqual(mbist.run(0x01, low).first, (0, 1, 3, 0))
+        self.assertEqual(mbist.run(0x01, high).first, (0, 200, 3, 0))
+        self.assertEqual(mbist.run(0x01, low, high).first, (0, 200, 3, 0))
+        self.assertEqual(mbist.run(0x01, high, low).first, (0, 200, 3, 0))
+
+    def test_coupling_undoes_held_transition(self):
+        # the victim bit reads right until element 4, which runs down past the aggressor first
+        held = mbist.Fault("tfd", "u_bank1", addr=9, bit=3)
+        coupling = mbist.Fault("cfd", "u_bank1", addr=200, bit=4, addr2=9, bit2=3)
+        self.assertEqual(mbist.run(0x02, held, coupling).first, (1, 9, 4, 0))
+        self.assertEqual(mbist.run(0x02, coupling).first, (1, 9, 3, 0))
+        self.assertEqual(mbist.run(0x02, held).first, (1, 9, 3, 0))
+
+    def test_two_victim_flips_cancel(self):
+        memory = mbist.Memory(32, mbist.Fault("cfd", "u_ram", addr=5, bit=0, addr2=9, bit2=2),
+                              mbist.Fault("cfd", "u_ram", addr=5, bit=1, addr2=9, bit2=2))
+        memory.write(9, 0)
+        memory.write(5, 3)
+        memory.write(5, 0)
+        self.assertEqual(memory.read(9)[0], 0)
+        memory.write(5, 3)
+        memory.write(5, 2)
+        self.assertEqual(memory.read(9)[0], 4)
+
+    def test_transition_keeps_stuck_value(self):
+        memory = mbist.Memory(32, mbist.Fault("sa0", "u_ram", addr=4, bit=3), mbist.Fault("tfu", "u_ram", addr=4, bit=3))
+        memory.write(4, 0)
+        memory.write(4, 8)
+        self.assertEqual(memory.read(4), (0, 0xFFFFFFFF))
+        self.assertEqual(memory.value[4], 0)
+
+    def test_faults_act_in_order(self):
+        memory = mbist.Memory(32, mbist.Fault("sa0", "u_ram", addr=4, bit=3), mbist.Fault("sa1", "u_ram", addr=4, bit=3))
+        self.assertEqual(memory.read(4)[0], 8)
+        memory = mbist.Memory(32, mbist.Fault("af", "u_ram", addr=7, addr2=6), mbist.Fault("af", "u_ram", addr=8, addr2=7))
+        self.assertEqual([memory.place(address) for address in (6, 7, 8)], [8, 8, 8])
+        memory = mbist.Memory(32, mbist.Fault("af", "u_ram", addr=8, addr2=7), mbist.Fault("af", "u_ram", addr=7, addr2=6))
+        self.assertEqual([memory.place(address) for address in (6, 7, 8)], [7, 8, 8])
+
+    def test_faults_in_two_memories(self):
+        bank, hold = mbist.Fault("sa1", "u_ram", addr=3, bit=2), mbist.Fault("tfu", "u_hold0", addr=100, bit=9)
+        result = mbist.run(0x7F, bank, hold)
+        self.assertEqual((result.fail, result.first), (0x30, (5, 100, 2, 0)))
+        self.assertEqual(mbist.run(0x1F, bank, hold).first, (4, 3, 1, 0))
+
+    def test_one_fault_as_before(self):
+        rng = random.Random(11)
+        for kind in mbist.KINDS:
+            fault = random_fault(kind, "u_bank2", 32, rng)
+            self.assertEqual(mbist.run(0x04, fault), mbist.run(0x04, fault, None))
+            self.assertEqual(mbist.run(0x04, fault), mbist.run(0x04, None, fault))
+
+
 class CaseTable(unittest.TestCase):
 
     def read_table(self):
@@ -176,12 +238,16 @@ class CaseTable(unittest.TestCase):
     def test_table_matches_model(self):
         rows = [line for line in self.read_table() if not line.startswith("#")]
         self.assertEqual(len(rows), len(mbist_cases.CASES))
+        self.assertEqual(self.read_table()[1].split()[1:], list(mbist.COLUMNS))
         for line in rows:
             self.assertEqual(mbist.check_case(line), [], line)
 
     def test_table_coverage(self):
         rows = [line.split() for line in self.read_table() if not line.startswith("#")]
         faults = [mbist.Fault.parse(row[2]) for row in rows if row[2] != "none"]
+        pairs = [row for row in rows if row[9] != "none"]
+        self.assertTrue(any(row[7] == "3" for row in pairs) and any(row[7] == "4" for row in pairs))
+        self.assertTrue(any(row[3:5] == ["00", "0"] for row in pairs))
         widths = {path.split(".")[1]: width for path, width in mbist.MEMORIES}
         for kind in mbist.KINDS:
             self.assertEqual({widths[f.memory] for f in faults if f.kind == kind}, {32, 256}, kind)
@@ -195,6 +261,27 @@ class CaseTable(unittest.TestCase):
         for column, wrong in ((6, "131"), (7, "3"), (8, "1"), (5, "2"), (3, "48"), (4, "0")):
             spoiled = fields[:column] + [wrong] + fields[column + 1:]
             self.assertEqual(mbist.check_case(" ".join(spoiled)), [mbist.COLUMNS[column]])
+        self.assertEqual(mbist.check_case(" ".join(fields[:9])), ["fields"])
+
+        # a second fault that the record does not show
+        line = next(line for line in self.read_table() if line.startswith("two_tfd_bank"))
+        fields = line.split()
+        self.assertEqual(mbist.check_case(" ".join(fields[:9] + ["none"])), ["address"])
+
+    def test_single_fault_records_kept(self):
+        # the records of the single-fault cases as they stood before the second fault
+        kept = {
+            "clean_all": "00 0 0 0 0 0", "sa0_bank0": "01 1 0 17 2 0", "sa0_hold0": "20 1 5 0 2 0",
+            "sa1_ram": "10 1 4 255 1 0", "sa1_hold1_all": "40 1 6 200 1 0", "tfu_bank1": "02 1 1 64 2 0",
+            "tfu_hold1": "40 1 6 131 2 0", "tfd_bank2": "04 1 2 1 3 0", "tfd_hold0": "20 1 5 3 3 0",
+            "cfu_ram_word": "10 1 4 40 2 0", "cfu_hold1_255": "40 1 6 12 2 0", "cfd_bank3_all": "08 1 3 130 2 0",
+            "cfd_hold0_word": "20 1 5 77 3 0", "af_bank3_below": "08 1 3 100 1 0", "af_hold1_255": "40 1 6 255 1 0",
+            "sa1_hold0_unselected": "00 0 0 0 0 0",
+        }
+        rows = {row[0]: row for row in (line.split() for line in self.read_table() if not line.startswith("#"))}
+        for name, record in kept.items():
+            self.assertEqual(" ".join(rows[name][3:9]), record, name)
+            self.assertEqual(rows[name][9], "none", name)
 
 
 if __name__ == "__main__":

@@ -85,8 +85,8 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "HTRANS[1] alone tells a transfer from IDLE and BUSY, and no register has a writable bit above 24"
 
-# Fault runs of the self-test: a second bench of the same top, one planted
-# fault a run in the level's SRAM models
+# Fault runs of the self-test: a second bench of the same top, one or two
+# planted faults a run in the level's SRAM models
 [[extra_bench]]
 top = "chest_mbist_tb"
 files = ["build/chest_mbist/src/tb/chest_tb_pkg.sv", "build/chest_mbist/src/tb/chest_ahb_bfm.sv", "build/chest_mbist/src/tb/chest_mbist_tb.sv"]
@@ -108,6 +108,12 @@ plusargs = [
   "+case=af_bank3_below +fault_kind=af +fault_mem=u_bank3 +fault_addr=100 +fault_addr2=30",
   "+case=af_hold1_255 +fault_kind=af +fault_mem=u_hold1 +fault_addr=6 +fault_addr2=255",
   "+case=sa1_hold0_unselected +fault_kind=sa1 +fault_mem=u_hold0 +fault_addr=10 +fault_bit=10",
+  "+case=two_tfd_bank +fault_kind=tfd +fault_mem=u_bank0 +fault_addr=1 +fault_bit=12 +fault2_kind=tfd +fault2_mem=u_bank0 +fault2_addr=200 +fault2_bit=3",
+  "+case=two_tfd_hold +fault_kind=tfd +fault_mem=u_hold1 +fault_addr=3 +fault_bit=254 +fault2_kind=tfd +fault2_mem=u_hold1 +fault2_addr=250 +fault2_bit=7",
+  "+case=tfd_cfd_bank +fault_kind=tfd +fault_mem=u_bank1 +fault_addr=9 +fault_bit=3 +fault2_kind=cfd +fault2_mem=u_bank1 +fault2_addr=200 +fault2_bit=4 +fault2_addr2=9 +fault2_bit2=3",
+  "+case=tfd_cfd_hold +fault_kind=tfd +fault_mem=u_hold0 +fault_addr=9 +fault_bit=3 +fault2_kind=cfd +fault2_mem=u_hold0 +fault2_addr=200 +fault2_bit=140 +fault2_addr2=9 +fault2_bit2=3",
+  "+case=two_cfd_masked +fault_kind=cfd +fault_mem=u_bank2 +fault_addr=5 +fault_bit=1 +fault_addr2=100 +fault_bit2=2 +fault2_kind=cfd +fault2_mem=u_bank2 +fault2_addr=7 +fault2_bit=1 +fault2_addr2=100 +fault2_bit2=2",
+  "+case=two_groups_all +fault_kind=sa1 +fault_mem=u_ram +fault_addr=3 +fault_bit=2 +fault2_kind=tfu +fault2_mem=u_hold0 +fault2_addr=100 +fault2_bit=9",
 ]
 
 # Release 1.5's final layout: the same ports, pins, pin order and outline

@@ -4,7 +4,7 @@
     python3 tests/check_fault_runs.py signoff/chest_mbist.toml tests/cases/mbist_faults.txt
 
 Each case of the table must stand once among the [[extra_bench]] plusargs, as
-+case=NAME followed by its fault's plusargs, and nothing else may stand there.
++case=NAME followed by its faults' plusargs, and nothing else may stand there.
 """
 import sys
 import tomllib
@@ -17,12 +17,13 @@ def table_runs(path):
             fields = line.split()
             if not fields or fields[0].startswith("#"):
                 continue
-            name, token = fields[0], fields[2]
+            name = fields[0]
             words = [f"+case={name}"]
-            if token != "none":
-                for item in token.split(","):
-                    key, value = item.split("=")
-                    words.append(f"+fault_{key}={value}")
+            for prefix, token in (("fault", fields[2]), ("fault2", fields[9])):
+                if token != "none":
+                    for item in token.split(","):
+                        key, value = item.split("=")
+                        words.append(f"+{prefix}_{key}={value}")
             runs.append(" ".join(words))
     return runs
 
