@@ -223,15 +223,16 @@ bench-reset-random: $(BENCH_BUILD)/files.f
 FORCE:
 
 # Fault runs of the memory self-test: the second bench of the same top, one
-# case of the fault table a run, its fault planted by plusargs in the level's
-# SRAM models. Only the self-test level sets FAULT_TB_FILES.
+# case of the fault table a run, its one or two faults planted by plusargs in
+# the level's SRAM models. Only the self-test level sets FAULT_TB_FILES.
 FAULT_TABLE ?= tests/cases/mbist_faults.txt
 FAULT_TB_FILES ?=
 FAULT_CASES = $(shell awk '!/^#/ && NF {print $$1}' $(FAULT_TABLE))
 FAULT_FILES = $(RTL_FILES) $(RAM_MODELS) $(KIT_SEQ_MODEL) $(CHECKER_FILES) $(FAULT_TB_FILES)
 FAULT_BIN = $(BENCH_BUILD)/faults/verilator/Vchest_mbist_tb
-FAULT_PLUSARGS = $$(awk -v name=$* '$$1 == name && $$3 != "none" {n = split($$3, f, ","); \
-  for (i = 1; i <= n; i++) {split(f[i], kv, "="); printf "+fault_%s=%s ", kv[1], kv[2]}}' $(FAULT_TABLE))
+FAULT_PLUSARGS = $$(awk -v name=$* '$$1 == name {for (c = 3; c <= 10; c += 7) if ($$c != "" && $$c != "none") { \
+  n = split($$c, f, ","); for (i = 1; i <= n; i++) {split(f[i], kv, "="); \
+  printf "+%s_%s=%s ", (c == 3 ? "fault" : "fault2"), kv[1], kv[2]}}}' $(FAULT_TABLE))
 
 .PHONY: bench-faults-verilator bench-faults-four-state
 bench-faults-verilator: $(foreach c,$(FAULT_CASES),$(BENCH_BUILD)/faults/verilator/$(c).result)
