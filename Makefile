@@ -116,20 +116,21 @@ signoff:
 	  fast-checks check-fast-bench check-fast-four-state check-fast-rf-ports check-fast-spares \
 	  eirq-checks check-eirq-bench check-eirq-four-state check-eirq-mutants check-eirq-mutants-bad check-eirq-spares \
 	  compact-checks check-compact-bench check-compact-four-state check-compact-rf-ports \
-	  mbist-checks check-mbist-bench check-mbist-four-state check-mbist-rf-ports check-mbist-faults
+	  mbist-checks check-mbist-bench check-mbist-four-state check-mbist-rf-ports check-mbist-faults \
+	  check-mbist-faults-bad check-mbist-mutants check-mbist-mutants-bad mbist-paths
 
-# Release 1.1 and its ECO, the grade and its ECO, and the derivative with
-# its drop at the best offset and then the self-test level, one run after
-# the other
+# Release 1.1, its ECO and the derivative's drop at the best offset, the
+# grade and its ECO, and the derivative and then the self-test level, one
+# run after the other in each chain
 .PHONY: signoff-chain-base signoff-chain-grade signoff-chain-compact
 signoff-chain-base:
-	$(MAKE) -j1 -k signoff-run noise-signoff-run
+	$(MAKE) -j1 -k signoff-run noise-signoff-run compact-drop-best
 
 signoff-chain-grade:
 	$(MAKE) -j1 -k fast-signoff-run eirq-signoff-run
 
 signoff-chain-compact:
-	$(MAKE) -j1 -k compact-signoff-run compact-drop-best mbist-signoff-run
+	$(MAKE) -j1 -k compact-signoff-run mbist-signoff-run
 
 .PHONY: signoff-run check-four-state
 signoff-run:

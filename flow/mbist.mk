@@ -134,7 +134,7 @@ MBIST_POWER = $(MBIST_OUT)/test_power
 .PHONY: mbist-test-power
 mbist-test-power: mbist-final
 	@mkdir -p $(MBIST_POWER)
-	sed '/^\[power\]$$/a workload = "test=config +seed=1"\nfrom_ns = "mbist_start_ns"\nto_ns = "mbist_end_ns"' \
+	sed '/^\[power\]$$/a workload = "test=config,seed=1"\nfrom_ns = "mbist_start_ns"\nto_ns = "mbist_end_ns"' \
 	  $(MBIST_CONFIG) > $(MBIST_POWER)/chest_mbist.toml
 	signoff run $(MBIST_POWER)/chest_mbist.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/mbist-test-power
 	env $(FAST_SDC_VARS) FLOW_LEVEL_TCL=flow/mbist.tcl FLOW_OUT=$(MBIST_OUT) FLOW_SDC=$(SDC) POWER_STAGE=final \
@@ -153,3 +153,14 @@ check-mbist-mutants: mbist-src
 
 check-mbist-mutants-bad: mbist-src
 	! $(MBIST_MUTANT_ENV) bash tests/noise_mutants.sh $(MBIST_SRC) build/mbist-mutants-bad tests/noise_mutants_bad/catch.txt
+
+# Worst paths through the self-test logic on the final layout, setup at SS
+# and hold at FF, one corner a run
+.PHONY: mbist-paths
+mbist-paths: mbist-final
+	for corner in ss ff; do \
+	  env $(FAST_SDC_VARS) FLOW_LEVEL_TCL=flow/mbist.tcl FLOW_OUT=$(MBIST_OUT) FLOW_SDC=$(SDC) PATHS_CORNER=$$corner \
+	    PATHS_REPORT=$(MBIST_OUT)/mbist_paths_$$corner.txt $(PNR_RUN) flow/mbist_paths.tcl > $(MBIST_OUT)/mbist_paths_$$corner.log 2>&1 \
+	    || { tail -n 20 $(MBIST_OUT)/mbist_paths_$$corner.log; exit 1; }; \
+	done
+	grep -h -A6 '^## ' $(MBIST_OUT)/mbist_paths_ss.txt $(MBIST_OUT)/mbist_paths_ff.txt | grep -E '^## |slack|^[a-z_].*[0-9]$$' | head -60
