@@ -564,6 +564,69 @@ best (dx 25 um, dy 0 um) leaves 14 on ``VDD`` and 12 on ``VSS``. The
 sign-off takes the worst, and ``make compact-drop-best`` runs the drop at
 the best for the integration notes.
 
+The memory self-test level
+--------------------------
+
+Level ``chest_mbist`` builds the derivative's function with the memory
+self-test in the derivative's outline, with its pins, macros, fence, grid
+and SRAM taps (``flow/mbist.tcl`` reads ``flow/compact.tcl`` and then sets
+only its own band and one repair setting). The outline, pins and pin order
+are release 1.5's, which the sign-off's ``[frozen]`` table and our own LEF
+comparison hold.
+
+Where the new logic goes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The self-test's data flow has one source and seven ends. The controller
+takes the start from the crossing at the south edge and returns its result
+there, and it sends one 19-bit command bus (valid, write, address, the two
+bit values and seven select lines) to every wrapper and takes one fail bit
+from each. Its place is therefore between the knot and the south edge beside
+the crossing, where its two handshakes are short and its bus fans out to
+both arms. The placer puts it there unaided, and no region is needed: its
+128 flops lie in x 92.0 to 98.7 um and y 7.0 to 37.0 um, north of the
+crossing's self-test flops (y 11 to 20 um) and the AHB slave.
+
+Each wrapper's command stage drives the test multiplexer in front of its
+macro's inputs, up to 256 data inputs from two bits, and its comparator
+takes the macro's read word, so the wide nets stay at the macro's pins and
+only the command bus and one fail bit cross the die. The stages are not
+fenced either. The comparators of the hold RAMs stand in their arms by their
+read words (centroids at (132.8, 31.0) and (51.3, 132.9) um), and the
+command stages sit where their bus from the controller meets the buffer
+trees of their multiplexers, along the inner edges of the arms near the
+corner. The path from the controller's register to a command stage is one
+register-to-register hop of up to about 90 um at 800 ps, and none of the
+worst 100 paths of the level is on it (run record ``mbist-1``).
+
+Utilization
+~~~~~~~~~~~
+
+The self-test adds 2,625 cells and 357 um2 to the derivative's placement
+(52,072 cells and 8,137 um2 of standard cells against 49,447 and 7,780 on
+release 1.5's commit), and the L core holds 62.7% at placement against
+61.2%. By the rule of the other levels the level's band is its start
+rounded, 63 +- 3%, and its final bound the band's top plus 2 points, 68%.
+The final layout holds 64.2% (64.1% without the spares), 1.5 points above
+placement, as on the derivative (1.8).
+
+Repair before detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the derivative the router's repair on the global routes resized 9,502
+cells, 6,872 of them to a faster threshold, at a worst slack of +9.7 ps, and
+on the self-test level it resized 7,370 (5,398 to a faster threshold) at
++2.8 ps, where on the grade it changed nothing. No path failed in either.
+The repair keeps some slack in hand for the wires that detailed routing will
+add, about 1% of the period on global routes, and below that it sizes all
+cells together for slack and area. The level therefore repairs setup on the
+global routes only on failing paths (``set groute_setup_repair failing``).
+On the self-test level that resized 23 cells, the final layout came out
+with more setup slack than with the full repair (+18.8 ps against +16.8 ps
+in the flow's own report), and the SLVT share fell from 13.9% to 8.0%
+(run record ``mbist-1``). Releases 1.1 to 1.5 keep the full repair, so
+that they rebuild unchanged.
+
 Checks
 ------
 
@@ -595,10 +658,12 @@ Level               Start, band  Bound    Placed      Final          Stage held
 ``chest_fast``      52 +- 3%     57%      54.0%       55.1%          both
 ``chest_error_irq`` 52 +- 3%     57%      (base's)    55.1%          final
 ``chest_compact``   62 +- 3%     67%      61.2%       63.0%          both
+``chest_mbist``     63 +- 3%     68%      62.7%       64.2%          both
 =================== ============ ======== =========== ============= ===========
 
 The first four columns of figures come from release 1.4's layouts of run
-``signoff-7``; the derivative's from the build of the release 1.5 commit.
+``signoff-7``, the derivative's from the build of the release 1.5 commit,
+and the self-test level's from run ``mbist-1``.
 ``make check-floorplan-levels`` runs the first four, and ``make
 compact-checks`` the derivative's.
 

@@ -551,6 +551,62 @@ drop was run at the worst and the best only, so an offset with the same
 count as the worst but a worse spread of points was not judged. No offset
 is restricted.
 
+Release 1.6, the memory self-test
+---------------------------------
+
+Release 1.6 is the compact derivative with a built-in self-test of its seven
+SRAMs, level ``chest_mbist``. Its outline, pins, pin order, ports, clocks,
+modes and macros are release 1.5's (the sign-off's ``[frozen]`` table and
+``make check-mbist-lef`` hold them), so the chip can take it in release
+1.5's place. The function at the ports is release 1.5's bit for bit, and
+the registers gain ``MBIST`` at ``0x028`` and ``MBIST_RESULT`` at
+``0x02C`` (interface, Memory self-test). Software of release 1.5 that never
+touches ``0x028`` and above runs unchanged. The figures below come from run
+``mbist-1`` on the release commit's layout and the sign-off run named in the
+README.
+
+Test from firmware. At start-up, with the block out of reset and before the
+first commit of ``ENABLE`` 1:
+
+#. write ``0x0000_7F01`` to ``MBIST`` (all seven memories, start),
+#. poll ``MBIST`` until bit 0 reads 0, about 10,260 ``clk`` cycles (8.2 us
+   at 1.25 GHz, 9.1 us at 1.125 GHz),
+#. read ``MBIST_RESULT``: ``0x0000_0001`` is a pass. ``FAILED`` (bit 7) with
+   ``FAIL`` (bits 14:8) names the failing memories, and the first failure's
+   memory, element, background and word address are in bits 31:16.
+
+A start is refused (``REFUSED``, bit 1) while the newest committed
+``ENABLE`` is 1 or a slot is in flight, so a running modem must commit
+``ENABLE`` 0 and let its last slot finish first. After a complete test
+every tested memory holds the checkerboard background, and no slot depends
+on it, so slots can follow at once. The published ``NOISE``, ``STATUS``
+and its fields and the interrupt keep their values through a test.
+
+Test from the tester. The SoC's test controller reaches the block's
+registers through the configuration bus, so a production test is the same
+three accesses in ``func`` with both clocks at speed, and no scan or test
+port is involved. A core reset during a test stops it and reports
+``ABORTED``; a fabric reset clears both registers.
+
+Length and power. A test of all seven memories takes 10,240 accesses in two
+groups, the hold RAMs and then the banks with the PDP RAM, and ``FIGURE
+mbist_cycles`` reads 10,263 cycles from the write to the read that shows
+``START`` 0 (the locked goal allows 12,000). The sign-off's power check on
+the test's window of run ``config`` at 1.25 GHz gives 41.9 mW (macros
+32.8 mW with their stated powers, the rest 9.1 mW), within the block's
+50 mW. Our own estimate on the same activity reads 22.5 mW without the
+macros' stated powers of 19.5 mW, the same 42.0 mW in all. With one group at
+a time the macros' own Liberty power averages 13.4 mW over the test, so the
+two groups together would draw about 26 mW of it at once, and all seven in
+one group would come to about 54 mW, over the budget. That is why the test
+runs in two groups. The chip's power plan should allow 42 mW for the block
+during a test, against its workload figure in the README.
+
+For the top level, the self-test's 128 controller flops and the wrappers'
+command stages and comparators lengthen the scan chains: chains 0 to 14
+hold 587 or 588 flops and chain 15 holds 287, so a test program must be
+built from the release 1.6 netlist.
+
 Estimates and what was not judged
 ---------------------------------
 

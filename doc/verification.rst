@@ -340,3 +340,157 @@ signoff`` adds, and the activity count. Of the sign-off command's function
 checks it runs lock, design and bench on all five levels. Coverage and the
 mutants take most of a sign-off run's function time and run in the whole
 sign-off of each level in ``make signoff``.
+
+The memory self-test
+--------------------
+
+Level ``chest_mbist`` adds the self-test to the derivative's function. The
+twelve runs of the patched testbench carry the new checks, because the
+sign-off allows twelve runs and every one of them already sends pilots
+through memories whose words the function uses, so no fault can be planted
+in them. The workload run is unchanged, since its activity gives the
+workload's power. The fault cases run as a second bench of the same top
+(``chest_mbist_tb``), one planted fault a run, and count for the sign-off's
+coverage and mutants.
+
+=================== ==========================================================
+Run                 Self-test checks
+=================== ==========================================================
+``config``          reset values of ``MBIST`` and ``MBIST_RESULT``, the
+                    fault-free test of all seven memories (``DONE`` 1 and
+                    every other field 0, 10,240 accesses), ``FIGURE
+                    mbist_cycles`` and the test's window for its power, and
+                    the slots after it bit-exact
+``ahb``             writes of every size to ``MBIST_RESULT`` change nothing,
+                    ``SELECT`` from byte 1 alone, a byte-0 start with the
+                    current ``SELECT`` (5,120 accesses), a halfword start with
+                    ``SELECT`` 0, ERROR at ``0x030`` and above and on
+                    misaligned accesses
+``requests``        the start rule (B4): refused with ``ENABLE`` committed 1
+                    before any slot, taken after a commit of ``ENABLE`` 0
+                    while it is pending and while it is in flight, a second
+                    ``MBIST`` write during a test ignored, ``COMMIT.GO``
+                    during a test held until ``START`` falls with no pilot
+                    taken, starts during a slot and while its last beat is
+                    held refused with the slot bit-exact, ``SELECT`` 0
+``bands``           a test between two slots with both interrupt enables set
+                    (B3): ``STATUS``, ``NOISE``, ``SLOT_COUNT``, ``PASSES``
+                    and ``ahb_irq`` unchanged, and the next slot with a
+                    ``pil_last`` error reporting the previous slot's figures
+``reset_core``      a start written during a core reset is sent and taken
+                    after it, a core reset at 8 consecutive ``clk`` cycles
+                    from the start write and at 7 around the end of a 5,120
+                    access test (B2), each ``ABORTED`` with ``START`` 0,
+                    followed by an access in the first ``hclk`` cycle after
+                    the reset and a bit-exact slot
+``reset_fabric``    a fabric reset during a test: both registers at their
+                    reset values, a start right after it taken, a bit-exact
+                    slot
+``reset_both``      the same with both resets
+every run           the controller's assertion that no select flop is high
+                    while it is idle (B2), and a monitor that fails if
+                    ``pil_ready`` rises during a taken test
+=================== ==========================================================
+
+The fault table ``tests/cases/mbist_faults.txt`` is written by
+``model/mbist_cases.py`` from the reference model. It holds a fault-free
+test, each fault kind of the architecture (stuck at 0 and at 1, rising and
+falling transition, inversion coupling inside a word and between two words,
+two addresses that reach one word) in a 32-bit and a 256-bit memory, hold
+RAM word 255 in a two-word coupling and an address fault, and a fault in a
+memory that the select leaves out. Each run compares every field of
+``MBIST_RESULT`` with the model's record and checks that its fault
+plusargs are the case's.
+
+==================================== ==========================================
+Command                              What it does
+==================================== ==========================================
+``make check-mbist-bench``           the twelve patched runs at 0.800 ns in
+                                     both simulators on the level's copy, with
+                                     the level's SRAM models
+``make check-mbist-faults``          every fault case in both simulators, and
+                                     the sign-off's list of fault runs
+                                     against the table
+``make check-mbist-faults-bad``      a table with one expected address wrong,
+                                     and a configuration that leaves a case
+                                     out, which must fail
+``make check-mbist-mutants``         the mutants of ``tests/mbist_mutants``,
+                                     each against the run that must catch it
+``make check-mbist-function``        the sign-off's lock, design and bench
+                                     checks of ``chest_mbist``
+``make mbist-final``                 our own equivalence of its final netlist
+                                     against the patched copy
+``make mbist-checks``                floorplan check at placement (63 +- 3%)
+                                     and on the final layout (at most 68%),
+                                     spares, targets, feed points at the worst
+                                     offset, the clock lead check, the
+                                     hand-off views, the abstract against
+                                     release 1.5's (equal outline, pins and
+                                     order) and the shift through every chain
+``make mbist-test-power``            the sign-off's power check on the test's
+                                     window, and our own estimate on its
+                                     activity
+==================================== ==========================================
+
+Mutants of the self-test logic (``tests/mbist_mutants/catch.txt``), each run in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - ``accept_enable``
+     - the start rule ignores the next copy's ``ENABLE``
+     - ``requests``
+   * - ``accept_idle``
+     - the start rule ignores a slot in flight
+     - ``requests``
+   * - ``value_polarity``
+     - element 4 reads and writes the wrong values
+     - ``config``
+   * - ``group_order``
+     - the banks run before the hold RAMs
+     - fault run ``sa1_hold1_all``
+   * - ``one_group``
+     - the test ends after the first group
+     - ``config``
+   * - ``refused_flag``
+     - a refused start reports ``DONE``
+     - ``requests``
+   * - ``line_held``
+     - the select lines stay up after the test
+     - ``config``, the select assertion
+   * - ``fail_first_kept``
+     - every failure overwrites the first
+     - fault run ``cfd_bank3_all``
+   * - ``select_reset_lost``
+     - the select flop ignores reset
+     - ``reset_core``, the select assertion
+   * - ``stage_gate_shut``
+     - the command stage's gate closes with the line
+     - ``config``, the select assertion
+   * - ``pattern_even``
+     - the write data take the even bit everywhere
+     - ``config``
+   * - ``compare_writes``
+     - writes are compared as reads
+     - ``config``
+   * - ``second_start``
+     - an ``MBIST`` write during a test is taken
+     - ``requests``
+   * - ``commit_overtakes``
+     - a commit written during a test is sent
+     - ``requests``
+   * - ``start_overtakes``
+     - a start overtakes a pending commit
+     - ``requests``
+   * - ``abort_lost``
+     - a core reset leaves the result as it was
+     - ``reset_core``
+   * - ``select_reset_value``
+     - ``SELECT`` resets to ``0x3F``
+     - ``ahb``
+   * - ``map_end``
+     - ``0x030`` is mapped
+     - ``ahb``
