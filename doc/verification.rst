@@ -393,7 +393,7 @@ every run           the controller's assertion that no select flop is high
 =================== ==========================================================
 
 The fault table ``tests/cases/mbist_faults.txt`` is written by
-``model/mbist_cases.py`` from the reference model. It holds a fault-free
+``model/mbist_cases.py`` from the reference model. It holds 24 cases: a fault-free
 test, each fault kind of the architecture (stuck at 0 and at 1, rising and
 falling transition, inversion coupling inside a word and between two words,
 two addresses that reach one word) in a 32-bit and a 256-bit memory, hold
@@ -449,6 +449,9 @@ Mutants of the self-test logic (``tests/mbist_mutants/catch.txt``), each run in 
    * - ``value_polarity``
      - element 4 reads and writes the wrong values
      - ``config``
+   * - ``element4_up``
+     - element 4 runs with addresses up
+     - fault run ``tfd_cfd_bank``
    * - ``group_order``
      - the banks run before the hold RAMs
      - fault run ``sa1_hold1_all``
@@ -473,6 +476,9 @@ Mutants of the self-test logic (``tests/mbist_mutants/catch.txt``), each run in 
    * - ``pattern_even``
      - the write data take the even bit everywhere
      - ``config``
+   * - ``checker_odd``
+     - the odd bits skip the checkerboard's inversion at odd addresses
+     - fault run ``two_cfd_checker_bank``
    * - ``compare_writes``
      - writes are compared as reads
      - ``config``
@@ -494,3 +500,22 @@ Mutants of the self-test logic (``tests/mbist_mutants/catch.txt``), each run in 
    * - ``map_end``
      - ``0x030`` is mapped
      - ``ahb``
+
+``trail_short``, in which the first failure takes the access record of the
+next cycle, survives (``tests/mbist_mutants/survivors.txt``). Its record
+differs only when the first failing read is in element 5 or ends a
+background, and no single fault of the model's kinds and no pair of them
+fails first there, which a search over an 8-word copy of the model showed
+(1.6 and 4.7 million pairs over three and four bits of a word).
+
+The fault table was written for one fault a run and then took a second
+fault (``+fault2_*``), so that a run can plant two. The pairs are two
+falling transitions, which show that element 3 runs down, a transition with
+a coupling, which fails first in element 4, two couplings that cancel, a
+fault in each group, and two aggressors of one word on an even and an odd
+bit. In that last case the solid background moves both aggressors at once
+and their flips cancel, so only the checkerboard at an odd address finds it.
+It answers the sign-off's surviving mutant 6 of run ``mbist-1``
+(``background & address[0]`` stuck at 0 in the command's odd bit), and was
+added after the release 1.6 commit, so the sign-off has not yet run it.
+

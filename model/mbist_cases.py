@@ -37,6 +37,14 @@ CASES = (
     ("two_cfd_masked", 0x04, "kind=cfd,mem=u_bank2,addr=5,bit=1,addr2=100,bit2=2",
      "kind=cfd,mem=u_bank2,addr=7,bit=1,addr2=100,bit2=2"),
 
+    # Two aggressors of one word, an even and an odd bit, flip one victim.
+    # Solid words move both aggressors at once and the flips cancel, so only
+    # the checkerboard at an odd address finds it.
+    ("two_cfd_checker_bank", 0x04, "kind=cfd,mem=u_bank2,addr=5,bit=2,addr2=100,bit2=2",
+     "kind=cfd,mem=u_bank2,addr=5,bit=3,addr2=100,bit2=2"),
+    ("two_cfd_checker_hold", 0x20, "kind=cfd,mem=u_hold0,addr=5,bit=130,addr2=100,bit2=2",
+     "kind=cfd,mem=u_hold0,addr=5,bit=131,addr2=100,bit2=2"),
+
     # One fault in each group
     ("two_groups_all", 0x7F, "kind=sa1,mem=u_ram,addr=3,bit=2", "kind=tfu,mem=u_hold0,addr=100,bit=9"),
 )

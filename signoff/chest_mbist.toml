@@ -113,6 +113,8 @@ plusargs = [
   "+case=tfd_cfd_bank +fault_kind=tfd +fault_mem=u_bank1 +fault_addr=9 +fault_bit=3 +fault2_kind=cfd +fault2_mem=u_bank1 +fault2_addr=200 +fault2_bit=4 +fault2_addr2=9 +fault2_bit2=3",
   "+case=tfd_cfd_hold +fault_kind=tfd +fault_mem=u_hold0 +fault_addr=9 +fault_bit=3 +fault2_kind=cfd +fault2_mem=u_hold0 +fault2_addr=200 +fault2_bit=140 +fault2_addr2=9 +fault2_bit2=3",
   "+case=two_cfd_masked +fault_kind=cfd +fault_mem=u_bank2 +fault_addr=5 +fault_bit=1 +fault_addr2=100 +fault_bit2=2 +fault2_kind=cfd +fault2_mem=u_bank2 +fault2_addr=7 +fault2_bit=1 +fault2_addr2=100 +fault2_bit2=2",
+  "+case=two_cfd_checker_bank +fault_kind=cfd +fault_mem=u_bank2 +fault_addr=5 +fault_bit=2 +fault_addr2=100 +fault_bit2=2 +fault2_kind=cfd +fault2_mem=u_bank2 +fault2_addr=5 +fault2_bit=3 +fault2_addr2=100 +fault2_bit2=2",
+  "+case=two_cfd_checker_hold +fault_kind=cfd +fault_mem=u_hold0 +fault_addr=5 +fault_bit=130 +fault_addr2=100 +fault_bit2=2 +fault2_kind=cfd +fault2_mem=u_hold0 +fault2_addr=5 +fault2_bit=131 +fault2_addr2=100 +fault2_bit2=2",
   "+case=two_groups_all +fault_kind=sa1 +fault_mem=u_ram +fault_addr=3 +fault_bit=2 +fault2_kind=tfu +fault2_mem=u_hold0 +fault2_addr=100 +fault2_bit=9",
 ]
 
