@@ -787,6 +787,105 @@ sizes and the measured figures of releases 1.1 and 1.4.
        degrees failing
      - pass
 
+Memory self-test amendment
+--------------------------
+
+The plan was amended after release 1.5 with an at-speed March C- self-test
+of the seven SRAMs in the derivative (level ``chest_mbist``). The review of
+the amendment against the requirements, the locked limits, the interface,
+the SRAM wrapper, crossing and AHB RTL, the patches and the sign-off
+command's rules on benches, mutants and frozen layouts found five faults,
+and the amendment carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+     - Result
+   * - B1
+     - The bench allows twelve runs, all of them send pilots through
+       memories whose every word the function uses, so a fault cannot be
+       planted in an existing run, and a thirteenth run fails ``design``.
+     - high
+     - The fault-free test of all seven memories with ``FIGURE
+       mbist_cycles``, the refused starts and the reset aborts are folded
+       into existing runs other than the workload. The fault cases run as
+       the second bench ``chest_mbist_tb`` (``[[extra_bench]]``), with the
+       faults in the level's own copy of the SRAM models, selected by
+       plusargs.
+     - ``chest_mbist``'s ``design``, ``bench``, coverage (99.8%, 99.4%) and
+       mutants (86.7%, 95.0%) in run ``mbist-1``; ``make
+       check-mbist-faults`` (24 cases in both simulators, each field
+       against the model) and its bad copies; the goal
+       ``bench_mbist_cycles`` at 10,263 of 12,000
+     - pass
+   * - B2
+     - A command register gated by the running flag keeps the last valid
+       command behind its closed gate, so a macro stays on the test path
+       and its clock runs in every cycle, about 61 mW on the workload; a
+       reset during a test and scan shift leave the same.
+     - high
+     - The test multiplexer follows a select flop in each wrapper, which
+       either reset clears and which takes the controller's line, low in
+       the cycle after the last command, with its gate open while the line
+       or the flop is high and in reset. The controller asserts that no
+       select flop is high while it is idle.
+     - the assertion in every run; ``reset_core``'s core reset at 8
+       consecutive cycles from the start and 7 around the end, each
+       followed by a bit-exact slot; the mutants ``line_held``,
+       ``select_reset_lost`` and ``stage_gate_shut``, each caught with the
+       assertion firing; workload power 43.30 mW against the derivative's
+       43.56 mW (run ``mbist-1``)
+     - pass
+   * - B3
+     - Leaving the core "idle as after a core reset" clears the published
+       noise while the slot count stays, so a later error-only status
+       carries noise 0 with count N, and clearing the crossing's core end
+       alone gives a spurious ``SLOT_DONE``.
+     - medium
+     - A test changes only the memories and its own result. ``NOISE``,
+       ``PASSES``, ``SLOT_COUNT``, the Doppler classes, both configuration
+       copies and both ends of both handshakes keep their values.
+     - run ``bands``: a test between two slots with both interrupt enables
+       set, ``STATUS``, ``NOISE``, ``SLOT_COUNT``, ``PASSES`` and
+       ``ahb_irq`` unchanged, then a slot with a ``pil_last`` error
+       reporting the previous slot's figures, and the slots after the test
+       bit-exact
+     - pass
+   * - B4
+     - The copy of ``ENABLE`` in force changes only at a slot start, so a
+       rule on it refuses every start after ``ENABLE`` 0 is committed; a
+       second start could be taken mid-test; a start could overtake a
+       pending commit.
+     - medium
+     - A start is taken only with the newest committed ``ENABLE`` at 0, no
+       slot in flight and no test running; a write of ``MBIST`` while
+       ``START`` reads 1 is ignored; a start written while a commit is
+       pending or in flight is sent after that commit, and a commit written
+       during a test waits for ``START`` to fall.
+     - run ``requests`` (start after committing ``ENABLE`` 0, a second
+       start during a test, a start right after ``GO`` pending and in
+       flight, starts during a slot); mutants ``accept_enable``,
+       ``accept_idle``, ``second_start``, ``commit_overtakes`` and
+       ``start_overtakes``, each caught
+     - pass
+   * - B5
+     - A fourth sign-off chain beside the three of run ``signoff-8``, which
+       left 6.5 GB of 47 GB free, runs the machine out of memory, and CI
+       gains another level.
+     - low
+     - ``chest_mbist`` joins the derivative's chain in ``make signoff``,
+       and the derivative's drop at the best offset moves to the first
+       chain to keep the chains even.
+     - the release run's length, its lowest free memory and the CI
+       rehearsal's time (run ``signoff-9``)
+     - pending the release run
+
 Findings during design
 ----------------------
 

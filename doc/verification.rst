@@ -519,3 +519,59 @@ It answers the sign-off's surviving mutant 6 of run ``mbist-1``
 (``background & address[0]`` stuck at 0 in the command's odd bit), and was
 added after the release 1.6 commit, so the sign-off has not yet run it.
 
+
+Open items
+----------
+
+These are known and not closed. Each names where it is described.
+
+- The testbench runs on the final netlists of the derivative and the
+  self-test level only in the sign-off's gate simulation; our two
+  simulators run it on the levels' RTL copies.
+- The mutant ``trail_short`` of our own list survives (The memory
+  self-test), and the fault cases for the checkerboard came after the
+  release 1.6 commit, so the sign-off has not run them.
+- The patched testbench's twelve runs take about 44 s of wall time in
+  Verilator at four jobs against the sign-off's guide of 40 s, most of the
+  increase from the self-test's RTL and the reset sweeps of
+  ``reset_core``. The sign-off's checks passed with it.
+- The self-test's end-of-test reset sweep covers the end of a 5,120-access
+  test, not the end of the hold RAMs' group inside a test of all seven, and
+  the fabric and both-reset aborts are run at one position each.
+- The drop was run at the worst and the best offsets of the bump lattice,
+  ranked by their count of feed points, for the derivative, and at the
+  worst alone for the self-test level.
+- The derivative's wire length and SLVT share are above the grade's; the
+  self-test level's repair setting (floorplan document, Repair before
+  detailed routing) was not tried on the derivative, which keeps its
+  release 1.5 build.
+- The ECO stage has no automatic timing fix; none was needed (run record
+  ``eco-error-irq-1``). The ECO's estimate of rerouted nets in that record
+  was committed after release 1.4's commit.
+- One spare flop of the grade (cluster ``c33``) was upsized by hold repair,
+  since spare flops are left free for the tree builder.
+- The fabric copies of ``NOISE`` and ``PASSES`` and ``noise_restart`` stay
+  ungated in the grade and its derivatives (floorplan document, Clock
+  gating of the noise report); the PDP's keep mask is clocked in every
+  cycle in releases 1.1 and 1.2.
+- Workload power at placement was estimated by our own script (run
+  ``fast-trial-1``), not by the sign-off.
+- Bits 25 to 31 of ``NOISE`` cannot be set from the ports; the bound is
+  tested in the model alone (Release 1.2's noise report).
+- Both lanes held together in stages 2 and 3 for five cycles or more stall
+  a transform group under the coefficient rule (``unit-coef-held`` fails
+  and is kept out of ``make check``); the built schedule never holds a lane
+  that long.
+- Four mutants of the sign-off's draw survive on every level, in the
+  coefficient rule, the sequencer's hold and the interpolation; one (23 on
+  the earlier levels) is caught only by the coefficient unit test.
+- The equivalence jobs accept two findings of open values that the
+  reference writer makes itself (tools README, Equivalence). The sign-off's
+  RTL comparison of the lanes' product bits rests on 20,000 random cycles
+  on every level.
+- In run ``signoff-5`` the DRC deck ran on 80 of the die's 400 windows,
+  and the sign-off does not judge markers in rules that stock blocks also
+  break (59,137 on the self-test level in run ``mbist-1``). Power and drop
+  rest on the SRAMs' stated powers and leave out glitches (integration
+  notes, Estimates and what was not judged).
+- Releases 1.1 to 1.4 keep their layouts without a register file fence.
