@@ -602,10 +602,22 @@ one group would come to about 54 mW, over the budget. That is why the test
 runs in two groups. The chip's power plan should allow 42 mW for the block
 during a test, against its workload figure in the README.
 
-For the top level, the self-test's 128 controller flops and the wrappers'
-command stages and comparators lengthen the scan chains: chains 0 to 14
-hold 587 or 588 flops and chain 15 holds 287, so a test program must be
-built from the release 1.6 netlist.
+For the top level:
+
+- The ``clk`` tree's 8,818 flops take 226 to 249 ps at SS and 136 to
+  153 ps at FF (release 1.5: 205 to 244 and 119 to 149 ps), its SRAM clock
+  pins 186 to 201 ps and 109 to 120 ps. The ``hclk`` tree's 287 flops take
+  146 to 149 ps at SS and 86 to 89 ps at FF (``make
+  mbist-clock-insertion``).
+- The self-test's 128 controller flops, the wrappers' command stages and
+  comparators and the new registers lengthen the scan chains: chains 0 to
+  14 hold 587 or 588 flops and chain 15 holds 287, so a test program must
+  be built from the release 1.6 netlist.
+- The workload draws 43.30 mW at 1.25 GHz, 0.26 mW less than release
+  1.5's derivative, because the level's repair setting left fewer SLVT
+  cells (8.0% against 17.7%), although its wires are 5% longer. The static
+  drop at the worst offset of the bump lattice is 1.73% on ``VDD`` and
+  1.79% on ``VSS``, which leaves the chip 1.27% and 1.21% of the 3%.
 
 Estimates and what was not judged
 ---------------------------------

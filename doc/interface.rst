@@ -514,9 +514,13 @@ the core sees it, edge E + 1 counted on ``clk`` for either pin. Every memory is 
 function's inputs at that edge, and the reset then does what it does without a
 test (see resets).
 
-* Core reset alone: at the first ``hclk`` edge after ``STATUS.CORE_RESET``
-  reads 1, a start that was sent is dropped, ``START`` reads 0 and
-  ``MBIST_RESULT`` gets ``ABORTED`` 1 and every other field 0. A start that
+* Core reset alone: at the ``hclk`` edge at which a read of ``STATUS``
+  that ends there first shows ``CORE_RESET`` 1, a start that was sent is
+  dropped, so a read of ``MBIST`` that ends at any later edge shows
+  ``START`` 0 and ``MBIST_RESULT`` holds ``ABORTED`` 1 and every other field
+  0. This holds also when the result transfer had started but was not yet
+  taken, since the reset clears both ends of the handshake. A result taken
+  before that edge stays. A start that
   was written but not yet sent stays pending and is sent when the core reset is
   no longer seen. The core then takes it, because the core reset leaves
   ``ENABLE`` 0.

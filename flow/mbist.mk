@@ -164,3 +164,7 @@ mbist-paths: mbist-final
 	    || { tail -n 20 $(MBIST_OUT)/mbist_paths_$$corner.log; exit 1; }; \
 	done
 	grep -h -A6 '^## ' $(MBIST_OUT)/mbist_paths_ss.txt $(MBIST_OUT)/mbist_paths_ff.txt | grep -E '^## |slack|^[a-z_].*[0-9]$$' | head -60
+
+.PHONY: mbist-clock-insertion
+mbist-clock-insertion: mbist-final
+	$(MBIST_SUB) clock-insertion
