@@ -639,6 +639,8 @@ and its clock running. An assertion in the controller checks that no select
 flop is high while the controller is idle. The controller, the command
 stages and the comparators are clock gated off outside a test, so the
 workload's power does not change, and every new flop is on a scan chain.
+The crossing's result word and the fabric's registers are enable flops
+without a clock gate of their own, as the commit and status words are.
 
 The start and the result cross between ``hclk`` and ``clk`` by toggle
 handshakes of the same kind as the commit and the status, with the 7-bit
