@@ -537,8 +537,9 @@ These are known and not closed. Each names where it is described.
   ``reset_core``. The sign-off's checks passed with it.
 - The self-test's new registers outside the controller and the wrappers
   have enables but no clock gates, like the commit and status crossing's:
-  the result word's 32 sending flops on ``clk`` and the fabric's ``SELECT``,
-  result and flags (42 flops on ``hclk``). The workload's power was not
+  the result word's 32 sending flops on ``clk``, and on ``hclk`` the
+  select's 7 sending flops with the fabric's ``SELECT``, result and flags
+  (49 flops). The workload's power was not
   split to show their share.
 - The self-test's end-of-test reset sweep covers the end of a 5,120-access
   test, not the end of the hold RAMs' group inside a test of all seven, and
