@@ -6,7 +6,7 @@ tools (``tools/README.rst`` names them and the step that each runs). The
 flow is a set of stages driven by make. Each stage saves its database and is
 redone only when the content of its inputs changes, so a second ``make``
 after an edit restarts from the first stage that the edit reaches.
-``build/`` may be a link to a cache folder, which needs about 45 GB for a
+``build/`` may be a link to a cache folder, which needs about 35 GB for a
 whole sign-off. Pass the same ``THREADS`` to every make of a checkout,
 because the thread count is part of each stage's command and a different
 count rebuilds the stages.

@@ -882,9 +882,12 @@ and the amendment carries each fix.
      - ``chest_mbist`` joins the derivative's chain in ``make signoff``,
        and the derivative's drop at the best offset moves to the first
        chain to keep the chains even.
-     - the release run's length, its lowest free memory and the CI
-       rehearsal's time (run ``signoff-9``)
-     - pending the release run
+     - run ``signoff-9``: 157 minutes with the three chains ending within
+       8 minutes of each other, lowest free memory 5.6 GB with the CI
+       rehearsal beside it and 11.6 GB after; the CI rehearsal of the
+       release commit passed in 24 minutes beside the run (19.1 for
+       release 1.5)
+     - pass
 
 Findings during design
 ----------------------

@@ -57,3 +57,11 @@ signoff-8-chest_noise,2026-12-25,e22da89,signoff,23.7,0.0,9.9,18,0,53885,8152
 signoff-8-chest_fast,2026-12-25,e22da89,signoff,23.5,0.0,9.7,1,0,52104,8107
 signoff-8-chest_error_irq,2026-12-25,e22da89,signoff,23.5,0.0,9.7,1,0,52104,8107
 signoff-8-chest_compact,2026-12-25,e22da89,signoff,47.4,0.0,12.0,0,0,53043,8226
+mbist-1-A,2026-12-25,0515c7e,route,16.8,0.0,12.5,0,0,55627,8560
+mbist-1-B,2026-12-25,4f5ad25,signoff,23.2,0.0,12.0,0,0,55647,8520
+signoff-9-chest,2026-12-25,22ff575,signoff,26.2,0.0,9.9,1,0,52752,8012
+signoff-9-chest_noise,2026-12-25,22ff575,signoff,23.7,0.0,9.9,18,0,53885,8152
+signoff-9-chest_fast,2026-12-25,22ff575,signoff,23.5,0.0,9.7,1,0,52104,8107
+signoff-9-chest_error_irq,2026-12-25,22ff575,signoff,23.5,0.0,9.7,1,0,52104,8107
+signoff-9-chest_compact,2026-12-25,22ff575,signoff,47.4,0.0,12.0,0,0,53043,8226
+signoff-9-chest_mbist,2026-12-25,22ff575,signoff,23.2,0.0,12.0,0,0,55647,8520

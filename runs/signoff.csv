@@ -63,6 +63,25 @@ chest_fast,slot_lane_cycles,121664
 chest_fast,synth_cells,46200
 chest_fast,timed_endpoints,37834
 chest_fast,wire_length_um,371271
+chest_mbist,bench_lanes,2
+chest_mbist,bench_mbist_cycles,10263
+chest_mbist,bench_mbist_end_ns,8263
+chest_mbist,bench_mbist_start_ns,53
+chest_mbist,bench_slot_cycles,60832
+chest_mbist,cell_area_um2,8519.78
+chest_mbist,core_area_um2,33412.2
+chest_mbist,die_area_um2,34225
+chest_mbist,excepted_endpoints,742
+chest_mbist,exceptions,11
+chest_mbist,hold_slack_ns,0.012028
+chest_mbist,max_delays_ns,7.65
+chest_mbist,period_ns,0.8
+chest_mbist,power_mw,43.3007
+chest_mbist,setup_slack_ns,0.023235
+chest_mbist,slot_lane_cycles,121664
+chest_mbist,synth_cells,48834
+chest_mbist,timed_endpoints,39408
+chest_mbist,wire_length_um,414632
 chest_noise,bench_lanes,2
 chest_noise,bench_slot_cycles,60832
 chest_noise,cell_area_um2,8151.59

@@ -19,9 +19,10 @@ flanking the knot in the elbow.
 
 ## Targets and results
 
-Release 1.6 (`chest_mbist`, run `mbist-1` on the release commit's layout)
-beside release 1.5 (`chest_compact`, run `signoff-8`), from which it
-derives:
+Release 1.6 (`chest_mbist`, run `signoff-9` of the release commit, the
+test's power from run `mbist-1` on the same layout) beside release 1.5
+(`chest_compact`, run `signoff-8`, equal again in `signoff-9`), from which
+it derives:
 
 | Target | Limit | 1.6, `chest_mbist` | 1.5, `chest_compact` | Source |
 | --- | --- | --- | --- | --- |
@@ -44,8 +45,8 @@ derives:
 | Bounding box | at most 34,225 um2 | 34,225 um2 | 34,225 um2 | sign-off |
 | Routing, DRC, LVS, gate-level simulation, scan chains | pass | pass | pass | sign-off, own scan shift |
 
-Releases 1.1 to 1.5 rebuild with their recorded figures in the same
-`make signoff` (run records `signoff-8` and `signoff-9`).
+Releases 1.1 to 1.5 rebuilt in run `signoff-9` with their recorded figures
+and byte-equal final layouts (run record `signoff-9`).
 
 ## Releases
 
@@ -54,7 +55,7 @@ how to rebuild it and lists its views' checksums.
 
 | Release | Level | Commit | Sign-off run |
 | --- | --- | --- | --- |
-| 1.6, memory self-test | `chest_mbist` | 22ff57507b7b0ab2d54e5ad29e0fdb0a2330722d | `signoff-9` (running) |
+| 1.6, memory self-test | `chest_mbist` | 22ff57507b7b0ab2d54e5ad29e0fdb0a2330722d | `signoff-9` |
 | 1.5, compact derivative | `chest_compact` | e22da89df1fde4fbc5c56b0cc1a0d3e669f9a041 | `signoff-8` |
 | 1.4, spare cells and the error interrupt ECO | `chest_fast`, `chest_error_irq` | e0309d97af0d7b8bc529588cfda99ea5c5021deb | `signoff-7` |
 | 1.3, 1.25 GHz grade | `chest_fast` | 547f884eeca05c3db876d1ab1edc42138e52cca0 | `signoff-6` |
@@ -64,21 +65,21 @@ how to rebuild it and lists its views' checksums.
 
 ## Status
 
-Closed: the function and its specification, interface, models, RTL and
-testbenches; the flow from synthesis to GDS and hand-off views for all six
-levels; releases 1.0 to 1.5 with SIGNOFF PASS; for release 1.6 the
-self-test's specification, reference model, RTL, main and fault benches,
-mutants and layout, with the level's whole sign-off passing in run
-`mbist-1` but for the `record` check of a level with no recorded figures
-yet. Review rows B1 to B4 are covered (doc/design_review.rst).
+Closed: release 1.6. `make signoff` on a clean worktree of the release
+commit with an empty build (run `signoff-9`, 157 minutes) ended with exit
+status 0 and SIGNOFF PASS on all six levels, every check of our own passing
+on each; releases 1.1 to 1.5 rebuilt byte for byte and passed `record`, and
+the self-test level's figures were recorded. Review rows B1 to B5 are
+covered (doc/design_review.rst), and the CI rehearsal of the release commit
+passed in 24 minutes (run record `signoff-9`).
 
-Open: the release run `signoff-9` (`make signoff` on a clean worktree of
-the release commit) is running and its result is not yet recorded, and with
-it row B5 and the CI time with six levels. One mutant of our own list
-survives, and the fault cases that answer the sign-off's surviving mutant
-of the checkerboard came after the release commit. The rest of the open
-items, carried over from earlier releases, are in the verification
-document (Open items).
+Open: one mutant of our own list survives; the fault cases that answer the
+sign-off's surviving mutant of the checkerboard came after the release
+commit and have run only in our own targets; the testbench's twelve runs
+take about 44 s against the sign-off's guide of 40 s. These and the items
+carried over from earlier releases are in the verification document (Open
+items). The commits after the release commit add documents, run records,
+pictures and those fault cases.
 
 ## Building and testing
 
