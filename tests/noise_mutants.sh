@@ -29,12 +29,9 @@ while read -r name run scope; do
     continue
   fi
   rtl="$copy/rtl/chest_pkg.sv $(ls "$copy"/rtl/*.sv | grep -v chest_pkg.sv | tr '\n' ' ')"
-  results=$copy/bench/$four_state_folder
-  target=$results/$run.result
   case "$run" in
-    fault:*)
-      results=$copy/bench/faults/$four_state_folder
-      target=$results/${run#fault:}.result ;;
+    fault:*) target=$copy/bench/faults/$four_state_folder/${run#fault:}.result ;;
+    *) target=$copy/bench/$four_state_folder/$run.result ;;
   esac
   models=()
   if [ -n "${MUTANT_RAM_MODELS:-}" ]; then
