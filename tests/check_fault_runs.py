@@ -2,9 +2,12 @@
 """The sign-off's fault runs of the self-test are the fault table's cases.
 
     python3 tests/check_fault_runs.py signoff/chest_mbist.toml tests/cases/mbist_faults.txt
+    python3 tests/check_fault_runs.py --plusargs CASE tests/cases/mbist_faults.txt
 
 Each case of the table must stand once among the [[extra_bench]] plusargs, as
 +case=NAME followed by its faults' plusargs, and nothing else may stand there.
+With --plusargs it prints one case's fault plusargs, which the fault runs of
+our own targets pass to the simulators.
 """
 import sys
 import tomllib
@@ -29,6 +32,14 @@ def table_runs(path):
 
 
 def main():
+    if sys.argv[1] == "--plusargs":
+        name, table = sys.argv[2], sys.argv[3]
+        runs = [run.split()[1:] for run in table_runs(table) if run.split()[0] == f"+case={name}"]
+        if len(runs) != 1:
+            print(f"no single case {name} in {table}", file=sys.stderr)
+            return 1
+        print(" ".join(runs[0]))
+        return 0
     config, table = sys.argv[1], sys.argv[2]
     with open(config, "rb") as stream:
         benches = tomllib.load(stream).get("extra_bench", [])
