@@ -230,9 +230,7 @@ FAULT_TB_FILES ?=
 FAULT_CASES = $(shell awk '!/^#/ && NF {print $$1}' $(FAULT_TABLE))
 FAULT_FILES = $(RTL_FILES) $(RAM_MODELS) $(KIT_SEQ_MODEL) $(CHECKER_FILES) $(FAULT_TB_FILES)
 FAULT_BIN = $(BENCH_BUILD)/faults/verilator/Vchest_mbist_tb
-FAULT_PLUSARGS = $$(awk -v name=$* '$$1 == name {for (c = 3; c <= 10; c += 7) if ($$c != "" && $$c != "none") { \
-  n = split($$c, f, ","); for (i = 1; i <= n; i++) {split(f[i], kv, "="); \
-  printf "+%s_%s=%s ", (c == 3 ? "fault" : "fault2"), kv[1], kv[2]}}}' $(FAULT_TABLE))
+FAULT_PLUSARGS = $$($(PYTHON) tests/check_fault_runs.py --plusargs $* $(FAULT_TABLE))
 
 .PHONY: bench-faults-verilator bench-faults-four-state
 bench-faults-verilator: $(foreach c,$(FAULT_CASES),$(BENCH_BUILD)/faults/verilator/$(c).result)
