@@ -142,8 +142,16 @@ module chest_cdc
     end
   end
 
-  // Until a new commit lands, the next copy equals the one in force.
-  assign cfg_pending = next;
+  // The next copy as it stands after this edge where a decision needs it: a
+  // commit that lands at the edge brings its ENABLE, so that no slot starts
+  // in the cycle after an ENABLE 0 commit lands. The other fields are those
+  // of the copy that a slot start at this edge puts in force.
+  always_comb begin
+    cfg_pending = next;
+    if (commit_take) begin
+      cfg_pending.enable = commit_data.enable;
+    end
+  end
 
   // Status events and slot count
   logic        done_pending;
