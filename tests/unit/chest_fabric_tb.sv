@@ -527,6 +527,7 @@ module chest_fabric_tb;
   logic [1:0] hrst_history_core = 2'b00;
   longint     clk_edge = 0;
   cfg_t       next_model;
+  cfg_t       pending_model;
   cfg_t       force_model;
   bit         core_model_valid = 0;
   logic       core_clear_before = 1'b0;
@@ -547,8 +548,13 @@ module chest_fabric_tb;
       check(u_cdc.fabric_rst_core == fabric_seen, $sformatf("clk edge %0d: fabric reset seen %b, expected %b", clk_edge, u_cdc.fabric_rst_core, fabric_seen));
     end
 
+    // A commit landing at this edge brings its ENABLE to the edge's decisions
     if (core_model_valid && !core_reset) begin
-      check(cfg_pending == next_model, $sformatf("clk edge %0d: cfg_pending differs from the next copy", clk_edge));
+      pending_model = next_model;
+      if (u_cdc.commit_take) begin
+        pending_model.enable = u_cdc.commit_data.enable;
+      end
+      check(cfg_pending == pending_model, $sformatf("clk edge %0d: cfg_pending differs from the next copy", clk_edge));
       check(cfg == force_model, $sformatf("clk edge %0d: cfg differs from the copy in force", clk_edge));
     end
 
