@@ -282,7 +282,11 @@ layout under ``build/chest_noise/handoff/`` (``make handoff`` builds release
 ==================== ======================================================
 File                 Contents
 ==================== ======================================================
-``chest.gds``        the merged layout, top cell ``chest``
+``chest.gds``        the merged layout, top cell ``chest``, in which the
+                     seven SRAM cells (``fakeram7_256x32``,
+                     ``fakeram7_256x256``) are empty, since the kit has no
+                     layout for them, and must be filled with the memories'
+                     layout at chip assembly
 ``chest.lef``        abstract: the L on the overlap layer, signal pins on M4
                      and M5, ``VDD`` and ``VSS`` on the M8 and M9 straps,
                      the rest as obstruction over the L

@@ -71,7 +71,9 @@ Bits         Field
 ``pil_last`` must be high on beat ``M - 1`` of each DMRS symbol and low on
 every other beat. The block counts beats from the configuration and does not
 resynchronise on ``pil_last``. A beat whose ``pil_last`` disagrees with the
-count sets ``STATUS.LAST_ERR``.
+count sets ``STATUS.LAST_ERR``. A mismatch is seen when the ingress reads the
+beat, which can wait behind the slot's processing while the estimate sink
+stalls, and ``LAST_ERR`` is set no later than ``SLOT_DONE`` of the same slot.
 
 The first beat of a slot is accepted only after the previous slot's last
 estimate beat has been taken, and only when the configuration in force has
@@ -114,7 +116,9 @@ Every transfer gets zero wait states and an OKAY response, except that
   (see resets) gets wait states until the fabric logic is out of reset, and is
   then completed normally.
 
-IDLE and BUSY transfers get a zero-wait OKAY.
+IDLE and BUSY transfers get a zero-wait OKAY. A read returns the registers as
+they stand after the edge before its data phase ends, so it sees every write
+that ended before it.
 
 Registers
 ---------
@@ -136,7 +140,9 @@ Offset      Name               Access Reset
 ``0x02C``   ``MBIST_RESULT``   RO     ``0x0000_0000``
 =========== ================== ====== ===========================================
 
-Fields not listed read 0 and ignore writes. A write to ``NOISE`` or
+Fields not listed read 0 and ignore writes. Every RW field reads back the
+value last written, also where its table maps that value to another. A write
+to ``NOISE`` or
 ``MBIST_RESULT`` gets a zero-wait OKAY and changes nothing. The map ends at
 ``0x02C``, so ``0x030`` and every address above it get the ERROR response.
 Release 1.1 has no ``NOISE``, and its map ends at ``0x020``. Releases 1.2 to
@@ -326,8 +332,11 @@ the transfer.
 The core keeps two copies. A transfer lands in the *next* copy. When the first
 beat of a slot is about to be accepted, the *next* copy (if one has arrived
 since the last slot start) becomes the copy *in force* for the whole slot. A
-commit that lands while a slot runs therefore never changes that slot. A
-second commit before the next slot start replaces the first.
+commit that lands at the ``clk`` edge at which a slot's first beat is taken
+applies from the next slot. From the cycle after a commit lands, ``pil_ready``
+between slots follows that commit's ``ENABLE``. A commit that lands while a
+slot runs therefore never changes that slot. A second commit before the next
+slot start replaces the first.
 
 A write of ``COMMIT.GO`` while a commit is pending or in flight leaves one
 commit pending, which starts when the current one is acknowledged and takes
@@ -383,7 +392,10 @@ Core reset alone (``rst_n``)
   starts until software commits again. The noise sum of the slot in progress
   is dropped. The Doppler classes return to 2, and ``SLOT_COUNT``, ``NOISE``
   and ``STATUS.PASSES`` to 0. On ``hclk`` these fields hold their reset values
-  and ``STATUS.CORE_RESET`` reads 1 while the reset is seen there. A commit in
+  and ``STATUS.CORE_RESET`` reads 1 while the reset is seen there. The first
+  read that shows ``CORE_RESET`` 1 may still show the previous
+  ``SLOT_COUNT``, ``NOISE``, ``PASSES`` and classes, and a read that ends one
+  edge later shows their reset values. A commit in
   flight is abandoned, and a commit that is pending, or is written while the
   core reset is seen, stays pending and starts when it is no longer seen. The
   other registers keep their values, ``CTRL`` with both interrupt enables
@@ -396,7 +408,10 @@ Fabric reset alone (``hrst_n``)
   handshakes is held clear, so a commit or status transfer in flight is
   dropped, and the core never sees a commit from it. The core keeps running
   with the configuration copies it holds, and its slot count and published
-  noise are kept, so the next status transfer brings them back.
+  noise are kept, so the next status transfer brings them back. A slot done or
+  ``pil_last`` error that the core sees while the fabric reset is seen on
+  ``clk`` sends no status transfer of its own, and the next transfer carries
+  the count, the classes and the noise.
 
 Both resets
   Everything returns to its reset state.
@@ -405,7 +420,7 @@ The fabric reset and AHB
   While ``hrst_n`` is low, ``ahb_hreadyout`` is high and no transfer is taken.
   An address phase that arrives after the pin rises but before the fabric
   logic leaves reset (edges X to X+1) is captured, and its data phase gets wait
-  states until edge X+2, after which it completes as usual. A transfer that
+  states and ends at edge X+2, as usual in every other respect. A transfer that
   was in its data phase when ``hrst_n`` fell is dropped.
 
 Memory self-test
@@ -454,7 +469,9 @@ The slave sends the start to the core by a toggle handshake at the first
 A start written while a commit is pending or in flight therefore reaches the
 core after that commit has been taken into the *next* copy. A ``COMMIT.GO``
 written while ``START`` reads 1 stays pending, and its transfer starts at the
-edge at which ``START`` falls or later, so the order of the writes holds.
+edge at which ``START`` falls or later, so the order of the writes holds. A
+``COMMIT.GO`` written while ``START`` reads 1 merges into a commit that was
+pending before the start, and that commit goes first.
 
 Let T be the ``clk`` edge at which the core takes the start. The core runs the
 test only if, at T,
@@ -477,7 +494,7 @@ Timing of a test
 The selected memories are tested in two groups, first the hold RAMs and then
 the transpose banks with the PDP RAM, and a group with no selected memory is
 skipped. A group takes 5,120 accesses, one in every ``clk`` cycle. With K
-accesses in all (0, 5,120 or 10,240),
+accesses in all (5,120 or 10,240),
 
 =================================================== ============================
 Event                                               ``clk`` edge
@@ -486,6 +503,7 @@ the core takes the start                            T
 first access of a taken test                        T + 3
 last access                                         T + K + 2
 result transfer of a taken test starts              T + K + 6
+result transfer of a taken start with ``SELECT`` 0  T + 1
 result transfer of a refused start starts           T + 1
 =================================================== ============================
 
@@ -558,6 +576,8 @@ Write to ``MBIST`` while ``START`` reads 1           ignored, ``SELECT`` include
 ``START`` while a commit is pending or in flight     sent after the commit is taken, judged on its
                                                      ``ENABLE``
 ``COMMIT.GO`` while ``START`` reads 1                pending until ``START`` falls
+``COMMIT.GO`` while ``START`` reads 1, with a commit merges into that commit, which goes first with
+pending from before the start                        the registers as they are then
 ``START`` with the committed ``ENABLE`` 1            ``REFUSED``, even while the copy in force has 0
 ``START`` with a slot in flight                      ``REFUSED``, the slot is not disturbed
 ``START`` with ``SELECT`` 0                          ``DONE`` with no failure, no access

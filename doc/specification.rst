@@ -232,7 +232,12 @@ The model's accuracy script compares the fixed-point estimates with a
 floating-point run of the same processing on full-band slots. The fixed-point
 result must reach the following signal-to-quantization-noise ratios, and its
 error against the true channel may exceed the floating-point run's by at most
-1.5 dB.
+1.5 dB. Both figures pool three slots per level, without noise and at 30 dB
+SNR, in the reset configuration with ``ENABLE`` 1, ``N_ID`` 123 and
+``SLOT_NUM`` 7. Each stream sees a four-tap channel with delays up to 30 band
+samples, an exponential power profile and a phase step of at most 0.02 rad a
+symbol, and the level is the RMS of the received complex samples (noise
+included) against 32768.
 
 ============== ===============
 Input level    SQNR at least

@@ -18,6 +18,12 @@ pending configuration has ``enable`` set and ``slot_idle`` is high, and pulses
 pending configuration the one in force. The egress pulses ``slot_done`` when
 the slot's last estimate beat is taken; ``slot_idle`` rises with it.
 
+``pil_ready`` is a register, so its decision for the next cycle must see a
+commit that lands at the same edge. In the cycle in which a commit is taken,
+``cfg_pending.enable`` is therefore the landing commit's ``ENABLE``. Its other
+fields stay those of the *next* copy before the edge, which a slot start at
+that edge puts in force.
+
 =================== ============= ============= =====================================
 Signal              From          To            Meaning
 =================== ============= ============= =====================================
