@@ -64,11 +64,10 @@ set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-# A level with little setup to spare moves each tap, once the repairs have
-# settled the flops' arrivals, to the nearest branch whose lead keeps its
-# macro's input, enable and read-path slacks. Taps come in steps of a few
-# ps and the repairs move the arrivals, so the window keeps a guard from the
-# floor and from each slack.
+# Each tap moves, once the repairs have settled the flops' arrivals, to the
+# nearest branch whose lead keeps its macro's input, enable and read-path
+# slacks. Taps come in steps of a few ps and the repairs move the arrivals,
+# so the window keeps a guard from the floor and from each slack.
 if {$sram_leads_by_slack} {
   estimate_parasitics -placement
   set sram_leads [sram_leads_from_slacks $sram_clock_pins [expr {$sram_min_lead + $sram_lead_guard}] $sram_lead_guard]

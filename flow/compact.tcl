@@ -12,11 +12,6 @@ set bank_gap 2.05
 # Release 1.4's pins, moved with the inner corner
 set pin_shift [expr {(197.0 - $die_width) / 2}]
 
-# SRAM clock taps from each macro's slacks at 800 ps
-set sram_leads_by_slack 1
-set sram_lead_guard 10
-set sram_tap_wire 60
-
 # Spare cell clusters for metal-only fixes
 set spare_cells 1
 

@@ -44,8 +44,11 @@ set target_utilization 52
 set utilization_band 3
 set final_utilization 57
 
-# SRAM clock taps at one lead for all macros, or each from its slacks
-set sram_leads_by_slack 0
+# SRAM clock taps at one lead for all macros, then each moved by its slacks
+# once the repairs have settled the flops' arrivals
+set sram_leads_by_slack 1
+set sram_lead_guard 10
+set sram_tap_wire 60
 
 # Pins taken from a reference layout move along their edges by this much
 set pin_shift 0.0
