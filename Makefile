@@ -31,6 +31,7 @@ check-units:
 	$(MAKE) -f tools/unit_fabric.mk -j2
 	$(MAKE) -f tools/unit_core.mk
 	$(MAKE) -f tools/unit_coef.mk unit-coef unit-coef-broken -j2
+	$(MAKE) -f tools/unit_commit.mk unit-commit unit-commit-mbist unit-commit-bad -j2 COMMIT_MBIST_PATCHES="$(MBIST_PATCHES)"
 
 # Both simulators, the random runs under three seeds and against spoiled
 # cases, every run with SRAM read data spoiled outside the cycle after a
