@@ -76,9 +76,10 @@ beat, which can wait behind the slot's processing while the estimate sink
 stalls, and ``LAST_ERR`` is set no later than ``SLOT_DONE`` of the same slot.
 
 The first beat of a slot is accepted only after the previous slot's last
-estimate beat has been taken, and only when the configuration in force has
-``ENABLE`` set. The configuration in force is taken at that point (see
-configuration below). Between slots ``pil_ready`` is low.
+estimate beat has been taken, and only when the configuration that it puts
+in force has ``ENABLE`` set. The configuration in force is taken at that
+point (see configuration below). From a slot's last beat until both hold,
+``pil_ready`` is low.
 
 The estimate stream
 -------------------
