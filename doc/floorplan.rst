@@ -189,8 +189,9 @@ ICGx1 takes 190 ps on the macro's 25 fF clock pin at SS, and it is placed
 beside that pin with a BUFx12 of its own next to it. The buffer is fed from
 the tree net that brings the macro's pin, through buffer and gate, closest
 to 40 ps ahead of the mean arrival at the flops that launch the macro's
-inputs, so skew covers most of the hold. The clock stage reports each
-lead and fails when one is under 30 ps.
+inputs, so skew covers most of the hold. After the repairs each tap moves
+by its macro's slacks (SRAM clock taps after the repairs, below). The clock
+stage reports each lead and fails when one is under 30 ps.
 
 The PDP RAM faces east. Its registers gather east of it, between the macro
 and the east banks whose data they take: with the pins west, the mean of
@@ -301,13 +302,14 @@ make hold harder, and the grade needs 3,015 hold buffers, 3.0% of the
 standard-cell area against 1.6% in release 1.2, inside the 8% budget.
 Run ``fast-trial-1`` records what each step bought at placement.
 
-SRAM clock taps at 800 ps
-~~~~~~~~~~~~~~~~~~~~~~~~~
+SRAM clock taps after the repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 aims every SRAM tap 40 ps ahead of the flops that launch the
-macro's inputs. At 800 ps the repairs after the tree move those flops'
-arrivals by up to 20 ps, so the grade's clock stage taps each macro at
-40 ps first, repairs, and then reads each macro's worst setup slacks at SS:
+The tree's nets arrive in steps of about 40 ps, and the repairs after the
+tree move the launching flops' arrivals by up to 20 ps, so a tap aimed at
+40 ps can end under the 30 ps floor. The clock stage of every level
+therefore taps each macro at 40 ps first, repairs, and then reads each
+macro's worst setup slacks at SS:
 its inputs, its clock gate's enable and the paths that its read data
 starts. A picosecond more lead takes one from the inputs and the enable
 and gives it to the read data. The lead may therefore lie anywhere in a
