@@ -29,6 +29,14 @@ module chest_commit_tb;
   localparam logic [15:0] NEW_ID = 16'hBEEF;
   localparam logic [6:0]  NEW_SLOT = 7'd17;
 
+  // Self-test registers, which only the self-test level has
+  localparam logic [11:0] MBIST_REG = 12'h028;
+  localparam logic [11:0] MBIST_RESULT_REG = 12'h02C;
+  localparam logic [6:0]  HOLD_RAM_0 = 7'h20;
+  localparam logic [31:0] TAKEN_RESULT = 32'h0000_0001;
+  localparam logic [31:0] REFUSED_RESULT = 32'h0000_0002;
+  localparam int RESULT_POLLS = 5000;
+
   // Check counts
   int passed = 0;
   int failed = 0;
@@ -304,6 +312,66 @@ module chest_commit_tb;
     bus_transfer(1'b0, addr, 32'h0, rdata);
   endtask
 
+  // Back-to-back transfers, each address phase in the data phase of the one
+  // before, so that a run of writes ends on consecutive hclk edges
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] data;
+  } transfer_t;
+
+  transfer_t   batch [$];
+  logic [31:0] batch_rdata [$];
+
+  function automatic void add_write(logic [11:0] addr, logic [31:0] wdata);
+    batch.push_back('{1'b1, addr, wdata});
+  endfunction
+
+  function automatic void add_read(logic [11:0] addr);
+    batch.push_back('{1'b0, addr, 32'h0});
+  endfunction
+
+  task automatic bus_batch();
+    int step;
+    bit ready;
+    bit response;
+    batch_rdata.delete();
+    @(posedge hclk);
+    #(DRIVE_NS);
+    step = 0;
+    while (step <= batch.size()) begin
+      if (step < batch.size()) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = batch[step].write;
+        ahb_haddr = batch[step].addr;
+        ahb_hsize = 3'd2;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+      if (step > 0) begin
+        ahb_hwdata = batch[step - 1].write ? batch[step - 1].data : 32'h0;
+      end
+      @(negedge hclk);
+      ready = ahb_hreadyout === 1'b1;
+      response = ahb_hresp === 1'b1;
+      if (step > 0 && ready) begin
+        batch_rdata.push_back(ahb_hrdata);
+        if (response) begin
+          check(0, $sformatf("transfer to 0x%03h answered ERROR", batch[step - 1].addr));
+        end
+      end
+      @(posedge hclk);
+      #(DRIVE_NS);
+      if (ready) begin
+        step++;
+      end
+    end
+    batch.delete();
+  endtask
+
   // Writes GO, reads COMMIT until GO reads 0 and returns the edge at which the commit landed
   task automatic commit(string what, output longint landing);
     int takes_before;
@@ -541,6 +609,72 @@ module chest_commit_tb;
     end
   endtask
 
+  // Self-test start behind two commits: the first in flight with the old
+  // ENABLE, the second pending behind it with the new one. The start must
+  // wait for the second and is judged on its ENABLE, taken for 0 and refused
+  // for 1. One hold RAM is selected, so that a taken test runs for 5,120
+  // cycles and START reads 1 long enough to be seen.
+  task automatic start_behind_commits(bit enable);
+    longint landing;
+    int takes_before;
+    int polls;
+    bit early;
+    logic [31:0] start_word;
+    logic [31:0] word;
+    logic [31:0] want;
+
+    label = $sformatf("start order, ENABLE %b pending", enable);
+    restart();
+    program_all(~enable, OLD_ID, OLD_SLOT);
+    commit($sformatf("ENABLE %b commit", ~enable), landing);
+    takes_before = commit_edges.size();
+
+    // The four writes end on consecutive edges, so GO is written again while
+    // the first commit is still in flight, and START right after it. With
+    // clk slower than hclk, a start sent at once reaches the core ahead of
+    // the second commit.
+    start_word = {17'h0, HOLD_RAM_0, 7'h0, 1'b1};
+    add_write(REG_COMMIT, 32'h1);
+    add_write(REG_CTRL, {31'h0, enable});
+    add_write(REG_COMMIT, 32'h1);
+    add_write(MBIST_REG, start_word);
+    add_read(MBIST_REG);
+    add_read(REG_COMMIT);
+    bus_batch();
+    check(batch_rdata[4] === start_word && batch_rdata[5] === 32'h1,
+          $sformatf("MBIST 0x%08h and COMMIT 0x%08h right after the start", batch_rdata[4], batch_rdata[5]));
+
+    // MBIST_RESULT read ahead of MBIST in each poll. A result there must
+    // already have brought START down.
+    polls = 0;
+    early = 0;
+    do begin
+      add_read(MBIST_RESULT_REG);
+      add_read(MBIST_REG);
+      bus_batch();
+      polls++;
+      if (batch_rdata[0] !== 32'h0 && batch_rdata[1][0] !== 1'b0) begin
+        early = 1;
+      end
+    end while (batch_rdata[1][0] === 1'b1 && polls < RESULT_POLLS);
+    check(batch_rdata[1] === {start_word[31:1], 1'b0},
+          $sformatf("MBIST 0x%08h after %0d polls", batch_rdata[1], polls));
+    check(!early, "START reads 1 until MBIST_RESULT is loaded");
+    check(commit_edges.size() == takes_before + 2,
+          $sformatf("%0d commit take(s) before START fell", commit_edges.size() - takes_before));
+
+    want = enable ? REFUSED_RESULT : TAKEN_RESULT;
+    bus_read(MBIST_RESULT_REG, word);
+    check(word === want, $sformatf("MBIST_RESULT 0x%08h (DONE %b, REFUSED %b), expected 0x%08h",
+                                   word, word[0], word[1], want));
+    bus_read(REG_COMMIT, word);
+    check(word === 32'h0, $sformatf("COMMIT 0x%08h after the result", word));
+
+    repeat (4) @(posedge hclk);
+    @(negedge clk);
+    check(pil_ready === enable, $sformatf("pil_ready %b with ENABLE %b committed last", pil_ready, enable));
+  endtask
+
   // Watchdog
   initial begin
     #2ms;
@@ -561,6 +695,11 @@ module chest_commit_tb;
     run_case(1'b1, 0);
     for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
       run_case(1'b0, offset);
+    end
+
+    if ($test$plusargs("mbist")) begin
+      start_behind_commits(1'b0);
+      start_behind_commits(1'b1);
     end
 
     $display("%0d passed, %0d failed", passed, failed);
