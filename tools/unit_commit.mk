@@ -7,19 +7,22 @@ FLOW_HOME ?= /opt/orfs/flow
 UNIT_COMMIT_BUILD ?= build/unit/commit
 UNIT_COMMIT_JOBS ?= 2
 
-# The level under test: its RTL folder, its SRAM models, and whether its runs
-# must pass or fail. unit-commit-mbist and unit-commit-bad call this file again
-# with their own.
+# The level under test: its RTL folder, its SRAM models, whether its runs
+# must pass or fail, and the testbench's plusargs (+mbist adds the self-test
+# start order on a level that has the self-test). unit-commit-mbist and
+# unit-commit-bad call this file again with their own.
 COMMIT_LEVEL ?= rtl
 COMMIT_RTL_DIR ?= rtl
 COMMIT_RAM_DIR ?= tests/models
 COMMIT_EXPECT ?= pass
+COMMIT_PLUSARGS ?=
 
 # Runs, named clk_ps.hclk_ps: hclk at its period and detuned both ways, so that
 # the commit reaches clk at other phases. The self-test level runs at its
-# grade's 800 ps.
+# grade's 800 ps, and once with clk slower than hclk, where a self-test start
+# that did not wait for a pending commit would reach the core before it.
 COMMIT_RUNS ?= 889.2500 889.2473 889.2531
-COMMIT_MBIST_RUNS = 800.2500 800.2473 800.2531
+COMMIT_MBIST_RUNS = 800.2500 800.2473 800.2531 3000.2500
 COMMIT_BAD_RUNS = 889.2500
 
 # The self-test level's copy is made here from the patches that the caller
@@ -53,11 +56,14 @@ COMMIT_BINARY = $(COMMIT_LEVEL_BUILD)/verilator/Vchest_commit_tb
 COMMIT_RESULTS = $(foreach r,$(COMMIT_RUNS),$(COMMIT_LEVEL_BUILD)/$(r).poppy.result $(COMMIT_LEVEL_BUILD)/$(r).verilator.result)
 
 # A run passes on exit 0 with a closing count of at least one pass and no
-# failure, no failed assertion, and the run line at the periods asked for
+# failure, no failed assertion, the run line at the periods asked for, and
+# with +mbist the start order checked
+COMMIT_MBIST_SEEN = $(if $(filter +mbist,$(COMMIT_PLUSARGS)),&& grep -q '^PASS start order' $(1))
+
 define commit_pass
   count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -n 1); \
   if [ "$$rc" = 0 ] && echo "$$count" | grep -qE '^[1-9][0-9]* passed, 0 failed$$' \
-     && ! grep -qE 'Assertion failed|ProcAssertFail|%Error' $(1) && grep -qF "$$want" $(1); then \
+     && ! grep -qE 'Assertion failed|ProcAssertFail|%Error' $(1) && grep -qF "$$want" $(1) $(COMMIT_MBIST_SEEN); then \
     verdict=PASS; \
   else \
     verdict=FAIL; \
@@ -100,7 +106,7 @@ unit-commit-verilator: $(filter %.verilator.result,$(COMMIT_RESULTS))
 
 unit-commit-mbist: $(COMMIT_MBIST_SRC)/rtl/chest_mbist.sv
 	@$(MAKE) -f tools/unit_commit.mk COMMIT_LEVEL=mbist COMMIT_RTL_DIR=$(COMMIT_MBIST_SRC)/rtl \
-	  COMMIT_RAM_DIR=$(COMMIT_MBIST_SRC)/tb/models COMMIT_RUNS="$(COMMIT_MBIST_RUNS)" unit-commit
+	  COMMIT_RAM_DIR=$(COMMIT_MBIST_SRC)/tb/models COMMIT_RUNS="$(COMMIT_MBIST_RUNS)" COMMIT_PLUSARGS=+mbist unit-commit
 
 unit-commit-bad: $(COMMIT_BAD_RTL)/chest_cdc.sv
 	@$(MAKE) -f tools/unit_commit.mk COMMIT_LEVEL=bad COMMIT_RTL_DIR=$(COMMIT_BAD_RTL) COMMIT_EXPECT=fail \
@@ -131,7 +137,7 @@ $(COMMIT_BINARY): commit-always
 $(COMMIT_LEVEL_BUILD)/%.verilator.result: $(COMMIT_BINARY)
 	@set -- $$(echo $* | tr . ' '); want="clk $$1 ps, hclk $$2 ps"; start=$$(date +%s.%N); \
 	if [ -x $(COMMIT_BINARY) ]; then \
-	  $(COMMIT_BINARY) +clk_ps=$$1 +hclk_ps=$$2 > $(@D)/$*.verilator.log 2>&1; rc=$$?; \
+	  $(COMMIT_BINARY) +clk_ps=$$1 +hclk_ps=$$2 $(COMMIT_PLUSARGS) > $(@D)/$*.verilator.log 2>&1; rc=$$?; \
 	else \
 	  cp $(@D)/verilator/build.log $(@D)/$*.verilator.log; rc=1; \
 	fi; \
@@ -141,7 +147,8 @@ $(COMMIT_LEVEL_BUILD)/%.verilator.result: $(COMMIT_BINARY)
 $(COMMIT_LEVEL_BUILD)/%.poppy.result: commit-always
 	@mkdir -p $(@D)
 	@set -- $$(echo $* | tr . ' '); want="clk $$1 ps, hclk $$2 ps"; start=$$(date +%s.%N); \
-	$(POPPY) sim $(COMMIT_FILES) $(COMMIT_POPPY_FLAGS) +clk_ps=$$1 +hclk_ps=$$2 > $(@D)/$*.poppy.log 2>&1; rc=$$?; \
+	$(POPPY) sim $(COMMIT_FILES) $(COMMIT_POPPY_FLAGS) +clk_ps=$$1 +hclk_ps=$$2 $(COMMIT_PLUSARGS) \
+	  > $(@D)/$*.poppy.log 2>&1; rc=$$?; \
 	seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{print $$2 - $$1}'); \
 	$(call commit_judge,$(@D)/$*.poppy.log,$(COMMIT_LEVEL) poppy $*,$@)
 
