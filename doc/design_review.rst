@@ -870,7 +870,8 @@ and the amendment carries each fix.
        during a test waits for ``START`` to fall.
      - run ``requests`` (start after committing ``ENABLE`` 0, a second
        start during a test, a start right after ``GO`` pending and in
-       flight, starts during a slot); mutants ``accept_enable``,
+       flight, starts during a slot) and the commit testbench's start
+       order at ``clk`` 3000 ps; mutants ``accept_enable``,
        ``accept_idle``, ``second_start``, ``commit_overtakes`` and
        ``start_overtakes``, each caught
      - pass

@@ -55,7 +55,13 @@ Further runs
 Command                          What it does
 ================================ ==========================================
 ``make check-units``             one testbench per unit, against the
-                                 specification's formulas or model vectors
+                                 specification's formulas or model vectors,
+                                 and the commit testbench of the whole top:
+                                 a commit of ``ENABLE`` 0 that lands beside
+                                 a waiting block's first beat, and the
+                                 self-test's start order behind pending
+                                 commits, on the RTL, on the self-test
+                                 level's copy and on a must-fail copy
 ``bench-seeds`` (tools)          ``random_flow`` and ``backpressure`` under
                                  seeds 1, 2 and 3
 ``bench-random-bad`` (tools)     ``random_flow`` against case files with one
@@ -490,7 +496,7 @@ Mutants of the self-test logic (``tests/mbist_mutants/catch.txt``), each run in 
      - ``requests``
    * - ``start_overtakes``
      - a start overtakes a pending commit
-     - ``requests``
+     - commit testbench at ``clk`` 3000 ps
    * - ``abort_lost``
      - a core reset leaves the result as it was
      - ``reset_core``
@@ -516,8 +522,17 @@ fault in each group, and two aggressors of one word on an even and an odd
 bit. In that last case the solid background moves both aggressors at once
 and their flips cancel, so only the checkerboard at an odd address finds it.
 It answers the sign-off's surviving mutant 6 of run ``mbist-1``
-(``background & address[0]`` stuck at 0 in the command's odd bit), and was
-added after the release 1.6 commit, so the sign-off has not yet run it.
+(``background & address[0]`` stuck at 0 in the command's odd bit).
+
+At the level's clocks a start that overtakes a pending commit is sent at
+the same ``hclk`` edge as that commit and lands at the same ``clk`` edge,
+where the start is judged on the landing commit's ``ENABLE``, so
+``start_overtakes`` changes nothing there. The commit testbench (unit
+tests) therefore writes ``COMMIT.GO``, ``CTRL``, ``COMMIT.GO`` and
+``MBIST`` back to back behind a landed commit of the other ``ENABLE`` with
+``clk`` at 3000 ps against ``hclk`` at 2500 ps. The overtaking start then
+lands three ``clk`` edges before the commit and is judged on the wrong
+copy.
 
 
 Open items
