@@ -102,6 +102,12 @@ noise-checks: check-noise-handoff check-noise-targets check-noise-feed-points ch
 noise-signoff-run:
 	signoff run $(NOISE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# The cells that the ECO sweeps, written into the sign-off's frozen
+# exceptions after a change of release 1.1's layout
+.PHONY: noise-except
+noise-except: noise-eco
+	python3 flow/noise_except.py $(NOISE_OUT)/eco_removed.txt $(NOISE_CONFIG)
+
 # The ECO's layout with its new cells marked
 noise-picture: noise-eco
 	@$(STAGE) --stamp $(NOISE_OUT)/picture.sha --log $(NOISE_OUT)/picture.log \

@@ -93,17 +93,19 @@ except = [
   "u_cdc.u_status_send.data[45]*", "u_cdc.u_status_send.data[46]*", "u_cdc.u_status_send.data[47]*", "u_cdc.u_status_send.data[48]*",
   "u_cdc.u_status_send.data[49]*", "u_ahb.noise*", "u_ahb.passes*",
   # the read-data and address-decode gates of release 1.1 that the new cones
-  # replace and flow/eco_noise.tcl sweeps (it lists them in eco_removed.txt)
-  "_054813_", "_054815_", "_054817_", "_054819_", "_054824_", "_054825_", "_054826_", "_054829_",
-  "_054830_", "_054831_", "_054832_", "_054834_", "_054835_", "_054838_", "_054839_", "_054840_",
-  "_054841_", "_054842_", "_054845_", "_054846_", "_054847_", "_054848_", "_054849_", "_054850_",
-  "_054851_", "_054853_", "_054854_", "_054855_", "_054856_", "_054857_", "_054858_", "_054859_",
-  "_054860_", "_054861_", "_054862_", "_054863_", "_054864_", "_054865_", "_054866_", "_054867_",
-  "_054868_", "_054869_", "_054870_", "_054871_", "_054872_", "_054873_", "_054874_", "_054875_",
-  "_054876_", "_054892_", "_054893_", "_054894_", "_064459_", "_064465_", "_064466_", "_064467_",
-  "_064468_", "_064469_", "_064470_", "_064471_", "_064472_", "_064473_", "_064474_", "_064480_",
-  "_064481_", "_064482_", "_064483_", "_088681_", "_088682_", "_088683_", "_088684_", "_088685_",
-  "hold7133", "rebuffer1462", "rebuffer2012", "rebuffer2071", "rebuffer2072", "rebuffer2073", "rebuffer4875",
+  # replace, with their repair buffers, as flow/eco_noise.tcl sweeps them
+  # (written by flow/noise_except.py from eco_removed.txt, make noise-except)
+  "_058403_", "_058406_", "_058409_", "_058412_", "_058413_", "_058415_", "_058419_", "_058420_",
+  "_058421_", "_058424_", "_058425_", "_058427_", "_058428_", "_058429_", "_058430_", "_058431_",
+  "_058432_", "_058433_", "_058434_", "_058435_", "_058436_", "_058437_", "_058814_", "_058815_",
+  "_058816_", "_069740_", "_070512_", "_070513_", "_070520_", "_070521_", "_070522_", "_070523_",
+  "_070524_", "_070525_", "_070526_", "_070527_", "_070528_", "_070529_", "_070530_", "_070531_",
+  "_070532_", "_070533_", "_070534_", "_070535_", "_070536_", "_070537_", "_070538_", "_070539_",
+  "_070540_", "_070541_", "_070542_", "_070543_", "_070544_", "_070545_", "_070546_", "_070547_",
+  "_070548_", "_070549_", "_070550_", "_070551_", "_070552_", "_070553_", "_070554_", "_070555_",
+  "_070556_", "_070557_", "_076754_", "_088432_", "_088433_", "_088434_", "_088435_", "_088436_",
+  "_088437_", "rebuffer1258", "rebuffer1589", "rebuffer1623", "rebuffer1625", "rebuffer1626", "rebuffer1782", "rebuffer1785",
+  "rebuffer1862", "rebuffer1864", "rebuffer2033",
 ]
 reason = "the ECO adds the new registers with their cones, repair and hold buffers and fill, and removes the swept read-mux gates and the fill it replaces"
 
