@@ -274,8 +274,9 @@ class Scan:
         return None
 
     def through(self, comp):
+        # Repair also buffers with clock inverters (CKINVDC)
         master = self.components[comp][0]
-        return master.startswith(("BUF", "INV", "HB"))
+        return master.startswith(("BUF", "INV", "CKINV", "HB"))
 
     def clock_of(self, flop):
         return self.clock_trace(flop)[0]
@@ -315,7 +316,7 @@ class Scan:
                         ports.append(pin)
                 elif pin == "SI":
                     flops.append(comp)
-                elif pin == "A" and self.components[comp][0].startswith(("BUF", "HB", "INV")):
+                elif pin == "A" and self.through(comp):
                     todo.append(self.pin_net.get((comp, "Y")))
         return flops, ports
 
