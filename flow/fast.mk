@@ -91,15 +91,12 @@ fast-signoff-run:
 fast-clock-insertion: fast-final
 	$(FAST_SUB) clock-insertion
 
-# The grade's abstract against release 1.2's: outline and pins equal, and a
-# copy with ahb_haddr[0] moved by 96 nm, which must fail
+# The grade's abstract against release 1.2's: outline and pins equal, and
+# bad copies with a pin moved, swapped or on another layer, which must fail
 .PHONY: check-fast-lef check-fast-lef-bad
 check-fast-lef: fast-handoff noise-handoff
 	python3 tests/compare_lef.py $(FAST_OUT)/handoff/$(DESIGN).lef $(NOISE_OUT)/handoff/$(DESIGN).lef
 
 check-fast-lef-bad: fast-handoff noise-handoff
-	@mkdir -p $(FAST_OUT)/lef_bad
-	sed 's/RECT  81.984 0 82.008 0.084 ;/RECT  82.080 0 82.104 0.084 ;/' $(FAST_OUT)/handoff/$(DESIGN).lef \
-	  > $(FAST_OUT)/lef_bad/moved_pin.lef
-	! cmp -s $(FAST_OUT)/lef_bad/moved_pin.lef $(FAST_OUT)/handoff/$(DESIGN).lef
-	python3 tests/compare_lef.py $(FAST_OUT)/lef_bad/moved_pin.lef $(NOISE_OUT)/handoff/$(DESIGN).lef; test $$? = 1
+	python3 tests/compare_lef_bad.py $(FAST_OUT)/handoff/$(DESIGN).lef $(NOISE_OUT)/handoff/$(DESIGN).lef \
+	  $(FAST_OUT)/lef_bad
