@@ -82,7 +82,7 @@ class Netlist:
             cell, pins = self.cells[name]
             if re.match(r"(BUF|HB)", cell) and pin == "Y":
                 net = pins["A"]
-            elif cell.startswith("INV") and pin == "Y":
+            elif cell.startswith(("INV", "CKINV")) and pin == "Y":
                 parity ^= 1
                 net = pins["A"]
             elif cell.startswith("SDF") and pin == "QN":
