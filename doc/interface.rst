@@ -142,13 +142,14 @@ Offset      Name               Access Reset
 =========== ================== ====== ===========================================
 
 Fields not listed read 0 and ignore writes. Every RW field reads back the
-value last written, also where its table maps that value to another. A write
-to ``NOISE`` or
-``MBIST_RESULT`` gets a zero-wait OKAY and changes nothing. The map ends at
-``0x02C``, so ``0x030`` and every address above it get the ERROR response.
-Release 1.1 has no ``NOISE``, and its map ends at ``0x020``. Releases 1.2 to
-1.5 have no ``MBIST`` and ``MBIST_RESULT``, and their map ends at ``0x024``.
-Only release 1.6 has the memory self-test.
+value last written, also where its table maps that value to another. A
+write to ``NOISE`` or ``MBIST_RESULT`` gets a zero-wait OKAY and changes
+nothing. The map ends at ``0x02C``, so ``0x030`` and every address above it
+get the ERROR response. Release 1.1's level (``chest``) has no ``NOISE``,
+and its map ends at ``0x020``. The levels of releases 1.2 to 1.5 have no
+``MBIST`` and ``MBIST_RESULT``, and their map ends at ``0x024``. Only the
+self-test level (``chest_mbist``, release 1.6) has the memory self-test.
+Release 1.7 builds all six levels again with the same maps.
 
 ``CTRL``
 

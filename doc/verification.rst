@@ -540,12 +540,28 @@ Open items
 
 These are known and not closed. Each names where it is described.
 
+- Release 1.1's level places its pins with the placer from its netlist,
+  and the other levels take theirs from that floorplan, so release 1.7's
+  netlist moved 175 of the 325 pins along their edges (integration notes,
+  Release 1.7). Keeping release 1.6's pins needs them read into that
+  floorplan and every level built and signed off again.
+- On release 1.7's derivative and self-test level two floorplan checks of
+  our own fail, with the bad-copy targets that need them to pass on the
+  unmodified layout: no spare cluster stands within 30 um of the AHB
+  slave, which the moved ``ahb_*`` pins put below the knot (0 and 12 free
+  logic spares, no ``hclk`` spare flop, 40 and 4 wanted), and the logic on
+  banks 2 and 3's nets lies 6 um east of their west pins on average (run
+  record ``signoff-10``). ``make signoff`` therefore ends with a non-zero
+  status, and it was not run whole on the release 1.7 commit.
 - The testbench runs on the final netlists of the derivative and the
   self-test level only in the sign-off's gate simulation; our two
   simulators run it on the levels' RTL copies.
 - The mutant ``trail_short`` of our own list survives (The memory
-  self-test), and the fault cases for the checkerboard came after the
-  release 1.6 commit, so the sign-off has not run them.
+  self-test).
+- The commit testbench checks each slot's beat counts, ``est_last``, the
+  status and the copy in force, not the estimates' values, which the
+  testbench runs compare with the model. Its make file, like the other unit
+  runners, does not redo a Verilator result when only a plusarg changes.
 - The patched testbench's twelve runs take about 44 s of wall time in
   Verilator at four jobs against the sign-off's guide of 40 s, most of the
   increase from the self-test's RTL and the reset sweeps of
@@ -564,8 +580,7 @@ These are known and not closed. Each names where it is described.
   worst alone for the self-test level.
 - The derivative's wire length and SLVT share are above the grade's; the
   self-test level's repair setting (floorplan document, Repair before
-  detailed routing) was not tried on the derivative, which keeps its
-  release 1.5 build.
+  detailed routing) was not tried on the derivative.
 - The ECO stage has no automatic timing fix; none was needed (run record
   ``eco-error-irq-1``). The ECO's estimate of rerouted nets in that record
   was committed after release 1.4's commit.

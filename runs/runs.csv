@@ -65,3 +65,9 @@ signoff-9-chest_fast,2026-12-25,22ff575,signoff,23.5,0.0,9.7,1,0,52104,8107
 signoff-9-chest_error_irq,2026-12-25,22ff575,signoff,23.5,0.0,9.7,1,0,52104,8107
 signoff-9-chest_compact,2026-12-25,22ff575,signoff,47.4,0.0,12.0,0,0,53043,8226
 signoff-9-chest_mbist,2026-12-25,22ff575,signoff,23.2,0.0,12.0,0,0,55647,8520
+signoff-10-chest,2026-12-25,e7aa8d6,signoff,26.7,0.0,9.3,2,0,52375,7988
+signoff-10-chest_noise,2026-12-25,e7aa8d6,signoff,26.6,0.0,9.0,,0,53359,8117
+signoff-10-chest_fast,2026-12-25,e7aa8d6,signoff,16.8,0.0,9.5,2,0,51798,8024
+signoff-10-chest_error_irq,2026-12-25,e7aa8d6,signoff,16.8,0.0,9.5,,0,51798,8024
+signoff-10-chest_compact,2026-12-25,e7aa8d6,signoff,18.6,0.0,12.2,5,0,52867,8131
+signoff-10-chest_mbist,2026-12-25,e7aa8d6,signoff,18.2,0.0,11.2,3,0,55836,8517
