@@ -88,8 +88,8 @@ testbench covers it on the RTL and on the self-test level, and fails on
 the RTL before the mend. All six levels were laid out again and signed off
 in run `signoff-10` (SIGNOFF PASS on each, the noise level's sign-off run
 again on the same layouts with its exceptions for the new netlist), and
-their figures are recorded. The CI rehearsal of commit 88fc06d passed in 26
-minutes. Release 1.1's clock stage now moves its SRAM taps by the macros'
+their figures are recorded. The CI rehearsal of commit 6ee81d7 (clean
+clone, empty home folder) passed in 22 minutes. Release 1.1's clock stage now moves its SRAM taps by the macros'
 slacks, as the other levels did. The ECO scripts of the noise report and
 the error interrupt run on the new layouts, so none is left unused. The
 interface, specification and integration notes now state the timing of a
