@@ -163,7 +163,8 @@ minutes (1,574 s) beside three sign-offs. The lowest free memory seen in
 the run was 2 GB of 47 GB, at 18:35 with that rehearsal beside three
 sign-offs, so a rehearsal should not run beside more than two. A first
 rehearsal of commit df6227f failed on ``check-mbist-mutants`` (the
-``start_overtakes`` above).
+``start_overtakes`` above). The rehearsal of commit 6ee81d7, which holds
+release 1.7 and its records, passed in 22 minutes (1,294 s) after the run.
 
 Not checked
 -----------
