@@ -112,7 +112,7 @@ signoff:
 	  signoff-chain-base signoff-chain-grade signoff-chain-compact \
 	  check-feed-points check-feed-points-bad check-targets check-targets-bad check-handoff check-handoff-bad \
 	  check-rf-ports check-rf-ports-bad check-scan check-scan-final check-four-state check-clock-lead-bad \
-	  check-floorplan-levels \
+	  check-floorplan-levels check-pins-final \
 	  noise-checks check-noise-bench \
 	  fast-checks check-fast-bench check-fast-four-state check-fast-rf-ports check-fast-spares \
 	  eirq-checks check-eirq-bench check-eirq-four-state check-eirq-mutants check-eirq-mutants-bad check-eirq-spares \

@@ -51,7 +51,8 @@ at a time:
   and random-start reset runs,
 * the sign-off's ``lock``, ``design`` and ``bench`` checks of all six
   levels, and its early check of each level's synthesized netlist,
-* release 1.1's flow through global placement with the floorplan check and
+* release 1.1's flow through global placement with the floorplan check, its
+  pins against the pins file (one moved and one left out must fail) and
   the equivalence check, the register file's port count and the scan shift
   through every chain,
 * for the ECO and derivative levels, their patched testbenches in both

@@ -187,10 +187,13 @@ foreach {layer_name axis} {M4 x M5 y} {
   puts [format "floorplan: notch obstruction on %s kept %.3f um off %d pins" $layer_name [ord::dbu_to_microns $gap] [llength $spans]]
 }
 
-# Pins where a reference layout has them, for a level that must take the
-# same place in the chip, else placed along the edges by their logic. A pin
-# off the west and south edges moves by pin_shift towards the origin, which
-# keeps each pin's edge and order in a smaller L.
+# Pins where a reference has them: release 1.1's level reads the pins handed
+# off with release 1.6 (flow/chest_pins.def), every other level release
+# 1.1's floorplan, so that they take the same place in the chip. Without a
+# reference the pins are placed along the edges by their logic. A pin off
+# the west and south edges moves by pin_shift towards the origin, which
+# keeps each pin's edge and order in a smaller L. Every signal pin of the
+# netlist must be in the reference.
 proc place_pins_as {def} {
   set stream [open $def]
   set text [read $stream]
@@ -214,6 +217,15 @@ proc place_pins_as {def} {
     }
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
     incr count
+  }
+  set signal 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal
+    }
+  }
+  if {$count != $signal} {
+    error "place_pins_as: $count pins in $def, the netlist has $signal"
   }
   puts "place_pins_as: $count pins placed as in $def"
 }

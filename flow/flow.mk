@@ -11,16 +11,21 @@ SIGNOFF_CONFIG ?= signoff/chest.toml
 # Level settings: variables of the constraints (CHEST_CLK_PS, the core
 # period in ps, 889 when unset) and a Tcl file of layout settings read after
 # the outline's. Release 1.1 sets neither, so its commands stay as they were.
+# The pins: release 1.1's level places them as in flow/chest_pins.def (the
+# pins handed off with release 1.6), every other level as in release 1.1's
+# floorplan.
 SDC_VARS ?=
 LEVEL_TCL ?=
-PINS_DEF ?=
+PINS_FILE := flow/chest_pins.def
+PINS_DEF ?= $(PINS_FILE)
 unexport CHEST_CLK_PS CHEST_FUNC_SCAN_HCLK
 PERIOD_ENV = $(if $(SDC_VARS),$(SDC_VARS) )
 LEVEL_ENV = $(PERIOD_ENV)$(if $(LEVEL_TCL),FLOW_LEVEL_TCL=$(LEVEL_TCL) )
 FLOW_TCL := flow/setup.tcl flow/outline.tcl flow/report.tcl flow/scan.tcl $(LEVEL_TCL)
 STAGE := python3 flow/stage.py
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad feed-points equivalence early ci-flow
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad feed-points equivalence early ci-flow \
+  check-pins check-pins-final
 
 synth:
 	@mkdir -p $(OUT)/synth
@@ -70,7 +75,18 @@ equivalence: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/placed.def
 
-ci-flow: synth floorplan place check-floorplan check-floorplan-bad equivalence early
+# Release 1.1's pins against the pins file, with a pin moved and a pin left
+# out of copies of the floorplan, which must fail; and on the final layout,
+# which every other level's pins follow (the sign-off's frozen checks and the
+# derivative's abstract check)
+check-pins: floorplan
+	python3 tests/compare_pins.py $(OUT)/floorplan.def $(PINS_FILE)
+	python3 tests/compare_pins.py --bad $(OUT)/floorplan.def $(PINS_FILE)
+
+check-pins-final: final
+	python3 tests/compare_pins.py $(OUT)/final.def $(PINS_FILE)
+
+ci-flow: synth floorplan place check-floorplan check-floorplan-bad check-pins equivalence early
 
 # Layout after global placement: clock tree and repair, routing, ECO, GDS
 .PHONY: cts route eco gds final picture-route picture-congestion equivalence-final
