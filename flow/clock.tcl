@@ -45,6 +45,16 @@ set sram_clock_lead 40
 estimate_parasitics -placement
 attach_sram_clocks $sram_clock_pins $sram_clock_lead
 
+# Spare flops stay as placed, the kit's smallest RVT scan flop, for the
+# metal-only fixes that take them. They were left free for the tree builder
+# alone; the repairs from here on must not size them or change their
+# threshold (the end of a scan chain to its port is a path in every mode).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 
 # Port budgets are taken from the built tree. The second read replaces each
 # port's delays, which the timer warns of.

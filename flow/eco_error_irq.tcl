@@ -290,11 +290,15 @@ foreach {kind name inputs} $gates {
     [expr {[ord::dbu_to_microns [expr {abs($sx - $x) + abs($sy - $y)}]]}]]
 }
 
-# The flop's D from its tie to the new load; the flop keeps its chain place
+# The flop's D from its tie to the new load; the flop keeps its chain place.
+# Spare flops, like the logic spares, are kept from repair (dont_touch) after
+# the clock tree, so the flop is freed for the change and kept again.
 set tie [pin_net $flop D]
 $tie setDoNotTouch 0
+$flop setDoNotTouch 0
 [$flop findITerm D] disconnect
 [$flop findITerm D] connect $new_net(enable_d)
+$flop setDoNotTouch 1
 $tie setDoNotTouch 1
 dict set touched [$tie getName] $tie
 dict set touched [$flop_qn getName] $flop_qn
