@@ -115,6 +115,16 @@ Stream 1 leaves on the notch's west edge beside the north arm's
 interpolation slice, and stream 0 with the handshake on its south edge
 beside the east arm's. No pin is placed on the north or east edge.
 
+The other pins were placed along their edges by the router's pin placer,
+next to their logic, and are now fixed: release 1.1's level reads every
+signal pin from ``flow/chest_pins.def``, the pins handed off with release
+1.6 (written by ``flow/pins_def.py`` from that release's floorplan), and
+every other level copies them from release 1.1's floorplan. A change of
+the netlist therefore leaves the pins where the chip has them.
+``tests/compare_pins.py`` checks release 1.1's floorplan and final layout
+against the file (``make check-pins``, ``make check-pins-final``), and
+fails on copies with one pin moved by one unit or left out.
+
 Power grid
 ----------
 
@@ -570,9 +580,9 @@ The memory self-test level
 --------------------------
 
 Level ``chest_mbist`` builds the derivative's function with the memory
-self-test in the derivative's outline, with its pins, macros, fence, grid
-and SRAM taps (``flow/mbist.tcl`` reads ``flow/compact.tcl`` and then sets
-only its own band and one repair setting). The outline, pins and pin order
+self-test in the derivative's outline, with its pins, macros, grid and SRAM
+taps (``flow/mbist.tcl`` reads ``flow/compact.tcl`` and then sets its own
+register file fence, band and one repair setting). The outline, pins and pin order
 are release 1.5's, which the sign-off's ``[frozen]`` table and our own LEF
 comparison hold.
 
@@ -586,18 +596,30 @@ bit values and seven select lines) to every wrapper and takes one fail bit
 from each. Its place is therefore between the knot and the south edge beside
 the crossing, where its two handshakes are short and its bus fans out to
 both arms. The placer puts it there unaided, and no region is needed: its
-128 flops lie in x 92.0 to 98.7 um and y 7.0 to 37.0 um, north of the
-crossing's self-test flops (y 11 to 20 um) and the AHB slave.
+128 flops lie in x 94.6 to 116.2 um and y 17.3 to 35.6 um, north of the
+crossing and the AHB slave (their flops' centroids at y 19.0 and 11.8 um).
 
 Each wrapper's command stage drives the test multiplexer in front of its
 macro's inputs, up to 256 data inputs from two bits, and its comparator
 takes the macro's read word, so the wide nets stay at the macro's pins and
 only the command bus and one fail bit cross the die. The stages are not
 fenced either. The comparators of the hold RAMs stand in their arms by their
-read words (centroids at (132.8, 31.0) and (51.3, 132.9) um), and the
-command stages sit where their bus from the controller meets the buffer
-trees of their multiplexers, along the inner edges of the arms near the
-corner. The path from the controller's register to a command stage is one
+read words (their difference flops' centroids at (137.6, 31.1) and (46.1,
+120.2) um), and the command stages sit where their bus from the controller
+meets the buffer trees of their multiplexers, along the inner edges of the
+arms near the corner.
+
+The transpose banks' multiplexers and comparators stand in the channels
+between the banks' pins and the register file's fence, beside the banks'
+own read and write logic. In the derivative's fence, which spans the
+knot's width, the channel is 2 um wide, and with the self-test's cells
+the placer moved banks 2 and 3's comparators and read multiplexers to the
+banks' far side, away from their west pins (the logic on their nets at
+x 93.5 and 92.8 um on a first placement of release 1.8's netlist, the
+banks' middles at 85.7 um). The level's fence is therefore 2 um narrower
+on each side and 5 um taller (42 x 55 um from (33.5, 19.0) um, the same
+61% full), and the logic on those nets lies at x 80.3 and 81.7 um, on the
+pin side. Setup slack at placement was +24.5 ps before and +25.3 ps after. The path from the controller's register to a command stage is one
 register-to-register hop of up to about 90 um at 800 ps, and none of the
 worst 100 paths of the level is on it (run record ``mbist-1``).
 
