@@ -95,17 +95,17 @@ except = [
   # the read-data and address-decode gates of release 1.1 that the new cones
   # replace, with their repair buffers, as flow/eco_noise.tcl sweeps them
   # (written by flow/noise_except.py from eco_removed.txt, make noise-except)
-  "_058403_", "_058406_", "_058409_", "_058412_", "_058413_", "_058415_", "_058419_", "_058420_",
-  "_058421_", "_058424_", "_058425_", "_058427_", "_058428_", "_058429_", "_058430_", "_058431_",
-  "_058432_", "_058433_", "_058434_", "_058435_", "_058436_", "_058437_", "_058814_", "_058815_",
-  "_058816_", "_069740_", "_070512_", "_070513_", "_070520_", "_070521_", "_070522_", "_070523_",
-  "_070524_", "_070525_", "_070526_", "_070527_", "_070528_", "_070529_", "_070530_", "_070531_",
-  "_070532_", "_070533_", "_070534_", "_070535_", "_070536_", "_070537_", "_070538_", "_070539_",
-  "_070540_", "_070541_", "_070542_", "_070543_", "_070544_", "_070545_", "_070546_", "_070547_",
-  "_070548_", "_070549_", "_070550_", "_070551_", "_070552_", "_070553_", "_070554_", "_070555_",
-  "_070556_", "_070557_", "_076754_", "_088432_", "_088433_", "_088434_", "_088435_", "_088436_",
-  "_088437_", "rebuffer1258", "rebuffer1589", "rebuffer1623", "rebuffer1625", "rebuffer1626", "rebuffer1782", "rebuffer1785",
-  "rebuffer1862", "rebuffer1864", "rebuffer2033",
+  "_058403_", "_058406_", "_058409_", "_058412_", "_058413_", "_058415_", "_058420_", "_058421_",
+  "_058424_", "_058425_", "_058427_", "_058428_", "_058429_", "_058430_", "_058431_", "_058432_",
+  "_058433_", "_058434_", "_058435_", "_058436_", "_058437_", "_058814_", "_058815_", "_058816_",
+  "_069740_", "_070512_", "_070513_", "_070520_", "_070521_", "_070522_", "_070523_", "_070524_",
+  "_070525_", "_070526_", "_070527_", "_070528_", "_070529_", "_070530_", "_070531_", "_070532_",
+  "_070533_", "_070534_", "_070535_", "_070536_", "_070537_", "_070538_", "_070539_", "_070540_",
+  "_070541_", "_070542_", "_070543_", "_070544_", "_070545_", "_070546_", "_070547_", "_070548_",
+  "_070549_", "_070550_", "_070551_", "_070552_", "_070553_", "_070554_", "_070555_", "_070556_",
+  "_070557_", "_076754_", "_088432_", "_088433_", "_088434_", "_088435_", "_088436_", "_088437_",
+  "hold6320", "rebuffer1307", "rebuffer1312", "rebuffer1656", "rebuffer1699", "rebuffer1700", "rebuffer1701", "rebuffer1859",
+  "rebuffer1925",
 ]
 reason = "the ECO adds the new registers with their cones, repair and hold buffers and fill, and removes the swept read-mux gates and the fill it replaces"
 
