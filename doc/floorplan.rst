@@ -407,10 +407,12 @@ clusters of 14 cells: two INVx1, two BUFx2, two NAND2xp5, two NOR2xp33, an
 AOI22xp5, an OAI22xp5, an XOR2xp5, a hold buffer (HB1xp67), one SDFHx1 and
 the cluster's TIELOx1, all RVT. The logic's inputs and the flop's D sit on
 the tie cell and the outputs are open. Logic and ties are marked so that no
-repair sizes, buffers or removes them. The flop is left free, because a
-fixed flop stops the tree builder, and takes its clock's root net, so the
-tree puts it on an ungated leaf, and ``scan_en``, so the stitch puts it on a
-chain of that clock like any other flop.
+repair sizes, buffers or removes them. The flop is left free while the
+tree is built, because a fixed flop stops the tree builder, and takes its
+clock's root net, so the tree puts it on an ungated leaf, and ``scan_en``,
+so the stitch puts it on a chain of that clock like any other flop. Once
+the tree and the SRAM taps stand, the clock stage marks the spare flops
+too, so that no repair sizes them or changes their threshold.
 
 The clusters sit on a 20 um grid over the L, and on an 8 um grid over the
 AHB slave and the crossing at the south edge, where register-map fixes
@@ -432,8 +434,9 @@ Free ``hclk`` spare flops within 30 um      6
 Utilization of the L with spares, without   55.1%, 54.9%
 =========================================== ==========================
 
-One grid flop (cluster ``c33``) came out of hold repair as SDFHx2, since
-flops are free. The spare flops lengthen the ``clk`` chains to 566 or 567
+In that layout one grid flop (cluster ``c33``) came out of hold repair as
+SDFHx2, before the clock stage marked the spare flops. The spare flops
+lengthen the ``clk`` chains to 566 or 567
 flops and the ``hclk`` chain to 231. The final layout fills 55.1% of the L,
 under the final bound of 57% (see Checks). The spare cells add 0.2 points,
 and the shorter SRAM taps took about 0.3 points of hold buffers away.

@@ -43,9 +43,8 @@ corner and ``est_data[64]`` farthest. On the south notch edge the order is
 ``est_data[0]``. All of them lie within 60 um of the inner corner. No pin
 is on the north or east edge.
 
-The table gives releases 1.1 to 1.6. Release 1.7 keeps every pin's edge,
-layer and size, but 175 of the 325 pins stand elsewhere along their edge
-(Release 1.7 below).
+The table holds for every release but 1.7, whose views are replaced by
+release 1.8's (Release 1.8 below).
 
 The notch
 ---------
@@ -627,36 +626,23 @@ For the top level:
   drop at the worst offset of the bump lattice is 1.73% on ``VDD`` and
   1.79% on ``VSS``, which leaves the chip 1.27% and 1.21% of the 3%.
 
-Release 1.7, the commit crossing on every level
+Release 1.8, the commit crossing on every level
 -----------------------------------------------
 
-Release 1.7 builds all six levels again from the RTL with one change in the
+Release 1.8 builds all six levels again from the RTL with one change in the
 commit crossing. A commit of ``ENABLE`` 0 that lands while the block waits
 for a slot now stops a first beat offered in the next cycle, where releases
 1.1 to 1.6 took that beat and ran the slot with ``ENABLE`` 0 in force
 (interface, Configuration and commit). Software that commits ``ENABLE`` 0 to
 stop the block sees no slot start once the commit has landed. Registers,
 ports and the function are otherwise unchanged, and every level keeps its
-outline, macros' places, grid and clocks.
+outline, pins (the table above, and for the 185 um levels the same pins
+moved 6 um towards the origin), macros' places, grid and clocks.
 
 The levels' netlists, layouts, scan chains and views are new, so the top
-level must take release 1.7's views of its level. Release 1.1's level
-places its pins with the placer from its netlist, and the other levels take
-theirs from that floorplan, so the new netlist moved 175 of the 325 pins
-along their edges, up to 45 um for ``ahb_hwdata``:
-
-============================================= ================= ====== ==========================
-Ports                                         Edge              Layer  Along the edge (um), 1.7
-============================================= ================= ====== ==========================
-``pil_*``                                     west              M4     y 46.3 to 64.6
-``ahb_*``                                     south             M5     x 37.5 to 83.4
-``clk``, ``rst_n``, ``hclk``, ``hrst_n``      south             M5     x 83.5 to 83.8
-``scan_*``                                    south             M5     x 98.5 to 107.1
-============================================= ================= ====== ==========================
-
-The estimate pins and the supply straps are where they were. The compact
-derivative and the self-test level take the same pins moved 6 um towards
-the origin, as before.
+level must take release 1.8's views of its level and build its test
+programs from release 1.8's netlists. Release 1.7 built the same function
+with 175 pins elsewhere along their edges; its views are not to be used.
 
 Estimates and what was not judged
 ---------------------------------

@@ -149,7 +149,7 @@ get the ERROR response. Release 1.1's level (``chest``) has no ``NOISE``,
 and its map ends at ``0x020``. The levels of releases 1.2 to 1.5 have no
 ``MBIST`` and ``MBIST_RESULT``, and their map ends at ``0x024``. Only the
 self-test level (``chest_mbist``, release 1.6) has the memory self-test.
-Release 1.7 builds all six levels again with the same maps.
+Releases 1.7 and 1.8 build all six levels again with the same maps.
 
 ``CTRL``
 

@@ -101,6 +101,11 @@ SRAM gate check (tools)          bound into every bench and unit run with
 ``make check-clock-lead-bad``    the clock stage's lead check on the built
                                  tree with one SRAM gate put back to the
                                  synthesized ICGx1, which must fail
+``make check-pins``,             release 1.1's signal pins on its floorplan
+``make check-pins-final``        and final layout against
+                                 ``flow/chest_pins.def``; copies with one
+                                 pin moved by one unit and one left out
+                                 must fail
 ``bench-activity`` (tools)       each SRAM's reads and writes in the
                                  workload run, for the power analysis
 ================================ ==========================================
@@ -540,19 +545,6 @@ Open items
 
 These are known and not closed. Each names where it is described.
 
-- Release 1.1's level places its pins with the placer from its netlist,
-  and the other levels take theirs from that floorplan, so release 1.7's
-  netlist moved 175 of the 325 pins along their edges (integration notes,
-  Release 1.7). Keeping release 1.6's pins needs them read into that
-  floorplan and every level built and signed off again.
-- On release 1.7's derivative and self-test level two floorplan checks of
-  our own fail, with the bad-copy targets that need them to pass on the
-  unmodified layout: no spare cluster stands within 30 um of the AHB
-  slave, which the moved ``ahb_*`` pins put below the knot (0 and 12 free
-  logic spares, no ``hclk`` spare flop, 40 and 4 wanted), and the logic on
-  banks 2 and 3's nets lies 6 um east of their west pins on average (run
-  record ``signoff-10``). ``make signoff`` therefore ends with a non-zero
-  status, and it was not run whole on the release 1.7 commit.
 - The testbench runs on the final netlists of the derivative and the
   self-test level only in the sign-off's gate simulation; our two
   simulators run it on the levels' RTL copies.
@@ -584,8 +576,6 @@ These are known and not closed. Each names where it is described.
 - The ECO stage has no automatic timing fix; none was needed (run record
   ``eco-error-irq-1``). The ECO's estimate of rerouted nets in that record
   was committed after release 1.4's commit.
-- One spare flop of the grade (cluster ``c33``) was upsized by hold repair,
-  since spare flops are left free for the tree builder.
 - The fabric copies of ``NOISE`` and ``PASSES`` and ``noise_restart`` stay
   ungated in the grade and its derivatives (floorplan document, Clock
   gating of the noise report); the PDP's keep mask is clocked in every
