@@ -71,3 +71,5 @@ signoff-10-chest_fast,2026-12-25,e7aa8d6,signoff,16.8,0.0,9.5,2,0,51798,8024
 signoff-10-chest_error_irq,2026-12-25,e7aa8d6,signoff,16.8,0.0,9.5,,0,51798,8024
 signoff-10-chest_compact,2026-12-25,e7aa8d6,signoff,18.6,0.0,12.2,5,0,52867,8131
 signoff-10-chest_mbist,2026-12-25,e7aa8d6,signoff,18.2,0.0,11.2,3,0,55836,8517
+pins-1-A-chest_mbist,2026-12-25,23c4948,place,24.5,0.0,,,,52224,8159
+pins-1-B-chest_mbist,2026-12-25,c308717,place,25.3,0.0,,,,52105,8127
