@@ -73,3 +73,9 @@ signoff-10-chest_compact,2026-12-25,e7aa8d6,signoff,18.6,0.0,12.2,5,0,52867,8131
 signoff-10-chest_mbist,2026-12-25,e7aa8d6,signoff,18.2,0.0,11.2,3,0,55836,8517
 pins-1-A-chest_mbist,2026-12-25,23c4948,place,24.5,0.0,,,,52224,8159
 pins-1-B-chest_mbist,2026-12-25,c308717,place,25.3,0.0,,,,52105,8127
+signoff-11-chest,2026-12-25,d54cfcb,signoff,21.3,0.0,12.6,,0,53261,8061
+signoff-11-chest_noise,2026-12-25,d54cfcb,signoff,21.3,0.0,12.6,,0,54173,8184
+signoff-11-chest_fast,2026-12-25,d54cfcb,signoff,20.8,0.0,12.0,,0,52956,8125
+signoff-11-chest_error_irq,2026-12-25,d54cfcb,signoff,20.8,0.0,12.0,,0,52956,8125
+signoff-11-chest_compact,2026-12-25,d54cfcb,signoff,20.3,0.0,12.0,,0,52725,8124
+signoff-11-chest_mbist,2026-12-25,d54cfcb,signoff,24.9,0.0,12.0,,0,55444,8482

@@ -9,59 +9,59 @@ every subcarrier of the twelve data symbols of each slot. It is one flat
 hardened block on ASAP7 with seven SRAM macros, in an L-shaped outline whose
 notch holds the equalizer's SRAMs. The newest level, `chest_mbist`, adds an
 at-speed March C- self-test of the seven SRAMs to the 185 um derivative.
-Release 1.7 builds all six levels again with a mended commit crossing: an
+Release 1.8 builds all six levels again with a mended commit crossing (an
 `ENABLE` 0 commit that lands while the block waits now stops the next
-first beat.
+first beat) and with the pins that release 1.6 handed off.
 
-![Release 1.7, chest_mbist, routed](runs/signoff-10-mbist-routed.png)
+![Release 1.8, chest_mbist, routed](runs/signoff-11-mbist-routed.png)
 
-`chest_mbist`'s layout of release 1.7 on M6 and M7 from run `signoff-10`:
+`chest_mbist`'s layout of release 1.8 on M6 and M7 from run `signoff-11`:
 the hold RAMs at the far ends of the arms, the notch at the northeast, the
 transpose banks flanking the knot in the elbow.
 
 ## Targets and results
 
-Release 1.7's self-test level from run `signoff-10` of commit e7aa8d6,
-whose layouts release 1.7 keeps, beside the same level in release 1.6 (run
-`signoff-9`):
+Release 1.8's self-test level from run `signoff-11` of commit d54cfcb, the
+release commit, beside the same level in release 1.6 (run `signoff-9`):
 
-| Target | Limit | 1.7, `chest_mbist` | 1.6, `chest_mbist` | Source |
+| Target | Limit | 1.8, `chest_mbist` | 1.6, `chest_mbist` | Source |
 | --- | --- | --- | --- | --- |
 | Core clock in `func` | 800 ps | 0.800 ns | 0.800 ns | sign-off |
-| Setup at SS, OCV, 27 ps uncertainty | slack >= 0 | +18.2 ps | +23.2 ps | sign-off |
-| Hold at FF and SS, 8 ps | slack >= 0 | +11.2 ps, +30.8 ps | +12.0 ps, +30.6 ps | sign-off |
-| Power on the workload at 1.25 GHz | at most 50 mW | 43.21 mW | 43.30 mW | sign-off (estimate) |
-| Static drop per rail, worst bump offset | at most 3% | 1.86%, 1.76% | 1.73%, 1.79% | sign-off |
+| Setup at SS, OCV, 27 ps uncertainty | slack >= 0 | +24.9 ps | +23.2 ps | sign-off |
+| Hold at FF and SS, 8 ps | slack >= 0 | +12.0 ps, +30.6 ps | +12.0 ps, +30.6 ps | sign-off |
+| Power on the workload at 1.25 GHz | at most 50 mW | 43.35 mW | 43.30 mW | sign-off (estimate) |
+| Static drop per rail, worst bump offset | at most 3% | 1.87%, 1.87% | 1.73%, 1.79% | sign-off |
 | Self-test length, all seven SRAMs | at most 12,000 cycles | 10,263 | 10,263 | sign-off (goal) |
 | Slot cycles x lanes | at most 130,000 | 121,664 | 121,664 | sign-off |
-| SLVT share of cells | at most 32% | 6.9% | 8.0% | own check |
-| Hold buffers | under 8% of cell area | 2.57% | 2.66% | own check |
-| Utilization of the L core, placed and final | 63 +- 3%, 68% | 62.6%, 64.2% | 62.7%, 64.2% | own check |
-| Placed cells, standard-cell area | about 50,000 (estimate) | 55,836, 8,517 um2 | 55,647, 8,520 um2 | sign-off |
-| Wire length | | 410,246 um | 414,630 um | sign-off |
+| SLVT share of cells | at most 32% | 7.5% | 8.0% | own check |
+| Hold buffers | under 8% of cell area | 2.24% | 2.66% | own check |
+| Utilization of the L core, placed and final | 63 +- 3%, 68% | 62.6%, 64.1% | 62.7%, 64.2% | own check |
+| Spares by the AHB slave (logic, `hclk` flops within 30 um) | at least 40, 4 | 132, 6 | 120, 6 | own check |
+| Placed cells, standard-cell area | about 50,000 (estimate) | 55,444, 8,482 um2 | 55,647, 8,520 um2 | sign-off |
+| Wire length | | 407,514 um | 414,630 um | sign-off |
 | Coverage, lines and branches | at least 90% | 99.8%, 99.4% | 99.8%, 99.4% | sign-off |
 | Mutants, all and control | at least 85%, 70% | 90.0%, 95.0% | 86.7%, 95.0% | sign-off |
 | Ports, pins, pin order, outline | the derivative's | equal | equal | sign-off (frozen), own LEF check |
 | Bounding box | at most 34,225 um2 | 34,225 um2 | 34,225 um2 | sign-off |
 | Routing, DRC, LVS, gate-level simulation | pass | pass | pass | sign-off |
 
-All six levels of release 1.7 in the same run:
+All six levels of release 1.8 in the same run:
 
 | Level | Period | Setup SS | Hold FF | Power | Drop VDD, VSS | Cells | Wire |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| `chest` (1.1) | 0.889 ns | +26.7 ps | +9.3 ps | 38.72 mW | 1.04%, 1.14% | 52,375 | 371,687 um |
-| `chest_noise` (1.2) | 0.889 ns | +26.6 ps | +9.0 ps | 38.97 mW | 1.04%, 1.15% | 53,359 | 387,205 um |
-| `chest_fast` (1.3, 1.4) | 0.800 ns | +16.8 ps | +9.5 ps | 42.40 mW | 1.14%, 1.34% | 51,798 | 359,539 um |
-| `chest_error_irq` (1.4) | 0.800 ns | +16.8 ps | +9.5 ps | 42.40 mW | 1.14%, 1.34% | 51,798 | 359,713 um |
-| `chest_compact` (1.5) | 0.800 ns | +18.6 ps | +12.2 ps | 42.67 mW | 1.77%, 1.58% | 52,867 | 379,256 um |
-| `chest_mbist` (1.6) | 0.800 ns | +18.2 ps | +11.2 ps | 43.21 mW | 1.86%, 1.76% | 55,836 | 410,246 um |
+| `chest` (1.1) | 0.889 ns | +21.3 ps | +12.6 ps | 38.58 mW | 1.10%, 1.17% | 53,261 | 375,342 um |
+| `chest_noise` (1.2) | 0.889 ns | +21.3 ps | +12.6 ps | 38.84 mW | 1.10%, 1.18% | 54,173 | 391,089 um |
+| `chest_fast` (1.3, 1.4) | 0.800 ns | +20.8 ps | +12.0 ps | 42.65 mW | 1.19%, 1.37% | 52,956 | 365,060 um |
+| `chest_error_irq` (1.4) | 0.800 ns | +20.8 ps | +12.0 ps | 42.65 mW | 1.19%, 1.37% | 52,956 | 365,215 um |
+| `chest_compact` (1.5) | 0.800 ns | +20.3 ps | +12.0 ps | 43.05 mW | 1.73%, 1.86% | 52,725 | 395,540 um |
+| `chest_mbist` (1.6) | 0.800 ns | +24.9 ps | +12.0 ps | 43.35 mW | 1.87%, 1.87% | 55,444 | 407,514 um |
 
 Power is on each level's workload at its period. The drop of the 197 um
 levels is at their feed points, that of the 185 um levels at the worst
-offset of the bump lattice. The test of all seven SRAMs draws 41.82 mW on
-release 1.7's self-test level (the sign-off's power check on the test's
-window, `make mbist-test-power` after the run). The run record
-`signoff-10` has the rest.
+offset of the bump lattice. The test of all seven SRAMs draws 41.78 mW on
+release 1.8's self-test level (the sign-off's power check on the test's
+window, `make mbist-test-power` after the run). The run record `signoff-11` has
+the rest.
 
 ## Releases
 
@@ -70,7 +70,8 @@ how to rebuild it and lists its views' checksums.
 
 | Release | Level | Commit | Sign-off run |
 | --- | --- | --- | --- |
-| 1.7, the commit crossing mended on every level | all six | e1e2b9c2a4c329f3b912c8a9a5a4053605a6e752 | `signoff-10` |
+| 1.8, the commit crossing mended on every level, release 1.6's pins | all six | d54cfcbc0395e1388bfcfa1b68cb6ae32ac90551 | `signoff-11` |
+| 1.7, replaced by 1.8 (175 pins moved) | all six | e1e2b9c2a4c329f3b912c8a9a5a4053605a6e752 | `signoff-10` |
 | 1.6, memory self-test | `chest_mbist` | 22ff57507b7b0ab2d54e5ad29e0fdb0a2330722d | `signoff-9` |
 | 1.5, compact derivative | `chest_compact` | e22da89df1fde4fbc5c56b0cc1a0d3e669f9a041 | `signoff-8` |
 | 1.4, spare cells and the error interrupt ECO | `chest_fast`, `chest_error_irq` | e0309d97af0d7b8bc529588cfda99ea5c5021deb | `signoff-7` |
@@ -81,31 +82,28 @@ how to rebuild it and lists its views' checksums.
 
 ## Status
 
-Closed in release 1.7: the commit crossing now gives a landing commit's
-`ENABLE` to the decisions taken at its edge, so an `ENABLE` 0 commit that
-lands while the block waits stops the next first beat. The commit
-testbench covers it on the RTL and on the self-test level, and fails on
-the RTL before the mend. All six levels were laid out again and signed off
-in run `signoff-10` (SIGNOFF PASS on each, the noise level's sign-off run
-again on the same layouts with its exceptions for the new netlist), and
-their figures are recorded. The CI rehearsal of commit 6ee81d7 (clean
-clone, empty home folder) passed in 22 minutes. Release 1.1's clock stage now moves its SRAM taps by the macros'
-slacks, as the other levels did. The ECO scripts of the noise report and
-the error interrupt run on the new layouts, so none is left unused. The
-interface, specification and integration notes now state the timing of a
-`SELECT` 0 start, reads and resets at their edges, the read-back of mapped
-fields, the merged commit, the accuracy script's conditions and the empty
-SRAM cells of the merged GDS.
+Closed in release 1.8: all six levels were laid out again from the mended
+RTL with release 1.6's pins, and `make signoff` on a clean worktree of the
+release commit with an empty build (run `signoff-11`) ended with SIGNOFF
+PASS on every level and make's exit status 0 (2 h 51 min on 15 cores at 8
+threads); every level's figures are recorded in
+`runs/signoff.csv`. Release 1.1's floorplan reads its pins from
+`flow/chest_pins.def`, so a change of the netlist no longer moves them,
+and our own check holds its floorplan and final layout to the file. On
+the derivative and the self-test level the spares by the AHB slave and
+the macro pins facing pass again. The self-test level has its own
+register file fence, narrower than the derivative's, which leaves its
+banks' multiplexers and comparators room at their pins, and the clock
+stage keeps spare flops from repair once the tree is built, so every
+spare stays RVT. There is no `signoff/pending`: no target is missed. The
+ECO scripts of the noise report and the error interrupt run on the new
+layouts, so none is left unused. The CI rehearsal of
+commit 206e675 (clean clone, empty home folder), which holds the release
+commit's code, passed in 21 minutes.
 
-Open: release 1.1's level places its pins from the netlist, so 175 of the
-325 pins moved along their edges against release 1.6, and the top level
-must take release 1.7's views (integration notes, Release 1.7). On the
-derivative and the self-test level two floorplan checks of our own fail
-because of it (spares by the AHB slave, macro pins facing for banks 2 and
-3), so `make signoff` ends with a non-zero status; it was not run whole on
-the release commit. These and the items carried over from earlier releases
-are in the verification document (Open items). The commits after the
-release commit add the run records, the pictures and this README.
+Open: the items carried over from earlier releases are in the
+verification document (Open items). The commits after the release commit
+add the run records, the pictures and this README.
 
 ## Building and testing
 
