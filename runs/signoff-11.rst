@@ -89,7 +89,8 @@ CI rehearsal
 the ``pins-1`` record) with an empty home folder and only ``PATH``,
 ``FLOW_HOME`` and ``PYTHON_EXE`` set passed in 21 minutes (1,270 s) beside
 this run's layouts and first sign-offs; the lowest free memory seen was
-8 GB of 47 GB.
+8 GB of 47 GB. The rehearsal of commit 613dac1, which adds this run's
+records and the README, passed in 26 minutes (1,576 s) after the run.
 
 Not checked
 -----------

@@ -97,9 +97,10 @@ banks' multiplexers and comparators room at their pins, and the clock
 stage keeps spare flops from repair once the tree is built, so every
 spare stays RVT. There is no `signoff/pending`: no target is missed. The
 ECO scripts of the noise report and the error interrupt run on the new
-layouts, so none is left unused. The CI rehearsal of
-commit 206e675 (clean clone, empty home folder), which holds the release
-commit's code, passed in 21 minutes.
+layouts, so none is left unused. CI rehearsals
+(clean clone, empty home folder) of commit 206e675, which holds the
+release commit's code, and of commit 613dac1, which adds the records,
+passed in 21 and 26 minutes.
 
 Open: the items carried over from earlier releases are in the
 verification document (Open items). The commits after the release commit
