@@ -57,9 +57,11 @@ ECO:
 
    FAIL spare clusters: 41 clusters, each with inv, buf, nand2, nor2, aoi22, oai22, xor2, hold, one flop and one tie, all RVT; wrong: [], not RVT: ['SDFHx1_ASAP7_75t_L']
 
-Setup repair in the clock stage had given ``spare_c22_flop``, the last flop
-of chain 10, the LVT threshold for its path to ``scan_out[10]`` (the chain
-ports carry output delays in every mode). Spare flops were left free of
+``spare_c22_flop``, the last flop of chain 10, was SDFHx1 RVT in the
+placed DEF and SDFHx1 LVT in the clock stage's DEF, so one of that stage's
+repairs (limits, setup or hold) changed its threshold; the path from it to
+``scan_out[10]`` is timed in every mode, since the chain ports carry output
+delays in both. Which repair did it was not read from the log. Spare flops were left free of
 the repair marks because the tree builder needs them free.
 
 Fixes (B)

@@ -36,7 +36,7 @@ release commit, beside the same level in release 1.6 (run `signoff-9`):
 | SLVT share of cells | at most 32% | 7.5% | 8.0% | own check |
 | Hold buffers | under 8% of cell area | 2.24% | 2.66% | own check |
 | Utilization of the L core, placed and final | 63 +- 3%, 68% | 62.6%, 64.1% | 62.7%, 64.2% | own check |
-| Spares by the AHB slave (logic, `hclk` flops within 30 um) | at least 40, 4 | 132, 6 | 120, 6 | own check |
+| Spares by the AHB slave (logic, `hclk` flops within 30 um) | at least 40, 4 | 132, 6 | 120, 6 | own check (1.6: its placement built again in run `pins-1`) |
 | Placed cells, standard-cell area | about 50,000 (estimate) | 55,444, 8,482 um2 | 55,647, 8,520 um2 | sign-off |
 | Wire length | | 407,514 um | 414,630 um | sign-off |
 | Coverage, lines and branches | at least 90% | 99.8%, 99.4% | 99.8%, 99.4% | sign-off |
